@@ -1,0 +1,215 @@
+Lautaret-SRU specification
+==========================
+
+Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator. Each coefficient of a tensor product arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, and leaves in Q as the rounded scaling by t/Q, computed with the fast base conversion of BEHZ and a Shenoy-Kumaresan correction. The block is hardened flat in ASAP7 at 1.0 GHz, about 51,000 standard cells and six fakeram_256x128 macros, and is placed 32 times in the cluster. The ports, registers and protocols are specified in the interface manual (doc/interface.rst).
+
+Function
+--------
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+A parameter set has nq moduli of Q (1 to 7), q_0 to q_{nq-1}, and na moduli of Bsk (2 to 8), m_0 to m_{na-1}. The first na-1 of these are the moduli b_j of the base B, and the last, m_{na-1}, is the redundant modulus m_sk. Every modulus is a prime between 2^27 and 2^28. The plaintext modulus t is folded into the constants and is not seen by the hardware. Here Q is the product of the q_i and B the product of the b_j.
+
+Computation
+~~~~~~~~~~~
+
+For one coefficient with input residues x_i (in Q) and x_m (in Bsk), the block computes, with every result fully reduced:
+
+1. Phase V. v_i = [x_i · t · (Q/q_i)^-1]_{q_i} for i < nq.
+2. Phase W. For each m < na, y_m = [g_m · (t · Q^-1 · x_m − Σ_i v_i · q_i^-1)]_m, where g_m = (B/b_m)^-1 mod b_m for m < na−1 and g_m = 1 for m_sk. So y_m is w_j for the moduli of B, and y_sk for m_sk.
+3. Phase A. α = [Σ_j w_j · b_j^-1 − y_sk · B^-1]_{m_sk}.
+4. Phase R. r_i = [Σ_j w_j · (B/b_j)]_{q_i} for i < nq.
+5. Correction. α is centered: k = α if α ≤ (m_sk − 1)/2, else k = α − m_sk. Then p_i = [|k| · B]_{q_i} and out_i = [r_i − p_i]_{q_i} for k ≥ 0, or [r_i + p_i]_{q_i} for k < 0.
+
+Let x be any integer with the given residues, and y = floor(t·x/Q) − u, where u = (Σ_i v_i · (Q/q_i) − [t·x]_Q)/Q lies between 0 and nq − 1. Whenever |y| ≤ ((m_sk − 1)/2 − (na − 1)) · B, the block returns out_i = [y]_{q_i}. This holds because Σ_j w_j · (B/b_j) = y + k·B with the integer k that phase A finds modulo m_sk, and the bound keeps k inside the centered range. A signed tensor-product coefficient of a BFV multiplication lies well inside the bound when B · m_sk exceeds 2·t·n·Q, which is the usual choice of Bsk.
+
+The block computes exactly these steps for any 28-bit residues, including residues at or above their modulus, and the reference model (model/sru_model.py) computes the same steps. Outside the bound the output is still the one that the steps give.
+
+Montgomery arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+Every sum of products is reduced by one Montgomery reduction with R = 2^32, REDC(T) = T · 2^-32 mod m, followed by one conditional subtraction, as in the Montgomery modular multiplication of *ASIC Design of a High-Speed Configurable RSA Coprocessor* (section 1) carried over to a 28-bit word. Every constant that multiplies a lane operand is therefore stored in Montgomery form, c·2^32 mod m, so that the reduction returns the plain [Σ a·c]_m.
+
+Each lane operand is below 2^28 and each constant is below its modulus m, so each product is below 2^28·m. No sum has more than eight products, so every sum T is below 2^31·m < 2^32·m, and (T + (T·(−m^-1) mod 2^32)·m)/2^32 is below 2m. One conditional subtraction leaves every result in [0, m). The correction product |k|·MB_i is below 2^27·q_i. The correction adds or subtracts two values in [0, q_i) and needs one conditional correction.
+
+Lanes and schedule
+------------------
+
+The lanes
+~~~~~~~~~
+
+The block has LANES multiply-accumulate lanes (LANES is 3 or 4, set in the package sru_pkg). Each cycle the sequencer broadcasts one 28-bit operand to every lane and reads one 128-bit constant word, and lane l multiplies the operand by bits [32l+27:32l] of the word. A lane keeps its running sum in carry-save form and adds the product in the same cycle, as in the carry-save accumulation of *Reconfigurable Design and Implementation of RSA* (section 2). A sum starts with a clear and ends with a last flag, after which its two rows move to the lane's drain register and the Montgomery reducer takes them.
+
+The frame
+~~~~~~~~~
+
+The sequencer runs a fixed frame of F = 192/LANES cycles (48 with four lanes, 64 with three). Each frame holds phase V of one coefficient, phase W of the coefficient before it, phases A and R of the one before that, and the correction of a fourth. With P = ceil(8/LANES) passes, the slots are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - slots
+     - broadcast
+     - lanes
+   * - V
+     - 0 to 6
+     - x_i at slot i
+     - lane 0 only, a one-term sum each slot
+   * - W, pass p
+     - from s_W = 7 + p·(7 + LANES), 7 + LANES slots
+     - v_0 to v_6, then x_{nq+p·LANES+k} at slot s_W + 7 + k
+     - lane l computes y_m for m = p·LANES + l, clear at s_W, last at s_W + 7 + l
+   * - A and R, pass p
+     - from s_R = 7 + P·(7 + LANES) + 7p, 7 slots (8 in the last pass)
+     - w_0 to w_6 from the y store, then y_sk at s_R + 7 in the last pass
+     - lane l computes output o = p·LANES + l: r_o for o < 7, α for o = 7; clear at s_R, last at s_R + 6 (α at s_R + 7)
+
+With four lanes phase V takes 7 slots, W 22 and A and R 15, so 44 of the 48 slots are busy. With three lanes they take 7, 30 and 22, 59 of 64. A broadcast whose residue does not exist in the set (i ≥ nq, or p·LANES + k ≥ na) is forced to zero, and every constant of a lane without a result is zero.
+
+The reducer takes each drain register in its own cycle: lane 0 at every V slot, lane l of a W pass at its last slot, and lane l of an A and R pass l cycles after the pass's w_6 slot. The correction product of output i is reduced at slot s_W(1) + i, while W pass 1 broadcasts v and no lane ends a sum.
+
+Scratch stores
+~~~~~~~~~~~~~~
+
+The v, y, r and α stores are double-buffered by frame parity. A value computed for the coefficient that entered phase V in frame f lives in buffer f mod 2 of its store, so the writes of one frame never meet the reads of the next, even though reductions finish up to about ten cycles into the following frame.
+
+Constant bank image
+~~~~~~~~~~~~~~~~~~~
+
+Each constant bank holds three parameter sets of 85 words, set s at word 85·s. Within a set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 0 to S−1
+     - one lane constant word per busy slot (S = 44 with four lanes, 59 with three), lane l in bits [32l+27:32l], upper bits zero
+   * - 64 to 71
+     - the modulus table, entry e in word 64 + e/2, half h = e mod 2: modulus in bits [64h+27:64h], −m^-1 mod 2^32 in bits [64h+63:64h+32]; entries 0 to 6 are q_0 to q_6, entries 7 to 14 are m_0 to m_7
+   * - 72, 73
+     - MB_i = [B]_{q_i}·2^32 mod q_i for i = 0 to 6, in word 72 + i/4, bits [32(i mod 4)+27 : 32(i mod 4)]
+
+Words 44 to 63 (or 59 to 63), 74 to 84, and every unused entry are zero. The lane constants, with Mont(c, m) = c·2^32 mod m:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - lane constant
+   * - V, slot i < nq
+     - lane 0: Mont(t·(Q/q_i)^-1, q_i)
+   * - W pass p, v slot i < nq
+     - lane l with m = p·LANES + l < na: Mont(−q_i^-1 · g_m, m)
+   * - W pass p, x slot k
+     - lane k with m = p·LANES + k < na: Mont(t·Q^-1 · g_m, m)
+   * - A and R pass p, w slot j < na − 1
+     - lane l with o < nq: Mont(B/b_j, q_o); lane l with o = 7: Mont(b_j^-1, m_sk)
+   * - last A and R pass, y_sk slot
+     - lane l with o = 7: Mont(−B^-1, m_sk)
+
+The model's generator (model/sru_model.py) writes this image.
+
+Throughput
+~~~~~~~~~~
+
+The block completes one coefficient per frame in steady state, 48 cycles with four lanes and 64 with three, so LANES · cycles per coefficient is 192 in both cases. A coefficient takes four frames from phase V to the correction, plus the output staging. Tiles of one parameter set follow each other with no gap when the next tile is full before the last V of the current one, which holds because a tile of at most 240 beats takes at most 240 cycles to arrive against 3,072 cycles to compute. A change of parameter set between tiles drains the pipeline (three frames) and reloads the reducer tables (ten words), about 160 cycles.
+
+Data flow and control
+---------------------
+
+Tiles
+~~~~~
+
+A tile is 64 coefficients. The input is residue-major: beat 16·r + g of a tile carries residue r of coefficients 4g to 4g+3, residues r < nq in Q and r = nq + m in Bsk, so an input tile has 16·(nq + na) beats. The input port writes beat n of a tile into word n of the idle input buffer. The output tile is residue-major over Q, 16·nq beats: beat 16·i + g carries out_i of coefficients 4g to 4g+3. The output staging collects the outputs of four coefficients and writes their nq words into the output buffer being filled.
+
+Selection
+~~~~~~~~~
+
+The SELECT register (core_clk domain) names the constant bank, the set, nq and na. The input port latches the selection when it accepts the first beat of a tile, and the selection travels with the tile through the input buffer, the frame pipeline and the output buffer. Framing is by count: a tile ends after 16·(nq + na) beats of its own selection, and in_last is only checked against that count.
+
+The sequencer keeps the selection whose reducer tables are loaded. Before it starts the first coefficient of a tile, it compares the tile's selection with that one. When they differ, or when the tile is the first to be latched after a SELECT write or a core reset, it lets the coefficients in flight finish, then reads words 64 to 73 of the tile's set into the modulus and MB tables, and only then starts the tile. A reload therefore follows every SELECT write, even one that repeats the value, so a bank that firmware reloaded is never used with stale tables.
+
+A constant bank is in use while SELECT names it, while a tile that is being filled, is waiting in an input buffer or has coefficients in the pipeline refers to it, and while the sequencer reloads from it. The bank loader rejects with PSLVERR, and leaves the SRAM untouched, every access to a bank in use. So a bank becomes free once SELECT names the other bank and every older tile that used it has finished its last coefficient.
+
+Stall and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each frame stage carries a token with a valid bit. When no input buffer holds a full tile at a frame boundary, phase V of that frame is left empty and the coefficients already in flight run on, so the tail of a burst always reaches the output. The sequencer stalls only for the output: at a frame boundary where coefficient 0 of a tile would enter the correction stage while the output buffer that staging fills next is not yet free, it sets stall_q. That one register holds every register of the compute pipeline (sequencer, broadcast and scratch, lanes, reducer, correction and staging) in the same cycle, mostly through clock-gate enables, until the buffer is free. The input port, output port, APB registers, crossing and synchronizers are outside it. The fill side never waits for the compute pipeline, the drain side never waits for the compute pipeline, and the compute pipeline waits only for the drain side, so no deadlock is possible.
+
+The SRAM inputs of the sequencer come from registers that stall_q holds, so a read that a stall interrupts is issued again with the same address in every stalled cycle and rd_out stays valid. The fakeram model drives X on rd_out after a cycle without ce_in.
+
+Each SRAM has one owner at a time: an input buffer the input port or the sequencer, an output buffer the staging or the output port, a constant bank the sequencer (while it is the active bank) or the bank loader.
+
+Output timing
+~~~~~~~~~~~~~
+
+The output port registers out_ready, issues an SRAM read in each cycle in which the registered out_ready is high and words remain, and puts rd_out into the single output register in the east column. A word passes three registers between the decision and the pins, so out_valid is high in at most three cycles from and including the first cycle in which out_ready is low.
+
+Clocks and resets
+-----------------
+
+core_clk runs at 1.0 GHz and apb_clk at 200 MHz, asynchronous to each other. Every crossing goes through one four-phase request and acknowledge handshake (sru_cdc_handshake) with two-flop synchronizers (sru_sync). The request carries the address, write data, strobes and direction, held stable while the request is up; the acknowledge carries read data and an error bit, held stable while the acknowledge is up. The payload registers of the crossing have no reset, so an acknowledge that the APB side has captured always completes with its own data.
+
+core_rst_n and apb_rst_n are asynchronous at the pins. Each is synchronized in its own domain by two flops, and every register behind it uses a synchronous reset, except the crossing's payload registers and the synchronizer flops themselves. The synchronized reset of each domain also crosses to the other domain through its own synchronizer, as a reset flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - core_rst_n alone
+     - the core side returns to reset values: input and output buffers empty, pipeline empty, SELECT invalid, ERROR clear; in_ready is low from the first cycle of the internal reset; an APB access waiting on the core ends with PSLVERR, unless its acknowledge was already seen, in which case it completes normally; APB accesses to core registers end with PSLVERR while the flag shows the core in reset
+   * - apb_rst_n alone
+     - the APB side returns to idle; apb_pready is low during the internal reset; a write in flight takes effect completely or not at all; the core side and SELECT are unchanged
+   * - both
+     - both sides as above
+
+Each reset must stay low for at least 8 apb_clk cycles (40 ns), with both clocks running. That covers two flops of synchronization in its own domain, two in the other domain, the abort of a request on the APB side and its fall through the core side's synchronizer, so neither side sees a stale request or acknowledge after the reset ends. The reset takes effect two or three cycles after the pin falls, and the first access after it ends is accepted normally.
+
+Test
+----
+
+Full scan in 16 chains of SDFH flops, swapped in after the floorplan and stitched by placement after global placement. Chains 0 to 14 hold the core_clk registers, balanced within 5%, and chain 15 holds the apb_clk registers, so no chain changes clock. No chain ends on the first flop of a synchronizer. Each clock gate's test enable is scan_en. The scan outputs are gated by scan_en and are constant in func. In shift both clocks come from the tester at 100 MHz, in phase, and are timed as one group. The RTL carries scan_en, scan_in and scan_out, with scan_out tied low until the chains are stitched.
+
+Floorplan, clock and power
+--------------------------
+
+The outline is a 1.5:1 rectangle, long side west to east, sized so that synthesized cells and macros fill 54% of the core at the first floorplan. With the planned 51,000 cells at about 0.11 um² and 8,427 um² of macros (six of 16.72 by 84 um), the core is about 26,000 um², 197 by 132 um. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - x (um, approximate)
+     - contents
+   * - west column
+     - 0 to 22
+     - input port, input-buffer muxes
+   * - input buffer pair
+     - 22 to 56
+     - u_ibuf0 pins west, u_ibuf1 pins east
+   * - broadcast zone
+     - 56 to 80
+     - broadcast, scratch, sequencer, modulus table
+   * - constant bank pair
+     - 80 to 114
+     - u_cbank0 pins west, u_cbank1 pins east
+   * - reducer zone
+     - 114 to 146
+     - reducer, correction, output staging
+   * - output buffer pair
+     - 146 to 180
+     - u_obuf0 pins west, u_obuf1 pins east
+   * - east column
+     - 180 to 197
+     - output port registers
+   * - south strip
+     - y 0 to 48, full width
+     - lanes spread from x = 56 to 146 um, constant registers nearest the banks; APB block and synchronizers in the southwest
+
+All six macros stand upright, flush with the north edge of the core, in back-to-back pairs. Routing over them uses M5 to M7, since fakeram obstructs M1 to M4. Rows shorter than 14 um beside a macro get no tap cell, so such gaps are blocked.
+
+core_clk enters at the southwest corner and reaches the south strip near x = 98 um, y = 44 um through a placed trunk of large LVT buffers on M5 and M6, with branches north through the broadcast and reducer zones. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M8 and M9 straps and block power pins on M9, with M5 straps over each SRAM's M4 supply pins. Static IR drop must stay within 3% per rail with 5 mW per SRAM. Flops and clock buffers are LVT, and SLVT is limited to 32% of cells.
