@@ -31,7 +31,7 @@ Montgomery arithmetic
 
 Every sum of products is reduced by one Montgomery reduction with R = 2^32, REDC(T) = T · 2^-32 mod m, followed by one conditional subtraction, as in the Montgomery modular multiplication of *ASIC Design of a High-Speed Configurable RSA Coprocessor* (section 1) carried over to a 28-bit word. Every constant that multiplies a lane operand is therefore stored in Montgomery form, c·2^32 mod m, so that the reduction returns the plain [Σ a·c]_m.
 
-Each lane operand is below 2^28 and each constant is below its modulus m, so each product is below 2^28·m. No sum has more than eight products, so every sum T is below 2^31·m < 2^32·m, and (T + (T·(−m^-1) mod 2^32)·m)/2^32 is below 2m. One conditional subtraction leaves every result in [0, m). The correction product |k|·MB_i is below 2^27·q_i. The correction adds or subtracts two values in [0, q_i) and needs one conditional correction.
+Each lane operand is below 2^28 and each constant is below its modulus m, so each product is below 2^28·m. A lane sum spans up to 11 slots (a W pass of lane 3), but at most eight of its constants are nonzero, so every sum T is below 2^31·m < 2^32·m, and (T + (T·(−m^-1) mod 2^32)·m)/2^32 is below 2m. One conditional subtraction leaves every result in [0, m). The correction product |k|·MB_i is below 2^27·q_i. The correction adds or subtracts two values in [0, q_i) and needs one conditional correction.
 
 Lanes and schedule
 ------------------
@@ -66,7 +66,7 @@ The sequencer runs a fixed frame of F = 192/LANES cycles (48 with four lanes, 64
      - w_0 to w_6 from the y store, then y_sk at s_R + 7 in the last pass
      - lane l computes output o = p·LANES + l: r_o for o < 7, α for o = 7; clear at s_R, last at s_R + 6 (α at s_R + 7)
 
-With four lanes phase V takes 7 slots, W 22 and A and R 15, so 44 of the 48 slots are busy. With three lanes they take 7, 30 and 22, 59 of 64. A broadcast whose residue does not exist in the set (i ≥ nq, or p·LANES + k ≥ na) is forced to zero, and every constant of a lane without a result is zero.
+With four lanes phase V takes 7 slots, W 22 and A and R 15, so 44 of the 48 slots are busy. With three lanes they take 7, 30 and 22, 59 of 64. A broadcast of a value that does not exist in the set (x_i with i ≥ nq, x_{nq+m} with m ≥ na, w_j with j ≥ na − 1) is forced to zero, and every constant of a lane without a result is zero.
 
 The reducer takes each drain register in its own cycle: lane 0 at every V slot, lane l of a W pass at its last slot, and lane l of an A and R pass l cycles after the pass's w_6 slot. The correction product of output i is reduced at slot s_W(1) + i, while W pass 1 broadcasts v and no lane ends a sum.
 
