@@ -110,7 +110,7 @@ A tile has 16·(nq + na) beats of the selection that was in SELECT when its firs
 Output stream
 -------------
 
-Every cycle in which out_valid is high is a transfer; there is no ready handshake on the beat. out_ready is a stop signal: out_valid is high in at most three cycles from and including the first cycle in which out_ready is low, and then stays low until out_ready is high again. After out_ready rises, the first beat appears in the third cycle or later. The receiver must therefore accept three beats after it lowers out_ready.
+Every cycle in which out_valid is high is a transfer; there is no ready handshake on the beat. out_ready is a stop signal: out_valid is high in at most three cycles from and including the first cycle in which out_ready is low, and then stays low until out_ready is high again. After out_ready rises, the first beat appears no earlier than the third cycle after the first cycle in which out_ready is high. The receiver must therefore accept three beats after it lowers out_ready.
 
 An output tile has 16·nq beats of its tile's own nq. Beat 16·i + g carries out_i of coefficients 4g to 4g+3, coefficient 4g + s in slot s, with bits 31:28 of each slot zero. out_last is high on the last beat of each tile. Tiles leave in the order in which they arrived.
 
@@ -130,8 +130,8 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
    * - 0x000
      - ID
      - RO
-     - 0x5352_0LFF
-     - bits 31:16 0x5352, bits 11:8 LANES, bits 7:0 the frame length in cycles (0x30 with four lanes, 0x40 with three)
+     - see contents
+     - bits 31:16 0x5352, bits 11:8 LANES, bits 7:0 the frame length in cycles: 0x5352_0430 with four lanes, 0x5352_0340 with three
    * - 0x004
      - SELECT
      - RW
@@ -160,7 +160,7 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
 
 Field meanings:
 
-- SELECT.VALID is cleared by a core reset and set by every SELECT write that completes without error. A SELECT write with SET above 2, NQ of 0, or NA outside 2 to 8 ends with PSLVERR and changes nothing. A SELECT write completes only after the core side has taken it, so it applies to every tile whose first beat is accepted after the write completes. A tile whose first beat is being accepted while the write is in flight takes either the old or the new value, never a mix.
+- SELECT.VALID is cleared by a core reset and set by every SELECT write that completes without error. While VALID is 0, SELECT names no bank. A SELECT write with SET above 2, NQ of 0, or NA outside 2 to 8 ends with PSLVERR and changes nothing. A SELECT write completes only after the core side has taken it, so it applies to every tile whose first beat is accepted after the write completes. A tile whose first beat is being accepted while the write is in flight takes either the old or the new value, never a mix.
 - STATUS.BUSY is high while any input buffer is being filled or is full, any coefficient is in the pipeline, or any output buffer holds data. BANKn_IN_USE follows the in-use rule of the specification. CHANGE_PENDING is high while a tile in an input buffer or in the pipeline carries a selection other than SELECT. ACTIVE_BANK and ACTIVE_SET name the loaded reducer tables. STALL is stall_q.
 - ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it.
 - BANK_CMD: writing it starts one access to word WORD of bank BANK. With WRITE = 1 the four BANK_DATA registers are written to that word; with WRITE = 0 the word is read into BANK_DATA. If the bank is in use the write ends with PSLVERR, the SRAM and BANK_DATA are unchanged, and BANK_CMD keeps the new value. Reading BANK_CMD returns the last value written.
@@ -197,4 +197,4 @@ Concurrent requests
 Resets
 ------
 
-core_rst_n and apb_rst_n are active low and asynchronous at the pins, and each must stay low for at least 8 apb_clk cycles (40 ns) with both clocks running. The internal reset of a domain starts two to three of its own cycles after the pin falls and ends two to three cycles after the pin rises. The reset values are those in the register table. A core reset alone clears SELECT, ERROR, both input and both output buffers and the pipeline, and leaves the constant banks' SRAM contents as they were, although firmware must write SELECT again before the next tile. An APB reset alone leaves the core side, SELECT and the banks unchanged. The first access after either reset ends is accepted normally.
+core_rst_n and apb_rst_n are active low and asynchronous at the pins, and each must stay low for at least 8 apb_clk cycles (40 ns) with both clocks running. The internal reset of a domain starts two to three of its own cycles after the pin falls and ends two to three cycles after the pin rises. The reset values are those in the register table. A core reset alone clears SELECT, ERROR, both input and both output buffers and the pipeline, and leaves the constant banks' SRAM contents as they were, although firmware must write SELECT again before the next tile. An APB reset alone leaves the core side, SELECT and the banks unchanged. The first access after an APB reset ends is accepted normally. After a core reset ends, the APB side sees the core leave reset through its synchronizer, so an access to a core-side register that starts within four apb_clk cycles of core_rst_n rising may still end with PSLVERR and no effect; later accesses are served normally. A BANK_CMD write that a core reset interrupts takes effect completely or not at all.

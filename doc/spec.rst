@@ -9,7 +9,7 @@ Function
 Parameter sets
 ~~~~~~~~~~~~~~
 
-A parameter set has nq moduli of Q (1 to 7), q_0 to q_{nq-1}, and na moduli of Bsk (2 to 8), m_0 to m_{na-1}. The first na-1 of these are the moduli b_j of the base B, and the last, m_{na-1}, is the redundant modulus m_sk. Every modulus is a prime between 2^27 and 2^28. The plaintext modulus t is folded into the constants and is not seen by the hardware. Here Q is the product of the q_i and B the product of the b_j.
+A parameter set has nq moduli of Q (1 to 7), q_0 to q_{nq-1}, and na moduli of Bsk (2 to 8), m_0 to m_{na-1}. The first na-1 of these are the moduli b_j of the base B, and the last, m_{na-1}, is the redundant modulus m_sk. Every modulus is a prime between 2^27 and 2^28, and all nq + na moduli of a set are distinct. The plaintext modulus t is folded into the constants and is not seen by the hardware. Here Q is the product of the q_i and B the product of the b_j.
 
 Computation
 ~~~~~~~~~~~
@@ -68,7 +68,7 @@ The sequencer runs a fixed frame of F = 192/LANES cycles (48 with four lanes, 64
 
 With four lanes phase V takes 7 slots, W 22 and A and R 15, so 44 of the 48 slots are busy. With three lanes they take 7, 30 and 22, 59 of 64. A broadcast of a value that does not exist in the set (x_i with i ≥ nq, x_{nq+m} with m ≥ na, w_j with j ≥ na − 1) is forced to zero, and every constant of a lane without a result is zero.
 
-The reducer takes each drain register in its own cycle: lane 0 at every V slot, lane l of a W pass at its last slot, and lane l of an A and R pass l cycles after the pass's w_6 slot. The correction product of output i is reduced at slot s_W(1) + i, while W pass 1 broadcasts v and no lane ends a sum.
+The reducer takes each drain register in its own cycle: lane 0 at every V slot, lane l of a W pass at its last slot, and lane l of an A and R pass l cycles after the pass's w_6 slot. A lane without a result (m ≥ na in W, o = 8 with three lanes) is reduced but its result is dropped. The correction unit forms |k|·MB_i in a two-stage 27 by 28-bit multiplier of its own, and the reducer takes that product of output i at slot s_W(1) + i, while W pass 1 broadcasts v and no lane ends a sum.
 
 Scratch stores
 ~~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ The model's generator (model/sru_model.py) writes this image.
 Throughput
 ~~~~~~~~~~
 
-The block completes one coefficient per frame in steady state, 48 cycles with four lanes and 64 with three, so LANES · cycles per coefficient is 192 in both cases. A coefficient takes four frames from phase V to the correction, plus the output staging. Tiles of one parameter set follow each other with no gap when the next tile is full before the last V of the current one, which holds because a tile of at most 240 beats takes at most 240 cycles to arrive against 3,072 cycles to compute. A change of parameter set between tiles drains the pipeline (three frames) and reloads the reducer tables (ten words), about 160 cycles.
+The block completes one coefficient per frame in steady state, 48 cycles with four lanes and 64 with three, so LANES · cycles per coefficient is 192 in both cases. A coefficient takes four frames from phase V to the correction, plus the output staging. Tiles of one parameter set follow each other with no gap when the next tile is full before the last V of the current one, which holds because a tile of at most 240 beats takes at most 240 cycles to arrive against 3,072 cycles to compute. A change of parameter set between tiles drains the pipeline (three frames, during which the frame counter runs with phase V empty) and reloads the reducer tables (ten words, with the frame counter paused), about 160 cycles with four lanes and 205 with three.
 
 Data flow and control
 ---------------------
@@ -123,23 +123,23 @@ Data flow and control
 Tiles
 ~~~~~
 
-A tile is 64 coefficients. The input is residue-major: beat 16·r + g of a tile carries residue r of coefficients 4g to 4g+3, residues r < nq in Q and r = nq + m in Bsk, so an input tile has 16·(nq + na) beats. The input port writes beat n of a tile into word n of the idle input buffer. The output tile is residue-major over Q, 16·nq beats: beat 16·i + g carries out_i of coefficients 4g to 4g+3. The output staging collects the outputs of four coefficients and writes their nq words into the output buffer being filled.
+A tile is 64 coefficients. The input is residue-major: beat 16·r + g of a tile carries residue r of coefficients 4g to 4g+3, residues r < nq in Q and r = nq + m in Bsk, so an input tile has 16·(nq + na) beats. The input port writes beat n of a tile into word n of the idle input buffer. An input buffer is released to the input port at the end of the frame in which phase W of the tile's coefficient 63 reads its last word. The output port starts a tile only when its output buffer is complete. The output tile is residue-major over Q, 16·nq beats: beat 16·i + g carries out_i of coefficients 4g to 4g+3. The output staging collects the outputs of four coefficients and writes their nq words into the output buffer being filled.
 
 Selection
 ~~~~~~~~~
 
 The SELECT register (core_clk domain) names the constant bank, the set, nq and na. The input port latches the selection when it accepts the first beat of a tile, and the selection travels with the tile through the input buffer, the frame pipeline and the output buffer. Framing is by count: a tile ends after 16·(nq + na) beats of its own selection, and in_last is only checked against that count.
 
-The sequencer keeps the selection whose reducer tables are loaded. Before it starts the first coefficient of a tile, it compares the tile's selection with that one. When they differ, or when the tile is the first to be latched after a SELECT write or a core reset, it lets the coefficients in flight finish, then reads words 64 to 73 of the tile's set into the modulus and MB tables, and only then starts the tile. A reload therefore follows every SELECT write, even one that repeats the value, so a bank that firmware reloaded is never used with stale tables.
+The sequencer keeps the selection whose reducer tables are loaded. Before it starts the first coefficient of a tile, it compares the tile's selection with that one. When they differ, or when the tile is the first to be latched after a SELECT write or a core reset (a tile whose first beat is accepted in the cycle in which the core side takes a SELECT write keeps the old selection, and the next tile counts as the first after the write), it lets the coefficients in flight finish, then reads words 64 to 73 of the tile's set into the modulus and MB tables, and only then starts the tile. A reload therefore follows every SELECT write, even one that repeats the value, so a bank that firmware reloaded is never used with stale tables.
 
-A constant bank is in use while SELECT names it, while a tile that is being filled, is waiting in an input buffer or has coefficients in the pipeline refers to it, and while the sequencer reloads from it. The bank loader rejects with PSLVERR, and leaves the SRAM untouched, every access to a bank in use. So a bank becomes free once SELECT names the other bank and every older tile that used it has finished its last coefficient.
+A constant bank is in use while SELECT is valid and names it, while a tile that is being filled, is waiting in an input buffer or has a coefficient in any stage up to the correction refers to it, and while the sequencer reloads from it. The sequencer drives a bank's SRAM only while the pipeline or a reload uses it, and the bank loader only while it is not in use. The bank loader rejects with PSLVERR, and leaves the SRAM untouched, every access to a bank in use. So a bank becomes free once SELECT names the other bank and every older tile that used it has finished its last coefficient.
 
 Stall and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each frame stage carries a token with a valid bit. When no input buffer holds a full tile at a frame boundary, phase V of that frame is left empty and the coefficients already in flight run on, so the tail of a burst always reaches the output. The sequencer stalls only for the output: at a frame boundary where coefficient 0 of a tile would enter the correction stage while the output buffer that staging fills next is not yet free, it sets stall_q. That one register holds every register of the compute pipeline (sequencer, broadcast and scratch, lanes, reducer, correction and staging) in the same cycle, mostly through clock-gate enables, until the buffer is free. The input port, output port, APB registers, crossing and synchronizers are outside it. The fill side never waits for the compute pipeline, the drain side never waits for the compute pipeline, and the compute pipeline waits only for the drain side, so no deadlock is possible.
+Each frame stage carries a token with a valid bit. When no input buffer holds a full tile at a frame boundary, phase V of that frame is left empty and the coefficients already in flight run on, so the tail of a burst always reaches the output. The sequencer stalls only for the output: at a frame boundary where coefficient 0 of a tile would enter the correction stage while the output buffer that staging fills next is not yet free, it sets stall_q. That one register holds every register of the compute pipeline (sequencer, broadcast and scratch, lanes, reducer, correction and staging) in the same cycle, mostly through clock-gate enables, until the buffer is free. The input port and output port (with the buffer full and free flags), the APB registers, the crossing, the synchronizers and stall_q itself are outside it. The fill side never waits for the compute pipeline, the drain side never waits for the compute pipeline, and the compute pipeline waits only for the drain side, so no deadlock is possible.
 
-The SRAM inputs of the sequencer come from registers that stall_q holds, so a read that a stall interrupts is issued again with the same address in every stalled cycle and rd_out stays valid. The fakeram model drives X on rd_out after a cycle without ce_in.
+The SRAM inputs of the sequencer come from registers that stall_q holds, and the stall starts only in the idle slots at the end of a frame, where no read is in flight. So every read that was issued is also taken, and a held read address is issued again in every stalled cycle. The fakeram model drives X on rd_out after a cycle without ce_in. The kit's behavioural model ORs each write into the old word, so the project's own simulations use a model that overwrites (tb/models), and the sign-off command corrects the kit's model.
 
 Each SRAM has one owner at a time: an input buffer the input port or the sequencer, an output buffer the staging or the output port, a constant bank the sequencer (while it is the active bank) or the bank loader.
 
@@ -177,7 +177,7 @@ Full scan in 16 chains of SDFH flops, swapped in after the floorplan and stitche
 Floorplan, clock and power
 --------------------------
 
-The outline is a 1.5:1 rectangle, long side west to east, sized so that synthesized cells and macros fill 54% of the core at the first floorplan. With the planned 51,000 cells at about 0.11 um² and 8,427 um² of macros (six of 16.72 by 84 um), the core is about 26,000 um², 197 by 132 um. The outline is fixed at RTL freeze.
+The outline is a 1.5:1 rectangle, long side west to east, sized so that synthesized cells and macros fill 54% of the core at the first floorplan, before the scan flops are swapped in. An SDFHx1 is 0.073 um² larger than a DFFHQNx1, so the swap adds about two points of utilization. With the planned 51,000 cells at about 0.11 um² and 8,427 um² of macros (six of 16.72 by 84 um), the core is about 26,000 um², 197 by 132 um. The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

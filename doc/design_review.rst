@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and saw only the requirements and the plan. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. A second set of cases (rows S1 to S5) came from a later reading of the plan and the requirements. Rows whose cover is a bench run name the run as it stands in design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - [B]_{q_i} kept in Montgomery form like the other constants. With x = 1, nq = 7 and na = 8 the count is 2, and out_0 comes out as 30,816,842 instead of q_0 − 4, so every output with a nonzero count is wrong.
+     - serious
+     - Superseded by S1: the correction now multiplies |k| by [B]_{q_i} in a lane-width product and reduces it, so [B]_{q_i} is stored in Montgomery form on purpose, as MB_i, and the model builds the image from the same rule.
+     - model self-test against Python integers; bench run bfv; every run compares with the model
+   * - R2
+     - The plan stated the result as floor(t·x/Q). The fast conversion adds u·Q with u from 0 to nq − 1, so x = 1 gives q_i − 4 where the exact floor is 0, and a model or bench written from the stated function fails almost everywhere.
+     - serious
+     - The specification states the result as [floor(t·x/Q) − u]_{q_i} with u defined by the conversion, and the model computes exactly the specified steps.
+     - model self-test (u bounded by 0 and nq − 1 against Python integers); every bench run
+   * - R3
+     - A register at the read port west of u_obuf0 and another in the east column give four beats after out_ready falls.
+     - serious
+     - One output register after either buffer's rd_out, in the east column: the registered out_ready, the SRAM read and the output register make three beats.
+     - bench runs backpressure and workload count the beats after every fall of out_ready on both output buffers
+   * - R4
+     - A stall on a missing next tile freezes the last coefficients of the current tile, so a single tile never leaves, and an upstream that waits for it deadlocks.
+     - serious
+     - A frame with no coefficient to start leaves phase V empty and the coefficients in flight run on. The stall is raised only when the output buffer to be filled is not yet drained.
+     - bench run starve (one tile, then no input)
+   * - R5
+     - Firmware selects bank 1 while bank 0 runs, takes bank 0 for idle and loads it. The single-port macro serves the loader's write in place of the lanes' read, and results go wrong with no error.
+     - serious
+     - The loader rejects with PSLVERR, and leaves the SRAM untouched, every access to a bank in use (see S3 for the rule). STATUS shows which banks are in use.
+     - bench run bankguard
+   * - R6
+     - A set change that takes effect at the next tile boundary after it reaches core_clk computes tile k or k + 1 with the wrong set, depending on when the write lands, and flags a valid tile for the wrong beat count.
+     - serious
+     - The selection is latched at each tile's first beat and travels with the tile. A SELECT write completes only after the core side has taken it. Drain and reload happen between tiles with different selections.
+     - bench run alternate (SELECT writes at random times)
+   * - R7
+     - The internal reset asserts two cycles after core_rst_n falls, while in_ready still comes from a register loaded before, so one beat is accepted while the logic is in reset. apb_pready behaves alike.
+     - minor
+     - in_ready and apb_pready are forced low by the synchronized reset of their own domain.
+     - bench runs reset_core and reset_apb, with in_valid and an APB access held across the reset and a new access in the first cycle after it
+   * - R8
+     - Compute registers sit behind ICGs and the port, loader and synchronizer registers do not. An ICGx1 adds 46 to 75 ps at the slow corner, plus the leaf spread, against the 80 ps skew limit.
+     - serious
+     - The tree is balanced across clock gates, and the skew script reports gated and ungated sinks apart.
+     - clock-tree run and the project's skew and latency script (not yet run)
+   * - R9
+     - Four lanes need about 1,490 um² before repair and the tree, 93% of the area under the constant-bank pair, and 100 to 115% after.
+     - moderate
+     - The lanes are spread along the south strip from x = 56 to 146 um, each constant register nearest the banks.
+     - placement run, density map and layout picture in runs/
+   * - R10
+     - The throughput target leaves no margin, and a run that includes a set change measures 48.09 cycles per coefficient.
+     - minor
+     - The workload measures cycles per coefficient between tile boundaries in steady state over tiles of one set, and the cost of a set change is stated apart.
+     - bench run workload (FIGURE cycles_per_coefficient, FIGURE lanes)
+   * - R11
+     - The core's center lies on u_cbank1, so a clock trunk that ends there has no row for its last buffer.
+     - minor
+     - The trunk ends in the south strip near x = 98 um, y = 44 um, and branches run north through the broadcast and reducer zones.
+     - clock-tree run and layout picture (not yet run)
+   * - S1
+     - The plan's count of four bits holds only for |y| < B. A BFV product with n = 4096 and t = 257 gives y of about 1,370·Q, far beyond B < 128·Q. With y = 1000·B every w_j and r_i is zero and the count is −1000 mod m_sk, but the plan subtracted only its low four bits times [B]_{q_i}. A model written from the same steps agrees, so no test would fail.
+     - serious
+     - The count is centered in (−m_sk/2, m_sk/2), and |k|·[B]_{q_i} is formed by a 27 by 28-bit product in the correction unit and reduced by the Montgomery reducer in slots where no lane ends a sum, then subtracted or added by sign. The result is exact for |y| up to ((m_sk − 1)/2 − (na − 1))·B.
+     - model self-test (y = 1000·B and bounds); bench run bfv (counts of 16 and more, both signs)
+   * - S2
+     - Firmware runs tile T1 on bank 0, set 0, selects bank 1, reloads bank 0, set 0 with new moduli and selects it again. T2 carries the same selection as T1, so a reload only on a changed selection leaves the old moduli in the reducer.
+     - serious
+     - Every tile latched first after a SELECT write or a core reset forces a reload, whatever the value.
+     - bench run alternate (select, reload, select again)
+   * - S3
+     - T1 runs on bank 0, T2 is queued with bank 1, and firmware then selects bank 0 again. A comparison of the selected bank with the computing bank shows bank 1 idle, and a load of it corrupts T2.
+     - serious
+     - A bank is in use while SELECT names it or any tile being filled, queued, computed or reloaded from refers to it. The loader rejects accesses to a bank in use.
+     - bench runs alternate and bankguard
+   * - S4
+     - A core reset alone returns the core's copy of the selection to its default, while the APB side still shows the old one, so the next tile runs with the wrong constants and no error.
+     - serious
+     - SELECT has a single copy, in the core_clk domain, with a VALID bit that a core reset clears. in_ready stays low until firmware writes SELECT. An APB reset leaves it as it was, and reads return the core's register.
+     - bench run reset_core
+   * - S5
+     - A core reset lands after the core has raised the acknowledge with read data but before the APB side sees its reset flag. The reset clears the read-data register, and the APB side completes the read with zeros and no error.
+     - serious
+     - The crossing's payload registers have no reset, and each reset must last at least 8 apb_clk cycles, so an acknowledge that was captured completes with its own data, and one that was not is aborted with PSLVERR.
+     - bench run reset_min (both resets at minimum length in every cycle of a transfer)
