@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and saw only the requirements and the plan. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. A second set of cases (rows S1 to S5) came from a later reading of the plan and the requirements. Rows whose cover is a bench run name the run as it stands in design.json.
+The plan was reviewed against the requirements before design work, with only the requirements and the plan as input. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. Rows S1 to S5 came from a second reading of the plan. The specification that resolved them changes the architecture (the centered count and its correction product), so it was reviewed again in the same way, which gave rows T1 to T9. Rows whose cover is a bench run name the run as it stands in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,48 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - serious
      - The crossing's payload registers have no reset, and each reset must last at least 8 apb_clk cycles, so an acknowledge that was captured completes with its own data, and one that was not is aborted with PSLVERR.
      - bench run reset_min (both resets at minimum length in every cycle of a transfer)
+   * - T1
+     - The kit's fakeram model ORs each write into the old word, so the third tile through an input buffer reads as tile 1 OR tile 3 and constant loads leave X in zero bits.
+     - serious
+     - The project's simulations use an SRAM model that overwrites; the sign-off command corrects the kit's model itself.
+     - every bench run (three or more tiles per buffer in workload and backpressure)
+   * - T2
+     - The function is floor(t·x/Q) − u rather than the plain floor of the requirements: with nq = 2 and u = 1 a result of 0 comes out as q_i − 1.
+     - moderate
+     - None. The error u of the fast conversion is part of BEHZ and the plan states the function with it (R2); an exact floor would need a further conversion.
+     - model self-test (u between 0 and nq − 1)
+   * - T3
+     - The release point of an input buffer was not defined. With nq = 1 and na = 2, phase W of coefficient 63 reads words 31 and 47 one frame after its last V, while a refill released after V would write them.
+     - moderate
+     - The buffer is released at the end of the frame in which phase W of coefficient 63 reads its last word.
+     - bench runs workload and backpressure (back-to-back tiles), minmax (nq = 1)
+   * - T4
+     - With SELECT moved to bank B after bank A's tiles finished, A is free, but a rule that gives the active bank to the sequencer drops the loader's write to A with no error.
+     - moderate
+     - The sequencer drives a bank only while the pipeline or a reload uses it; otherwise the loader owns it.
+     - bench runs alternate and bankguard
+   * - T5
+     - A stall that starts with a read in flight reissues the next address and loses the held one.
+     - moderate
+     - The stall starts only in the idle slots at the end of a frame, where no read is in flight.
+     - bench run backpressure (long out_ready lows stall the pipeline)
+   * - T6
+     - After a core reset the APB side sees the reset flag for up to three more apb_clk cycles, so the "first access after the reset" ends with PSLVERR.
+     - moderate
+     - The interface manual allows PSLVERR with no effect for accesses that start within four apb_clk cycles of core_rst_n rising.
+     - bench runs reset_core and reset_min
+   * - T7
+     - With three lanes, the result of lane 2 in the last W pass (m = 8) and in the last A and R pass (o = 8) would write y_0 and r_0 through a three-bit index.
+     - minor
+     - Results of lanes without a result are dropped (no destination).
+     - bench runs with LANES = 3 (trial synthesis only; the bench runs the chosen LANES)
+   * - T8
+     - The cost of a set change was given for four lanes only.
+     - minor
+     - The specification gives 160 cycles with four lanes and 205 with three.
+     - none needed
+   * - T9
+     - The scan swap adds 0.073 um² a flop, so utilization after it is about two points above 54%.
+     - minor
+     - The 54% is defined at the first floorplan, before the swap.
+     - floorplan check in CI
