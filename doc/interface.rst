@@ -117,7 +117,7 @@ An output tile has 16·nq beats of its tile's own nq. Beat 16·i + g carries out
 Registers
 ---------
 
-APB4 with byte addresses. A transfer completes in the cycle in which apb_pready is high. Accesses to ID complete in the apb_clk domain in the second cycle of the access phase. Every other register lives in the core_clk domain and is reached through the crossing, so its accesses take about 8 to 12 apb_clk cycles.
+APB4 with byte addresses. A transfer completes in the cycle in which apb_pready is high, and apb_prdata and apb_pslverr are zero and low in every other cycle. Accesses to ID, and accesses that end with PSLVERR before reaching the core (unmapped offsets, writes to ID or STATUS, partial strobes on SELECT or BANK_CMD, any core-side register while the core is in reset) complete in the second cycle of the access phase. Every other register lives in the core_clk domain and is reached through the crossing, so its accesses take 6 to 7 apb_clk cycles from the setup phase. SELECT fields and the in-use rule are checked on the core side, in the core cycle that takes the request, and STATUS is sampled in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +162,8 @@ Field meanings:
 
 - SELECT.VALID is cleared by a core reset and set by every SELECT write that completes without error. While VALID is 0, SELECT names no bank. A SELECT write with SET above 2, NQ of 0, or NA outside 2 to 8 ends with PSLVERR and changes nothing. A SELECT write completes only after the core side has taken it, so it applies to every tile whose first beat is accepted after the write completes. A tile whose first beat is being accepted while the write is in flight takes either the old or the new value, never a mix.
 - STATUS.BUSY is high while any input buffer is being filled or is full, any coefficient is in the pipeline, or any output buffer holds data. BANKn_IN_USE follows the in-use rule of the specification. CHANGE_PENDING is high while a tile in an input buffer or in the pipeline carries a selection other than SELECT. ACTIVE_BANK and ACTIVE_SET name the loaded reducer tables. STALL is stall_q.
-- ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it.
-- BANK_CMD: writing it starts one access to word WORD of bank BANK. With WRITE = 1 the four BANK_DATA registers are written to that word; with WRITE = 0 the word is read into BANK_DATA. If the bank is in use the write ends with PSLVERR, the SRAM and BANK_DATA are unchanged, and BANK_CMD keeps the new value. Reading BANK_CMD returns the last value written.
+- ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it. A framing error in the same core cycle as the clear wins.
+- BANK_CMD: writing it starts one access to word WORD of bank BANK. With WRITE = 1 the four BANK_DATA registers are written to that word; with WRITE = 0 the word is read into BANK_DATA. If the bank is in use the write ends with PSLVERR, the SRAM and BANK_DATA are unchanged, and BANK_CMD keeps the new value. Reading BANK_CMD returns the last value written, with undefined bits zero. SELECT reads back its fields and VALID, other bits zero; VALID is ignored on write.
 
 Write rules: the byte strobes select the bytes written in BANK_DATA0 to BANK_DATA3 and in ERROR. A write to SELECT or BANK_CMD with apb_pstrb other than 1111 ends with PSLVERR and has no effect. A write to ID or STATUS, and any access to an offset not in the table, ends with PSLVERR. Any access to a core-side register while the core is in reset ends with PSLVERR. A read that ends with PSLVERR returns zero.
 
@@ -188,7 +188,7 @@ Concurrent requests
    * - core reset against an APB access in the crossing
      - the access ends with PSLVERR, or completes with its true data if the acknowledge was captured first; never with cleared data and no error
    * - APB reset against an access in the crossing
-     - a write takes effect completely or not at all; the APB side starts no new request until the core side's acknowledge has fallen
+     - a write takes effect completely or not at all; the APB side starts no new request until the core side's acknowledge has fallen. A transfer that the master holds across the reset is served again after it, which is harmless because every write is idempotent
    * - core reset and the output stream
      - out_valid is low from the first cycle of the internal reset; a tile that was leaving is cut and lost
    * - core reset and the input stream
