@@ -5,6 +5,9 @@
     "rtl/sru_sync.sv",
     "rtl/sru_clock_gate.sv",
     "rtl/sru_sram.sv",
+    "rtl/sru_adder.sv",
+    "rtl/sru_csa.sv",
+    "rtl/sru_csa_tree.sv",
     "rtl/sru_lane.sv",
     "rtl/sru_reducer.sv",
     "rtl/sru_sk_correct.sv",
@@ -20,16 +23,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sru_tb",
-    "files": ["tb/sru_tb.sv"],
-    "inc": ["tests/cases"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/sru_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -47,9 +74,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/sru_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "lane_cycles_per_coefficient", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["ASIC Design of a High-Speed Configurable RSA Coprocessor", "Reconfigurable Design and Implementation of RSA"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_coefficient",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ASIC Design of a High-Speed Configurable RSA Coprocessor",
+      "Reconfigurable Design and Implementation of RSA"
+    ]
+  }
 }

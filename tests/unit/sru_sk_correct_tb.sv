@@ -1,0 +1,272 @@
+module sru_sk_correct_tb;
+  import sru_pkg::*;
+
+  localparam int CYCLES = 100000;
+
+  logic clk = 1'b0;
+  logic rst;
+  logic stall;
+  logic scan_en;
+  logic [14:0][27:0] modulus;
+  logic [3:0] na;
+  logic mb_we;
+  logic mb_word;
+  logic [127:0] mb_data;
+  logic result_valid;
+  tag_t result_tag;
+  logic [27:0] result_value;
+  logic corr_issue;
+  logic [2:0] corr_index;
+  logic corr_parity;
+  logic [54:0] corr_product;
+  logic out_valid;
+  logic [2:0] out_index;
+  logic [27:0] out_value;
+
+  sru_sk_correct dut (
+    .clk(clk),
+    .rst(rst),
+    .stall(stall),
+    .scan_en(scan_en),
+    .modulus(modulus),
+    .na(na),
+    .mb_we(mb_we),
+    .mb_word(mb_word),
+    .mb_data(mb_data),
+    .result_valid(result_valid),
+    .result_tag(result_tag),
+    .result_value(result_value),
+    .corr_issue(corr_issue),
+    .corr_index(corr_index),
+    .corr_parity(corr_parity),
+    .corr_product(corr_product),
+    .out_valid(out_valid),
+    .out_index(out_index),
+    .out_value(out_value)
+  );
+
+  always #5 clk = ~clk;
+
+  // reference stores and pipeline
+  logic [27:0] mb_model [7];
+  logic [27:0] r_model [2][7];
+  logic r_current [2][7];
+  logic [26:0] magnitude_model [2];
+  logic negative_model [2];
+  logic issue_pending;
+  logic [54:0] issue_product;
+  logic [54:0] product_model;
+  logic expected_valid [3];
+  logic [2:0] expected_index [3];
+  logic [27:0] expected_value [3];
+
+  task automatic model_reset();
+    for (int i = 0; i < 7; i++) begin
+      mb_model[i] = '0;
+      r_model[0][i] = '0;
+      r_model[1][i] = '0;
+      r_current[0][i] = 1'b1;
+      r_current[1][i] = 1'b1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      magnitude_model[p] = '0;
+      negative_model[p] = 1'b0;
+    end
+    issue_pending = 1'b0;
+    issue_product = '0;
+    product_model = '0;
+    for (int k = 0; k < 3; k++) begin
+      expected_valid[k] = 1'b0;
+      expected_index[k] = '0;
+      expected_value[k] = '0;
+    end
+  endtask
+
+  function automatic logic [27:0] below(logic [27:0] limit);
+    int pick;
+    pick = $urandom_range(0, 7);
+    if (pick == 0)
+      return '0;
+    else if (pick == 1)
+      return limit - 1;
+    else
+      return 28'($urandom % 32'(limit));
+  endfunction
+
+  task automatic new_parameters();
+    for (int e = 0; e < 15; e++)
+      modulus[e] = {1'b1, 26'($urandom), 1'b1};
+    na = 4'($urandom_range(2, 8));
+    for (int i = 0; i < 7; i++) begin
+      r_current[0][i] = 1'b0;
+      r_current[1][i] = 1'b0;
+    end
+  endtask
+
+  int seed;
+  int passed;
+  int failed;
+  int outputs;
+  int products;
+  int resets;
+  int negatives;
+  int mb_pending;
+  logic [27:0] sk_modulus;
+  logic [27:0] half;
+  logic [27:0] q;
+  logic [27:0] r;
+  logic [63:0] corrected;
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    passed = 0;
+    failed = 0;
+    outputs = 0;
+    products = 0;
+    resets = 0;
+    negatives = 0;
+    mb_pending = 2;
+    scan_en = 1'b0;
+    rst = 1'b1;
+    stall = 1'b0;
+    new_parameters();
+    mb_we = 1'b0;
+    mb_word = 1'b0;
+    mb_data = '0;
+    result_valid = 1'b0;
+    result_tag = '0;
+    result_value = '0;
+    corr_issue = 1'b0;
+    corr_index = '0;
+    corr_parity = 1'b0;
+    model_reset();
+    repeat (3) @(negedge clk);
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(negedge clk);
+
+      // compare outputs with the reference
+      if (corr_product == product_model && out_valid == expected_valid[2]
+          && (!out_valid || (out_index == expected_index[2] && out_value == expected_value[2]))) begin
+        passed++;
+      end else begin
+        failed++;
+        if (failed <= 10)
+          $display("cycle %0d: product %h valid %b index %0d value %h, expected %h %b %0d %h", cycle, corr_product,
+                   out_valid, out_index, out_value, product_model, expected_valid[2], expected_index[2],
+                   expected_value[2]);
+      end
+
+      // a new parameter set now and then, while nothing is in flight
+      if ($urandom_range(0, 1999) == 0 && !expected_valid[1]) begin
+        new_parameters();
+        mb_pending = 2;
+      end
+      sk_modulus = modulus[na+6];
+      half = sk_modulus >> 1;
+
+      // next inputs, with garbage on every control while stalled
+      rst = ($urandom_range(0, 1999) == 0);
+      stall = ($urandom_range(0, 4) == 0);
+      mb_we = 1'b0;
+      mb_word = 1'($urandom);
+      mb_data = {$urandom, $urandom, $urandom, $urandom};
+      result_valid = ($urandom_range(0, 3) != 0);
+      result_tag.dest = dest_t'($urandom_range(0, 6));
+      result_tag.index = 3'($urandom_range(0, 6));
+      result_tag.parity = 1'($urandom);
+      result_value = 28'($urandom);
+      corr_issue = ($urandom_range(0, 2) == 0);
+      corr_index = 3'($urandom_range(0, 6));
+      corr_parity = 1'($urandom);
+
+      if (stall) begin
+        mb_we = 1'($urandom);
+        result_tag.dest = dest_t'($urandom);
+        result_tag.index = 3'($urandom);
+      end else if (mb_pending > 0) begin
+        mb_we = 1'b1;
+        mb_word = 1'(2 - mb_pending);
+        for (int e = 0; e < 4; e++) begin
+          if (4 * int'(mb_word) + e < 7)
+            mb_data[32*e+:28] = below(modulus[4*mb_word+e]);
+        end
+      end
+
+      // results in range for their destination, with the centering boundary often; an r entry
+      // older than the parameter set is written before it is corrected
+      if (result_tag.dest == DEST_P && !r_current[result_tag.parity][result_tag.index])
+        result_tag.dest = DEST_R;
+      if (result_tag.dest == DEST_ALPHA) begin
+        case ($urandom_range(0, 5))
+          0: result_value = half;
+          1: result_value = half + 1;
+          default: result_value = below(sk_modulus);
+        endcase
+      end else if (result_tag.dest == DEST_R || result_tag.dest == DEST_P) begin
+        result_value = below(modulus[result_tag.index]);
+        if (result_tag.dest == DEST_P && $urandom_range(0, 7) == 0)
+          result_value = r_model[result_tag.parity][result_tag.index];
+      end
+
+      if (rst) begin
+        model_reset();
+        mb_pending = 2;
+        resets++;
+      end else if (!stall) begin
+        // outputs of this edge, from the stores before its writes
+        expected_valid[2] = expected_valid[1];
+        expected_index[2] = expected_index[1];
+        expected_value[2] = expected_value[1];
+        if (issue_pending) begin
+          product_model = issue_product;
+          products++;
+        end
+        issue_pending = corr_issue;
+        if (corr_issue)
+          issue_product = 55'(64'(magnitude_model[corr_parity]) * 64'(mb_model[corr_index]));
+        expected_valid[1] = result_valid && result_tag.dest == DEST_P;
+        if (expected_valid[1]) begin
+          q = modulus[result_tag.index];
+          r = r_model[result_tag.parity][result_tag.index];
+          if (negative_model[result_tag.parity])
+            corrected = (64'(r) + 64'(result_value)) % 64'(q);
+          else
+            corrected = (64'(r) + 64'(q) - 64'(result_value)) % 64'(q);
+          expected_index[1] = result_tag.index;
+          expected_value[1] = 28'(corrected);
+          outputs++;
+        end
+
+        // store writes
+        if (mb_we) begin
+          for (int e = 0; e < 4; e++) begin
+            if (4 * int'(mb_word) + e < 7)
+              mb_model[4*mb_word+e] = mb_data[32*e+:28];
+          end
+          mb_pending--;
+        end
+        if (result_valid && result_tag.dest == DEST_R) begin
+          r_model[result_tag.parity][result_tag.index] = result_value;
+          r_current[result_tag.parity][result_tag.index] = 1'b1;
+        end
+        if (result_valid && result_tag.dest == DEST_ALPHA) begin
+          negative_model[result_tag.parity] = result_value > half;
+          magnitude_model[result_tag.parity] = 27'(result_value > half ? sk_modulus - result_value : result_value);
+          if (result_value > half)
+            negatives++;
+        end
+      end
+    end
+
+    $display("sru_sk_correct: %0d outputs, %0d products, %0d negative alpha writes, %0d resets", outputs, products,
+             negatives, resets);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "sru_sk_correct bench failed");
+    $finish;
+  end
+
+endmodule
