@@ -65,14 +65,21 @@ module sru_reducer
   end
 
   logic [7:1] stage_clk;
+  logic [7:1] stage_enable;
+
+  assign stage_enable = {valid[6:1], in_valid};
 
   for (genvar k = 1; k <= 7; k++) begin : g_stage_gate
+    logic gclk;
+
     sru_clock_gate u_stage_gate (
       .clk(clk),
-      .enable(rst || (!stall && (k == 1 ? in_valid : valid[k-1]))),
+      .enable(rst || (!stall && stage_enable[k])),
       .scan_en(scan_en),
-      .gclk(stage_clk[k])
+      .gclk(gclk)
     );
+
+    assign stage_clk[k] = gclk;
   end
 
   // 1: operand select

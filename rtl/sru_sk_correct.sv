@@ -22,6 +22,12 @@ module sru_sk_correct
   output logic [27:0]       out_value
 );
 
+  logic result_parity;
+  logic [2:0] result_index;
+
+  assign result_parity = result_tag.parity;
+  assign result_index = result_tag.index;
+
   // [B]_q table
   logic [6:0][27:0] mb;
 
@@ -60,7 +66,26 @@ module sru_sk_correct
   logic [1:0] k_negative;
 
   assign alpha_write = !stall && result_valid && result_tag.dest == DEST_ALPHA;
-  assign sk_modulus = modulus[4'(na + 4'd6)];
+
+  // m_sk only changes with a table reload, long before the next alpha, so a registered copy
+  // keeps the entry select out of the centering path
+  logic sk_clk;
+
+  sru_clock_gate u_sk_gate (
+    .clk(clk),
+    .enable(rst || !stall),
+    .scan_en(scan_en),
+    .gclk(sk_clk)
+  );
+
+  always_ff @(posedge sk_clk) begin
+    if (rst) begin
+      sk_modulus <= '0;
+    end else begin
+      sk_modulus <= modulus[4'(na + 4'd6)];
+    end
+  end
+
   assign alpha_negative = result_value > {1'b0, sk_modulus[27:1]};
 
   // m_sk - alpha is below 2^27 whenever it is used
@@ -80,7 +105,7 @@ module sru_sk_correct
 
     sru_clock_gate u_alpha_gate (
       .clk(clk),
-      .enable(rst || (alpha_write && result_tag.parity == 1'(p))),
+      .enable(rst || (alpha_write && result_parity == 1'(p))),
       .scan_en(scan_en),
       .gclk(alpha_clk)
     );
@@ -101,7 +126,7 @@ module sru_sk_correct
 
   // r store
   logic r_write;
-  logic [1:0][6:0][27:0] r_store;
+  logic [6:0][27:0] r_store [2];
 
   assign r_write = !stall && result_valid && result_tag.dest == DEST_R;
 
@@ -112,7 +137,7 @@ module sru_sk_correct
 
       sru_clock_gate u_r_gate (
         .clk(clk),
-        .enable(rst || (r_write && result_tag.parity == 1'(p) && result_tag.index == 3'(i))),
+        .enable(rst || (r_write && result_parity == 1'(p) && result_index == 3'(i))),
         .scan_en(scan_en),
         .gclk(r_clk)
       );
@@ -165,7 +190,7 @@ module sru_sk_correct
     );
   end
 
-  // one level more on the aligned group rows
+  // groups aligned, one more compressor level
   logic [5:0][54:0] aligned;
   logic [3:0][54:0] partial;
 
@@ -253,6 +278,7 @@ module sru_sk_correct
   logic correct_valid_q;
   logic correct_clk;
   logic correct_negative;
+  logic [27:0] correct_r;
   logic [27:0] correct_modulus;
   logic [28:0] first_sum;
   logic [28:0] first_sum_q;
@@ -261,13 +287,14 @@ module sru_sk_correct
   logic [2:0] correct_index_q;
 
   assign correct_take = result_valid && result_tag.dest == DEST_P;
-  assign correct_negative = k_negative[result_tag.parity];
-  assign correct_modulus = modulus[result_tag.index];
+  assign correct_negative = k_negative[result_parity];
+  assign correct_r = r_store[result_parity][result_index];
+  assign correct_modulus = modulus[result_index];
 
   sru_adder #(
     .WIDTH(29)
   ) u_first_adder (
-    .a({1'b0, r_store[result_tag.parity][result_tag.index]}),
+    .a({1'b0, correct_r}),
     .b(correct_negative ? {1'b0, result_value} : ~{1'b0, result_value}),
     .carry_in(!correct_negative),
     .sum(first_sum)
@@ -290,7 +317,7 @@ module sru_sk_correct
       first_sum_q <= first_sum;
       correct_modulus_q <= correct_negative ? ~{1'b0, correct_modulus} : {1'b0, correct_modulus};
       correct_negative_q <= correct_negative;
-      correct_index_q <= result_tag.index;
+      correct_index_q <= result_index;
     end
   end
 

@@ -111,6 +111,7 @@ module sru_sk_correct_tb;
   int resets;
   int negatives;
   int mb_pending;
+  int settle;
   logic [27:0] sk_modulus;
   logic [27:0] half;
   logic [27:0] q;
@@ -128,6 +129,7 @@ module sru_sk_correct_tb;
     resets = 0;
     negatives = 0;
     mb_pending = 2;
+    settle = 0;
     scan_en = 1'b0;
     rst = 1'b1;
     stall = 1'b0;
@@ -163,6 +165,7 @@ module sru_sk_correct_tb;
       if ($urandom_range(0, 1999) == 0 && !expected_valid[1]) begin
         new_parameters();
         mb_pending = 2;
+        settle = 2;
       end
       sk_modulus = modulus[na+6];
       half = sk_modulus >> 1;
@@ -195,10 +198,13 @@ module sru_sk_correct_tb;
         end
       end
 
-      // results in range for their destination, with the centering boundary often; an r entry
-      // older than the parameter set is written before it is corrected
+      // results in range for their destination, often at the centering boundary. An r entry older
+      // than the parameter set is rewritten before it is corrected, and alpha waits two cycles after
+      // a reset or a new set, as the copy of m_sk does.
       if (result_tag.dest == DEST_P && !r_current[result_tag.parity][result_tag.index])
         result_tag.dest = DEST_R;
+      if (result_tag.dest == DEST_ALPHA && settle > 0)
+        result_tag.dest = DEST_NONE;
       if (result_tag.dest == DEST_ALPHA) begin
         case ($urandom_range(0, 5))
           0: result_value = half;
@@ -214,8 +220,12 @@ module sru_sk_correct_tb;
       if (rst) begin
         model_reset();
         mb_pending = 2;
+        settle = 2;
         resets++;
       end else if (!stall) begin
+        if (settle > 0)
+          settle--;
+
         // outputs of this edge, from the stores before its writes
         expected_valid[2] = expected_valid[1];
         expected_index[2] = expected_index[1];
