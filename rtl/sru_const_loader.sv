@@ -62,6 +62,7 @@ module sru_const_loader (
   logic              access_cycle;
   logic              capture_cycle;
   logic              capture_read;
+  logic [31:0]       strobe_mask;
 
   // request decode
   assign hit_select = req_addr == 10'd1;
@@ -151,16 +152,15 @@ module sru_const_loader (
   end
 
   // bank data
+  assign strobe_mask = {{8{req_strb[3]}}, {8{req_strb[2]}}, {8{req_strb[1]}}, {8{req_strb[0]}}};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_data <= '0;
     end else if (capture_read) begin
       bank_data <= command_bank ? bank1_rdata : bank0_rdata;
     end else if (req_valid && req_write && hit_data) begin
-      for (int b = 0; b < 4; b++) begin
-        if (req_strb[b])
-          bank_data[req_addr[1:0]][8*b +: 8] <= req_wdata[8*b +: 8];
-      end
+      bank_data[req_addr[1:0]] <= (bank_data[req_addr[1:0]] & ~strobe_mask) | (req_wdata & strobe_mask);
     end
   end
 
