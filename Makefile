@@ -1,0 +1,178 @@
+THREADS ?= 8
+DESIGN_JSON ?= design.json
+BUILD ?= build/sru
+PYTHON ?= python3
+SDC ?= constraints/func.sdc
+CLOCK_PS ?= 1000
+# LANES = 3 synthesizes a copy of the package with that lane count, in its own folder
+LANES ?=
+
+ifneq ($(LANES),)
+BUILD := $(BUILD)/lanes$(LANES)
+endif
+
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+PACKAGE := $(firstword $(filter %_pkg.sv,$(RTL)))
+ifneq ($(LANES),)
+RTL_FILES := $(patsubst $(PACKAGE),$(BUILD)/$(notdir $(PACKAGE)),$(RTL))
+else
+RTL_FILES := $(RTL)
+endif
+
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+COMMON = flow/config.tcl flow/common.tcl
+LOGS = $(BUILD)/logs
+HASHES = $(BUILD)/hashes
+
+export BUILD TOP SDC CLOCK_PS THREADS
+export RTL_FILES
+
+.PHONY: all synth floorplan pdn scan gpl stitch place check check-fails clean FORCE \
+  model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci
+.DELETE_ON_ERROR:
+
+all: place check
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+scan: $(BUILD)/3_scan.odb
+gpl: $(BUILD)/3_gpl.odb
+stitch: $(BUILD)/3_stitch.odb
+place: $(BUILD)/3_place.odb
+
+# A stage's hash covers every file that it reads and the settings that it is given. The file is
+# rewritten only when the hash changes, so a stage reruns on content, not on dates.
+define content
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# each stage logs to logs/STAGE.log and appends its runtime to logs/runtimes.txt
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
+endef
+
+$(HASHES)/synth: FORCE
+	$(call content,$(DESIGN_JSON) $(RTL) flow/synth.tcl $(COMMON),$(TOP) $(CLOCK_PS) $(LANES))
+
+$(BUILD)/1_synth.v: $(HASHES)/synth
+	@mkdir -p $(BUILD)
+ifneq ($(LANES),)
+	sed -E 's/(localparam[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*)[0-9]+;/\1$(LANES);/' $(PACKAGE) > $(BUILD)/$(notdir $(PACKAGE))
+	grep -Eq 'LANES[[:space:]]*=[[:space:]]*$(LANES);' $(BUILD)/$(notdir $(PACKAGE))
+endif
+	$(call run,synth,yosys -c flow/synth.tcl)
+	@grep -E '^ +[0-9]+ +[-0-9.E+]+ +cells$$' $(BUILD)/1_synth_cells.rpt
+
+$(HASHES)/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call content,$< flow/floorplan.tcl $(COMMON) $(SDC),$(TOP))
+
+$(BUILD)/2_floorplan.odb: $(HASHES)/floorplan
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	@grep '^floorplan:' $(LOGS)/floorplan.log
+
+$(HASHES)/pdn: $(BUILD)/2_floorplan.odb FORCE
+	$(call content,$< flow/pdn.tcl $(COMMON),)
+
+$(BUILD)/2_pdn.odb: $(HASHES)/pdn
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(HASHES)/scan: $(BUILD)/2_pdn.odb FORCE
+	$(call content,$< flow/scan.tcl $(COMMON),)
+
+$(BUILD)/3_scan.odb: $(HASHES)/scan
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+	@grep '^scan:' $(LOGS)/scan.log
+
+$(HASHES)/gpl: $(BUILD)/3_scan.odb FORCE
+	$(call content,$< flow/gpl.tcl $(COMMON) $(SDC),)
+
+$(BUILD)/3_gpl.odb: $(HASHES)/gpl
+	$(call run,gpl,$(OPENROAD) flow/gpl.tcl)
+
+$(HASHES)/stitch: $(BUILD)/3_gpl.odb FORCE
+	$(call content,$< flow/stitch.tcl $(COMMON),)
+
+$(BUILD)/3_stitch.odb: $(HASHES)/stitch
+	$(call run,stitch,$(OPENROAD) flow/stitch.tcl)
+	@grep '^stitch: core' $(LOGS)/stitch.log
+
+$(HASHES)/place: $(BUILD)/3_stitch.odb FORCE
+	$(call content,$< flow/place.tcl $(COMMON) $(SDC),)
+
+$(BUILD)/3_place.odb: $(HASHES)/place
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+	@cat $(BUILD)/3_place.metrics
+
+# floorplan and scan targets on the placed database
+check: $(BUILD)/3_place.odb
+	openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/scan_chains.tsv
+
+# the check must reject a database with one macro moved and flipped
+check-fails: $(BUILD)/3_place.odb
+	@rm -rf $(BUILD)/check-fails && mkdir -p $(BUILD)/check-fails
+	BAD=$(BUILD)/check-fails/3_place.odb $(OPENROAD) flow/spoil_macro.tcl > $(BUILD)/check-fails/spoil.log 2>&1
+	@if openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/check-fails/3_place.odb \
+	    $(BUILD)/scan_chains.tsv > $(BUILD)/check-fails/check.log 2>&1; then \
+	  echo "check-fails: the check passed a spoiled database"; exit 1; \
+	fi
+	@grep -q 'FAIL.*u_cbank0' $(BUILD)/check-fails/check.log || { cat $(BUILD)/check-fails/check.log; exit 1; }
+	@grep 'FAIL' $(BUILD)/check-fails/check.log
+	@echo "check-fails: the spoiled database was rejected"
+
+# project checks
+SIGNOFF_CONFIG = signoff/sru.toml
+SIGNOFF_OUT = build/signoff
+
+model-test:
+	$(PYTHON) model/test_sru_model.py
+
+unit-test:
+	bash tests/unit/run.sh
+	bash tests/unit/run_apb.sh
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+stall-check: $(BUILD)/1_synth.v
+	$(PYTHON) flow/stall_check.py
+
+# the stall check must reject a netlist in which one reducer clock gate no longer sees stall_q
+stall-check-fails: $(BUILD)/1_synth.v
+	@if $(PYTHON) flow/stall_check.py --report build/checks/stall/cut_report.txt --work build/checks/stall/cut \
+	    --cut-gate 'u_reducer.g_stage_gate[3]' > build/checks/stall-cut.log 2>&1; then \
+	  echo "stall-check-fails: the check passed a cut enable"; exit 1; \
+	fi
+	@echo "stall-check-fails: the cut enable was rejected"
+
+scan-check: $(BUILD)/3_place.odb
+	bash tests/scan/run.sh $(BUILD)/3_place.odb
+
+early: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb -j $(THREADS)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+
+# CI: the function checks of the sign-off command beside the flow through placement
+ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) model-test unit-test fourstate
+	$(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) place check check-fails early stall-check stall-check-fails scan-check THREADS=8 || flow_failed=1; \
+	wait $$function_job || function_failed=1; \
+	tail -n 12 $(SIGNOFF_OUT)/function.log; \
+	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
+	echo "ci: passed"
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

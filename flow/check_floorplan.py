@@ -1,0 +1,293 @@
+import csv
+import fnmatch
+import re
+import subprocess
+import sys
+
+import odb
+
+SETTINGS = [
+    "target_utilization", "aspect_ratio", "nominal_core_width", "macro_pairs", "macro_halo",
+    "min_row_width", "signal_layers", "clock_layers", "west_ports", "east_ports", "south_ports",
+    "scan_chains", "core_chains", "chain_balance", "async_ports", "clock_ports",
+]
+
+# zone of each macro pair on the nominal 197 um core, west edge to east edge
+PAIR_ZONES = {"u_ibuf0": (22.0, 56.0), "u_cbank0": (80.0, 114.0), "u_obuf0": (146.0, 180.0)}
+UTILIZATION = 0.54
+ASPECT = 1.5
+GAP = 14.0
+CHAINS = 16
+BALANCE = 0.05
+SIGNAL_LAYERS = ("M2", "M7")
+
+failures = []
+passes = []
+
+
+def judge(ok, text):
+    (passes if ok else failures).append(text)
+    print(("PASS " if ok else "FAIL ") + text)
+
+
+def settings():
+    script = "source flow/config.tcl\n" + "".join(
+        f'puts "{name}\\t[string map {{"\\n" " "}} [set {name}]]"\n' for name in SETTINGS)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    values = {}
+    for line in result.stdout.splitlines():
+        name, value = line.split("\t", 1)
+        values[name] = value
+    missing = [name for name in SETTINGS if name not in values]
+    if missing:
+        raise SystemExit(f"FAIL settings missing from flow/config.tcl: {missing}")
+    return values
+
+
+def tcl_list(text):
+    return re.findall(r"\{([^{}]*)\}|(\S+)", text)
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    db = odb.read_db(db, path)
+    if db is None or db.getChip() is None:
+        raise SystemExit(f"FAIL cannot read {path}")
+    return db, db.getChip().getBlock()
+
+
+def is_cell(master):
+    return not master.isBlock() and master.getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
+
+
+def check_outline(block, dbu, config):
+    die = block.getDieArea()
+    width = die.dx() / dbu
+    height = die.dy() / dbu
+    judge(abs(float(config["aspect_ratio"]) - ASPECT) < 1e-9, f"aspect setting {config['aspect_ratio']}")
+    judge(abs(width / height - ASPECT) <= 0.01 and width > height,
+          f"outline {width:.2f} x {height:.2f} um, ratio {width / height:.3f}, long side west to east")
+
+
+def check_utilization(path, config):
+    db, block = load(path)
+    dbu = block.getDefUnits()
+    core = block.getCoreArea()
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_cell(master):
+            area += master.getWidth() * master.getHeight()
+    utilization = area / (core.dx() * core.dy())
+    judge(abs(float(config["target_utilization"]) - UTILIZATION) < 1e-9,
+          f"utilization setting {config['target_utilization']}")
+    judge(abs(utilization - UTILIZATION) <= 0.01,
+          f"utilization at floorplan {100 * utilization:.1f}% (cells and macros over the core)")
+
+
+def check_macros(block, dbu, config):
+    core = block.getCoreArea()
+    scale = core.dx() / dbu / float(config["nominal_core_width"])
+    macros = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
+    judge(len(macros) == 6, f"{len(macros)} macros")
+    pairs = [tcl_list(item[0])[0:3] for item in tcl_list(config["macro_pairs"])]
+    pairs = [[a or b for a, b in pair] for pair in pairs]
+    found = {}
+    for west, east, _ in pairs:
+        for name in (west, east):
+            match = [inst for full, inst in macros.items() if re.search(rf"(^|[./]){name}[./]u_ram$", full)]
+            judge(len(match) == 1, f"macro {name} found once")
+            if match:
+                found[name] = match[0]
+    order = []
+    for west, east, _ in pairs:
+        if west not in found or east not in found:
+            continue
+        a, b = found[west], found[east]
+        box_a, box_b = a.getBBox(), b.getBBox()
+        judge(a.getOrient() == "R0", f"{west} orientation {a.getOrient()} (pins west)")
+        judge(b.getOrient() == "MY", f"{east} orientation {b.getOrient()} (pins east)")
+        for name, box in ((west, box_a), (east, box_b)):
+            judge(box.yMax() == core.yMax(), f"{name} flush with the north edge ({(core.yMax() - box.yMax()) / dbu:.3f} um)")
+        judge(box_a.xMax() == box_b.xMin(), f"{west} and {east} back to back")
+        zone = PAIR_ZONES.get(west)
+        judge(zone is not None, f"{west} has a zone")
+        if zone:
+            start = (box_a.xMin() - core.xMin()) / dbu / scale
+            end = (box_b.xMax() - core.xMin()) / dbu / scale
+            judge(zone[0] - 2.0 <= start and end <= zone[1] + 2.0,
+                  f"{west}/{east} span {start:.1f} to {end:.1f} um of the nominal core, zone {zone[0]:.0f} to {zone[1]:.0f}")
+        order.append(box_a.xMin())
+        for inst in (a, b):
+            judge(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{inst.getName()} fixed ({inst.getPlacementStatus()})")
+    judge(order == sorted(order), "pairs run west to east: input buffers, constant banks, output buffers")
+    return list(macros.values())
+
+
+def overlaps(box, x1, y1, x2, y2):
+    return box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax()
+
+
+def check_keepouts(block, dbu, config, macros):
+    core = block.getCoreArea()
+    halo_x, halo_y = (round(float(value) * dbu) for value in config["macro_halo"].split())
+    judge(float(config["min_row_width"]) >= GAP, f"narrow gap setting {config['min_row_width']} um")
+    zones = []
+    for inst in macros:
+        box = inst.getBBox()
+        zones.append((inst.getName(), box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y))
+    edges = sorted({core.xMin(), core.xMax()} | {i.getBBox().xMin() for i in macros} | {i.getBBox().xMax() for i in macros})
+    low = min(i.getBBox().yMin() for i in macros)
+    for left, right in zip(edges, edges[1:]):
+        if 0 < right - left < GAP * dbu:
+            zones.append((f"gap {left / dbu:.1f}-{right / dbu:.1f} um", left, low - halo_y, right, core.yMax()))
+    bad_rows = [row.getName() for row in block.getRows()
+                if any(overlaps(row.getBBox(), *zone[1:]) for zone in zones)]
+    judge(not bad_rows, f"no row inside a macro halo or a narrow gap ({len(bad_rows)} found)")
+    bad_cells = [inst.getName() for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and inst.getPlacementStatus() != "NONE"
+                 and any(overlaps(inst.getBBox(), *zone[1:]) for zone in zones)]
+    judge(not bad_cells, f"no cell inside a keep-out ({len(bad_cells)} found{': ' + ', '.join(bad_cells[:5]) if bad_cells else ''})")
+    short = [row.getName() for row in block.getRows() if row.getBBox().dx() < GAP * dbu]
+    judge(not short, f"no row shorter than {GAP:.0f} um ({len(short)} found)")
+
+
+def check_pins(block, dbu, config):
+    die = block.getDieArea()
+    sides = [("west", config["west_ports"].split(), lambda b: b.xMin() == die.xMin()),
+             ("east", config["east_ports"].split(), lambda b: b.xMax() == die.xMax()),
+             ("south", config["south_ports"].split(), lambda b: b.yMin() == die.yMin())]
+    for side, patterns, on_edge in sides:
+        terms = [t for t in block.getBTerms() if any(fnmatch.fnmatchcase(t.getName(), p) for p in patterns)]
+        wrong = [t.getName() for t in terms
+                 if not t.getBPins() or not all(on_edge(pin.getBBox()) for pin in t.getBPins())]
+        judge(terms and not wrong, f"{len(terms)} {side} pins on the {side} edge ({len(wrong)} elsewhere{': ' + ', '.join(wrong[:5]) if wrong else ''})")
+    clock = block.findBTerm("core_clk")
+    box = clock.getBPins()[0].getBBox() if clock and clock.getBPins() else None
+    near = box is not None and (box.yMin() == die.yMin() or box.xMin() == die.xMin()) \
+        and box.xMin() - die.xMin() < 10 * dbu and box.yMin() - die.yMin() < 10 * dbu
+    judge(near, "core_clk at the southwest corner")
+    unplaced = [t.getName() for t in block.getBTerms()
+                if t.getSigType() not in ("POWER", "GROUND") and not t.getBPins()]
+    judge(not unplaced, f"every signal port placed ({len(unplaced)} not)")
+    layers = {box.getTechLayer().getName() for t in block.getBTerms() if t.getSigType() not in ("POWER", "GROUND")
+              for pin in t.getBPins() for box in pin.getBoxes()}
+    judge(layers <= {"M2", "M3", "M4", "M5", "M6", "M7"}, f"signal pins on {sorted(layers)}")
+    supply = {box.getTechLayer().getName() for t in block.getBTerms() if t.getSigType() in ("POWER", "GROUND")
+              for pin in t.getBPins() for box in pin.getBoxes()}
+    judge(supply == {"M9"}, f"supply pins on {sorted(supply)}")
+
+
+def check_layers(block, config):
+    tech = block.getDataBase().getTech()
+    judge(config["signal_layers"] == "-".join(SIGNAL_LAYERS), f"signal layers {config['signal_layers']}")
+    low, high = config["clock_layers"].split("-")
+    numbers = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers() if layer.getRoutingLevel()}
+    judge(numbers[SIGNAL_LAYERS[0]] <= numbers[low] <= numbers[high] <= numbers[SIGNAL_LAYERS[1]],
+          f"clock layers {config['clock_layers']}")
+    top = block.getMaxRoutingLayer()
+    bottom = block.getMinRoutingLayer()
+    judge((bottom, top) == (numbers[SIGNAL_LAYERS[0]], numbers[SIGNAL_LAYERS[1]]),
+          f"database routing layers {bottom} to {top}")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def source(net):
+    while net is not None:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return ("port", bterm.getName())
+        iterm = driver(net)
+        if iterm is None:
+            return (None, None)
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|INV|HB|CKINV)", master):
+            net = inst.findITerm("A").getNet()
+        else:
+            return ("inst", inst.getName())
+    return (None, None)
+
+
+def check_chains(block, path, config):
+    judge(int(config["scan_chains"]) == CHAINS and int(config["core_chains"]) == CHAINS - 1,
+          f"chain settings {config['scan_chains']} and {config['core_chains']}")
+    judge(float(config["chain_balance"]) <= BALANCE, f"balance setting {config['chain_balance']}")
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    chains = {}
+    for row in rows:
+        chains.setdefault(int(row["chain"]), []).append(row["instance"])
+    judge(sorted(chains) == list(range(CHAINS)), f"{len(chains)} chains recorded")
+    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
+    judge(not plain, f"every flop is a scan flop ({len(plain)} plain)")
+    listed = [name for chain in chains.values() for name in chain]
+    judge(sorted(listed) == sorted(flops), f"{len(listed)} chain entries for {len(flops)} scan flops, each once")
+    clock_ports = config["clock_ports"].split()
+    domain = {}
+    for name, inst in flops.items():
+        kind, root = source(inst.findITerm("CLK").getNet())
+        domain[name] = root if kind == "port" and root in clock_ports else None
+    async_ports = config["async_ports"].split()
+    sizes = []
+    for k in range(CHAINS):
+        chain = [flops[name] for name in chains.get(k, []) if name in flops]
+        if not chain:
+            judge(False, f"chain {k} is empty")
+            continue
+        clocks = {domain[inst.getName()] for inst in chain}
+        want = "apb_clk" if k == CHAINS - 1 else "core_clk"
+        judge(clocks == {want}, f"chain {k}: {len(chain)} flops, all on {want}")
+        if k < CHAINS - 1:
+            sizes.append(len(chain))
+        # repair may have buffered any of these nets, so each is traced back to its source
+        previous = ("port", f"scan_in[{k}]")
+        broken = 0
+        for inst in chain:
+            if source(inst.findITerm("SI").getNet()) != previous or \
+                    source(inst.findITerm("SE").getNet()) != ("port", "scan_en"):
+                broken += 1
+            previous = ("inst", inst.getName())
+        port = block.findBTerm(f"scan_out[{k}]")
+        kind, gate = source(port.getNet()) if port else (None, None)
+        gate = block.findInst(gate) if kind == "inst" else None
+        gated = gate is not None and gate.getMaster().getName().startswith("AND2") and \
+            sorted([source(gate.findITerm("A").getNet()), source(gate.findITerm("B").getNet())]) == \
+            sorted([previous, ("port", "scan_en")])
+        kind, origin = source(chain[-1].findITerm("D").getNet())
+        first = (kind == "port" and origin in async_ports) or (
+            kind == "inst" and origin in domain and domain[origin] != domain[chain[-1].getName()])
+        judge(not first, f"chain {k} does not end on a first synchronizer stage")
+    if sizes:
+        spread = (max(sizes) - min(sizes)) / max(sizes)
+        judge(spread <= BALANCE, f"core chains {min(sizes)} to {max(sizes)} flops, spread {100 * spread:.1f}%")
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb CHAINS.tsv")
+    floorplan, placed, chains = sys.argv[1:]
+    config = settings()
+    check_utilization(floorplan, config)
+    db, block = load(placed)
+    dbu = block.getDefUnits()
+    check_outline(block, dbu, config)
+    macros = check_macros(block, dbu, config)
+    check_keepouts(block, dbu, config, macros)
+    check_pins(block, dbu, config)
+    check_layers(block, config)
+    check_chains(block, chains, config)
+    print(f"{len(passes)} passed, {len(failures)} failed")
+    sys.exit(1 if failures else 0)
+
+
+main()

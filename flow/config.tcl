@@ -1,0 +1,69 @@
+# kit
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $kit_dir/lib/NLDM
+set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeram_256x128
+set macro_lef $kit_dir/lef/$macro_master.lef
+set macro_lib $lib_dir/$macro_master.lib
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+# DFFHQx4 has no scan twin, and the thin xp cells crowd pin access. Scan flops and clock gates
+# come only from the RTL and the scan step.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DH* DL*}
+
+# floorplan
+set target_utilization 0.54
+set aspect_ratio 1.5
+set row_height 0.27
+set site_width 0.054
+set core_margin 2.16
+set nominal_core_width 197.0
+set macro_pairs {
+  {u_ibuf0 u_ibuf1 22.0}
+  {u_cbank0 u_cbank1 80.0}
+  {u_obuf0 u_obuf1 146.0}
+}
+# keep-out round each macro, x then y; only the pin edges face cells in x
+set macro_halo {4.0 2.0}
+set min_row_width 14.0
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_pin_offset 3.0
+set west_ports {in_*}
+set east_ports {out_*}
+set south_ports {apb_* scan_* core_rst_n}
+
+# power grid
+set rail_width 0.018
+set strap_pitch 10.8
+set m5_strap {0.12 0.072}
+set m6_strap {0.288 0.096}
+set m7_strap {0.544 0.2}
+set m8_strap {1.6 0.4}
+set m9_strap {1.6 0.4}
+set top_strap_pitch 21.6
+set macro_strap_pitch 2.16
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_chains 16
+set core_chains 15
+set chain_balance 0.05
+set scan_gate_master AND2x2_ASAP7_75t_L
+set async_ports {core_rst_n apb_rst_n}
+set clock_ports {core_clk apb_clk}
+
+# placement
+set place_density 0.62
+set setup_margin 0
