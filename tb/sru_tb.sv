@@ -27,6 +27,7 @@ module sru_tb;
   localparam int BANK0_IN_USE = 1;
   localparam int BANK1_IN_USE = 2;
   localparam int CHANGE_PENDING = 3;
+  localparam int ACTIVE_BANK = 4;
   localparam int STALL = 7;
 
   // parameter sets and streams of the model
@@ -66,6 +67,8 @@ module sru_tb;
 
   string set_name [SETS] = '{"max", "min", "mid", "alt", "alt2"};
   string stream_name [STREAMS] = '{"max_rand", "max_bfv", "max_edge", "min_rand", "mid_rand", "alt_rand", "alt2_rand"};
+  string stream_set_name [STREAMS] = '{STREAM_MAX_RAND_SET, STREAM_MAX_BFV_SET, STREAM_MAX_EDGE_SET, STREAM_MIN_RAND_SET,
+                                       STREAM_MID_RAND_SET, STREAM_ALT_RAND_SET, STREAM_ALT2_RAND_SET};
 
   typedef struct {
     int stream;
@@ -144,7 +147,9 @@ module sru_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // apb_clk starts 0.3 core periods late, so no edge of it meets an edge of core_clk
+  // apb_clk starts 0.3 core periods late, so no edge of it meets an edge of core_clk.
+  // every input of the dut changes on a falling edge, because verilator lets the design see
+  // a bench assignment made at a rising edge in that same edge
   initial begin
     #(0.3 * core_period);
     forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
@@ -222,6 +227,10 @@ module sru_tb;
     return (32'(write) << 16) | (32'(bank) << 8) | 32'(word & 255);
   endfunction
 
+  function automatic logic [31:0] status_bit(int index);
+    return 32'h1 << index;
+  endfunction
+
   function automatic logic [31:0] idle_status(int bank, int slot);
     return (32'(1) << (1 + bank)) | (32'(bank) << 4) | (32'(slot) << 5);
   endfunction
@@ -250,8 +259,6 @@ module sru_tb;
   endfunction
 
   task automatic load_vectors();
-    string stream_set_name [STREAMS] = '{STREAM_MAX_RAND_SET, STREAM_MAX_BFV_SET, STREAM_MAX_EDGE_SET, STREAM_MIN_RAND_SET,
-                                         STREAM_MID_RAND_SET, STREAM_ALT_RAND_SET, STREAM_ALT2_RAND_SET};
     int in_offset = 0;
     int out_offset = 0;
     for (int set = 0; set < SETS; set++)
@@ -408,7 +415,7 @@ module sru_tb;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = write ? wdata : 32'h0;
+    apb_pwdata = write ? wdata : random32();
     apb_pstrb = write ? strobe : 4'h0;
     @(negedge apb_clk);
     apb_penable = 1;
@@ -723,10 +730,10 @@ module sru_tb;
     while (tile_done_cycle.size() < tiles) begin
       if (!long_stop_done && tile_done_cycle.size() >= 2) begin
         // long enough for both output buffers to fill and the pipeline to stall
-        hold_out_ready(0, 9000);
+        hold_out_ready(0, 3 * TILE * FRAME_CYCLES);
         apb_read(STATUS, status, error);
         if (error || !status[STALL] || !status[BUSY])
-          fail($sformatf("STATUS %h after 9000 cycles with out_ready low, expected BUSY and STALL", status));
+          fail($sformatf("STATUS %h after %0d cycles with out_ready low, expected BUSY and STALL", status, 3 * TILE * FRAME_CYCLES));
         long_stop_done = 1;
       end else begin
         int pick = random_range(0, 99);
@@ -761,7 +768,7 @@ module sru_tb;
     load_set(0, 0, MID);
     send_stream(MID_RAND, 0, 1, 0, 0);
     repeat (100) @(posedge core_clk);
-    read_expect(STATUS, 32'h1, 32'h81, "while the only tile is computed");
+    read_expect(STATUS, status_bit(BUSY), status_bit(BUSY) | status_bit(STALL), "while the only tile is computed");
     wait_drained(6 * TILE * FRAME_CYCLES);
     read_expect(STATUS, idle_status(0, 0), 32'hFFFF_FFFF, "after the only tile");
     repeat (2000) @(posedge core_clk);
@@ -785,6 +792,10 @@ module sru_tb;
     wait_drained(20000);
     if (tile_done_cycle.size() != tiles.size())
       fail($sformatf("%0d tiles came out of %0d", tile_done_cycle.size(), tiles.size()));
+    else
+      $display("sru_tb: a change of set costs %0d cycles from min to max and %0d from max to min",
+               tile_done_cycle[2] - tile_done_cycle[1] - TILE * FRAME_CYCLES - 16 * (SET_NQ[MAX] - SET_NQ[MIN]),
+               tile_done_cycle[4] - tile_done_cycle[3] - TILE * FRAME_CYCLES - 16 * (SET_NQ[MIN] - SET_NQ[MAX]));
     read_expect(STATUS, idle_status(1, 2), 32'hFFFF_FFFF, "after the min and max tiles");
   endtask
 
@@ -799,6 +810,8 @@ module sru_tb;
     join_none
   endtask
 
+  // tables stay at module level, since verilator loses the initial value of an automatic array
+  // once its task has waited
   localparam int MIX_STREAM [4] = '{MAX_RAND, ALT_RAND, ALT2_RAND, MAX_RAND};
   localparam int MIX_BANK [4] = '{0, 0, 1, 1};
   localparam int MIX_SLOT [4] = '{0, 1, 0, 2};
@@ -852,8 +865,8 @@ module sru_tb;
     for (int j = 0; j < 4; j++)
       read_expect(BANK_DATA + 12'(4 * j), bank_data[j], 32'hFFFF_FFFF, "after rejected bank commands");
     apb_read(STATUS, status, error);
-    if (error || status[3:0] != 4'hF)
-      fail($sformatf("STATUS %h with a queued tile on bank 1 and SELECT on bank 0, expected bits 3:0 set", status));
+    if (error || !status[BUSY] || !status[BANK0_IN_USE] || !status[BANK1_IN_USE] || !status[CHANGE_PENDING])
+      fail($sformatf("STATUS %h with a queued tile on bank 1 and SELECT on bank 0", status));
     send_stream(ALT_RAND, 0, 1, 0, 1);
     wait_status(BANK1_IN_USE, 0, 400, "after the queued tiles of bank 1 finished");
     bank_read(1, 2 * SET_WORDS + TABLE_WORD, image[MAX * SET_WORDS + TABLE_WORD]);
@@ -889,11 +902,12 @@ module sru_tb;
     write_register(BANK_CMD, bank_command(0, 0, 0), 1, 4'hF, "reading the active bank");
     for (int j = 0; j < 4; j++)
       read_expect(BANK_DATA + 12'(4 * j), garbage[32 * j +: 32], 32'hFFFF_FFFF, "after a rejected read");
-    read_expect(STATUS, 32'h3, 32'h1F, "while bank 0 runs");
+    read_expect(STATUS, status_bit(BUSY) | status_bit(BANK0_IN_USE), 32'h1F, "while bank 0 runs");
 
     // the idle bank stays open during traffic
     bank_read(1, SET_WORDS + TABLE_WORD, image[MID * SET_WORDS + TABLE_WORD]);
     bank_read(1, SET_WORDS + 3, image[MID * SET_WORDS + 3]);
+    read_expect(BANK_CMD, bank_command(0, 1, SET_WORDS + 3), 32'hFFFF_FFFF, "after a read command");
     while (!driver_done)
       @(posedge core_clk);
 
@@ -904,7 +918,8 @@ module sru_tb;
     write_register(BANK_CMD, bank_command(0, 0, TABLE_WORD), 1, 4'hF, "reading bank 0 under queued tiles");
     write_register(BANK_CMD, bank_command(1, 1, SET_WORDS), 1, 4'hF, "writing bank 1 named by SELECT");
     apb_read(STATUS, status, error);
-    if (error || status[3:0] != 4'hF || status[4])
+    if (error || !status[BUSY] || !status[BANK0_IN_USE] || !status[BANK1_IN_USE] || !status[CHANGE_PENDING]
+        || status[ACTIVE_BANK])
       fail($sformatf("STATUS %h with tiles of bank 0 queued and SELECT on bank 1", status));
 
     driver_done = 0;
@@ -940,17 +955,23 @@ module sru_tb;
     bit done;
     int waited = 0;
     int tiles_before;
+    tile_t tiles [$];
 
     load_set(0, 0, MAX);
     write_select(selection);
     auto_select = 0;
+    for (int k = 0; k < 6; k++)
+      tiles.push_back(make_tile(MAX_RAND, k, 0, 0));
+    tiles[0].early_last = 50;
     driver_done = 0;
     fork
       begin
-        send_stream(MAX_RAND, 0, 6, 0, 0);
+        send_tiles(tiles);
         driver_done = 1;
       end
     join_none
+    repeat (2 * input_beats_of(MAX_RAND)) @(posedge core_clk);
+    read_expect(ERROR, 32'h1, 32'hFFFF_FFFF, "before the core reset");
 
     // a tile half received and, if one comes, another half sent
     while (!(input_count > 16 && input_count < input_total - 40 && (output_count > 8 || waited > 8000))) begin
@@ -1073,7 +1094,10 @@ module sru_tb;
   task automatic reset_min_case(input int kind, input bit write, input int delay);
     bit core_hit = (kind != 1);
     bit apb_hit = (kind != 0);
-    logic [31:0] previous = random_selection();
+    bit traffic = random_range(0, 7) == 0;
+    logic [31:0] previous = traffic ? select_word(1, 2, MIN) : random_selection();
+    tile_t tile = make_tile(MIN_RAND, random_range(0, 1), 1, 2);
+    tile_t tiles [$];
     logic [31:0] value = random_selection();
     logic [31:0] filler = random32();
     logic [31:0] data;
@@ -1087,6 +1111,11 @@ module sru_tb;
       value ^= 32'h1;
     write_select(previous);
     write_register(BANK_DATA, filler);
+    if (traffic) begin
+      tile.early_last = 3;
+      tiles = {tile};
+      send_tiles(tiles);
+    end
     repeat (random_range(0, 3)) @(posedge apb_clk);
 
     fork
@@ -1130,6 +1159,13 @@ module sru_tb;
     if (error || !(data == filler || (core_hit && data == 32'h0)))
       fail($sformatf("BANK_DATA0 reads %h (PSLVERR %0d), expected %h %s", data, error, filler, where));
     bank_data_known = 0;
+    if (core_hit) begin
+      read_expect(STATUS, readback[31] ? status_bit(BANK0_IN_USE + int'(readback[0])) : 32'h0, 32'hFFFF_FFFF, where);
+      read_expect(ERROR, 32'h0, 32'hFFFF_FFFF, where);
+    end else if (traffic) begin
+      wait_drained(2 * TILE * FRAME_CYCLES);
+      clear_frame_error();
+    end
   endtask
 
   task automatic run_reset_min();
@@ -1140,6 +1176,7 @@ module sru_tb;
     int span;
 
     ready_rule_on = 0;
+    load_set(1, 2, MIN);
     write_select(select_word(0, 0, MAX));
     start = cycle;
     apb_access(0, SELECT, 32'h0, 4'h0, data, error, done);
