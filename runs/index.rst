@@ -1,0 +1,35 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise. Figures that rest on the fakeram timing view, which is typical only, are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - trial-synthesis
+     - 85ac3a8
+     - synthesis, LANES 4 and 3
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 53,048 cells (LANES 4), 48,044 cells (LANES 3)
+   * - first-placement
+     - 85ac3a8
+     - detailed placement
+     - +55.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 16,311 um² with macros, 56% of the core, 52,032 cells
