@@ -29,7 +29,7 @@ export BUILD TOP SDC CLOCK_PS THREADS
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl stitch place check check-fails clean FORCE \
-  model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci
+  model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
 .DELETE_ON_ERROR:
 
 all: place check
@@ -171,6 +171,26 @@ ci:
 	tail -n 12 $(SIGNOFF_OUT)/function.log; \
 	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
 	echo "ci: passed"
+
+# sign-off: the routed block and GDS, the sign-off command in both modes at every corner, then the
+# project's own scripts; each one runs even when an earlier one fails, and the summary says which failed
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru.log 2>&1; status=$$?; \
+	tail -n 60 $(SIGNOFF_OUT)/sru.log; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(BUILD)/6_final.gds
+	@failed=""; \
+	bash tests/scan/run.sh $(BUILD)/6_final.odb || failed="$$failed scan-check"; \
+	bash tests/fourstate/run.sh || failed="$$failed fourstate"; \
+	$(PYTHON) flow/stall_check.py || failed="$$failed stall-check"; \
+	$(MAKE) clock-check || failed="$$failed clock-check"; \
+	openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb $(BUILD)/scan_chains.tsv \
+	  || failed="$$failed floorplan-check"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
 
 clean:
 	rm -rf $(BUILD)

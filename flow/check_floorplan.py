@@ -20,6 +20,7 @@ GAP = 14.0
 CHAINS = 16
 BALANCE = 0.05
 SIGNAL_LAYERS = ("M2", "M7")
+SLVT_SHARE = 0.32
 
 failures = []
 passes = []
@@ -272,6 +273,14 @@ def check_chains(block, path, config):
         judge(spread <= BALANCE, f"core chains {min(sizes)} to {max(sizes)} flops, spread {100 * spread:.1f}%")
 
 
+def check_slvt(block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts() if is_cell(inst.getMaster())]
+    cells = [name for name in cells if not name.startswith(("FILLER", "DECAP", "TAPCELL"))]
+    slvt = sum(name.endswith("_SL") for name in cells)
+    share = slvt / len(cells) if cells else 1.0
+    judge(bool(cells) and share <= SLVT_SHARE, f"SLVT share {100 * share:.1f}% of {len(cells)} cells (at most 32%)")
+
+
 def main():
     if len(sys.argv) != 4:
         raise SystemExit("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb CHAINS.tsv")
@@ -286,6 +295,7 @@ def main():
     check_pins(block, dbu, config)
     check_layers(block, config)
     check_chains(block, chains, config)
+    check_slvt(block)
     print(f"{len(passes)} passed, {len(failures)} failed")
     sys.exit(1 if failures else 0)
 
