@@ -2,10 +2,13 @@ include = "signoff/sru.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+final = "build/sru/6_final"
+
 [files]
 synth = "build/sru/1_synth.v"
-odb = "build/sru/6_final.odb"
-gds = "build/sru/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"
