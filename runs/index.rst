@@ -33,3 +33,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - not run
      - not run
      - 16,311 um² with macros, 56% of the core, 52,032 cells
+   * - trial-route
+     - 5155768 (exploratory script)
+     - detailed route, fill, GDS, whole sign-off run
+     - +24.6 (SS, extracted)
+     - 0
+     - −46 ps func, −287 ps shift (no hold repair)
+     - 0
+     - 0 DRC, 3 router markers
+     - 57.4% of the core, 53,399 cells placed
