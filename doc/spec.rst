@@ -210,6 +210,8 @@ The outline is a 1.5:1 rectangle, long side west to east, sized so that synthesi
      - y 0 to 48, full width
      - lanes spread from x = 56 to 146 um, constant registers nearest the banks; APB block and synchronizers in the southwest
 
+The first floorplan of the full design gave a die of 213.84 by 142.56 um (30,485 um²) and a core of 209.52 by 138.24 um (28,964 um²), 2.16 um inside the die on every side, at 54.0% utilization of 7,205 um² of cells and 8,427 um² of macros. The average cell came out at 0.133 um² rather than the planned 0.11 um², which is why the core is larger than the plan's estimate. This outline is frozen with the RTL, at commit 4f95a21.
+
 All six macros stand upright, flush with the north edge of the core, in back-to-back pairs. Routing over them uses M5 to M7, since fakeram obstructs M1 to M4. Rows shorter than 14 um beside a macro get no tap cell, so such gaps are blocked.
 
 core_clk enters at the southwest corner and reaches the south strip near x = 98 um, y = 44 um through a placed trunk of large LVT buffers on M5 and M6, with branches north through the broadcast and reducer zones. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M8 and M9 straps and block power pins on M9, with M5 straps over each SRAM's M4 supply pins. Static IR drop must stay within 3% per rail with 5 mW per SRAM. Flops and clock buffers are LVT, and SLVT is limited to 32% of cells.
