@@ -28,8 +28,8 @@ HASHES = $(BUILD)/hashes
 export BUILD TOP SDC CLOCK_PS THREADS
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn scan gpl stitch place check check-fails clean FORCE \
-  model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
+.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route final gds clock-check \
+  clock-check-fails check check-fails clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
 .DELETE_ON_ERROR:
 
 all: place check
@@ -41,6 +41,10 @@ scan: $(BUILD)/3_scan.odb
 gpl: $(BUILD)/3_gpl.odb
 stitch: $(BUILD)/3_stitch.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/5_route.odb
+final gds: $(BUILD)/6_final.gds
 
 # A stage's hash covers every file that it reads and the settings that it is given. The file is
 # rewritten only when the hash changes, so a stage reruns on content, not on dates.
@@ -110,6 +114,63 @@ $(HASHES)/place: $(BUILD)/3_stitch.odb FORCE
 $(BUILD)/3_place.odb: $(HASHES)/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/3_place.metrics
+
+$(HASHES)/cts: $(BUILD)/3_place.odb FORCE
+	$(call content,$< flow/cts.tcl $(COMMON) $(SDC),)
+
+$(BUILD)/4_cts.odb: $(HASHES)/cts
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	@grep '^cts: balance' $(LOGS)/cts.log
+	@cat $(BUILD)/4_cts.metrics
+
+$(HASHES)/grt: $(BUILD)/4_cts.odb FORCE
+	$(call content,$< flow/grt.tcl $(COMMON) $(SDC),)
+
+$(BUILD)/5_grt.odb: $(HASHES)/grt
+	$(call run,grt,$(OPENROAD) flow/grt.tcl)
+	@grep -A12 'GRT-0096' $(LOGS)/grt.log | tail -n 12
+	@cat $(BUILD)/5_grt.metrics
+
+$(HASHES)/route: $(BUILD)/5_grt.odb FORCE
+	$(call content,$< flow/drt.tcl $(COMMON),)
+
+$(BUILD)/5_route.odb: $(HASHES)/route
+	$(call run,route,$(OPENROAD) flow/drt.tcl)
+	@cat $(BUILD)/5_route.metrics
+
+$(HASHES)/final: $(BUILD)/5_route.odb FORCE
+	$(call content,$< flow/final.tcl $(COMMON) $(SDC),)
+
+$(BUILD)/6_final.odb: $(HASHES)/final
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+	@cat $(BUILD)/6_final.metrics
+
+# the GDS is streamed from the DEF with the kit's layer map, the cell layouts merged in
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(call run,gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(BUILD)/6_final.def -rd in_files="$$(cat $(BUILD)/6_final.streams)" -rd seal_file= \
+	  -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/6_final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E 'ERROR|All LEF cells|orphan' $(LOGS)/gds.log || true
+
+# core_clk insertion delay and skew on the routed database, limits from the specification
+CLOCK_CHECK = CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_CORNER=slow CLOCK_SDC="constraints/func.sdc constraints/shift.sdc" \
+  CLOCK_MAX_LATENCY_PS=350 CLOCK_MAX_SKEW_PS=80
+
+clock-check: $(BUILD)/6_final.odb
+	$(CLOCK_CHECK) openroad -exit -no_init -threads $(THREADS) flow/clock_check.tcl
+
+# the check must reject the same database against a 10 ps skew limit
+clock-check-fails: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	@if $(CLOCK_CHECK) CLOCK_MAX_SKEW_PS=10 openroad -exit -no_init -threads $(THREADS) \
+	    flow/clock_check.tcl > $(BUILD)/reports/clock_check_fails.log 2>&1; then \
+	  echo "clock-check-fails: the check passed a 10 ps skew limit"; exit 1; \
+	fi
+	@grep -q '^FAIL core_clk skew' $(BUILD)/reports/clock_check_fails.log || \
+	  { tail -n 20 $(BUILD)/reports/clock_check_fails.log; exit 1; }
+	@grep '^FAIL' $(BUILD)/reports/clock_check_fails.log
+	@echo "clock-check-fails: the 10 ps skew limit was rejected"
 
 # floorplan and scan targets on the placed database
 check: $(BUILD)/3_place.odb

@@ -51,3 +51,15 @@ proc place_ports {} {
   set_io_pin_constraint -region bottom:* -pin_names $south_ports
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
+
+# slack by corner, setup at the slow one and hold at the fast one
+proc write_metrics {file} {
+  set metrics [open $file w]
+  foreach {name corner check} {setup slow max hold fast min} {
+    set scene [sta::find_scene $corner]
+    puts $metrics [format "%s_wns_ps %.1f" $name [expr {1e12 * [sta::worst_slack_scene $scene $check]}]]
+    puts $metrics [format "%s_tns_ps %.1f" $name [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]]
+  }
+  close $metrics
+  puts [exec cat $file]
+}

@@ -67,3 +67,28 @@ set clock_ports {core_clk apb_clk}
 # placement
 set place_density 0.62
 set setup_margin 0
+
+# clock tree
+# Clock gates with more registers than gate_registers are cloned by position. The tree builder
+# works from the core_clk pin and below every clock gate, and every ungated or early branch then
+# gets delay buffers in front of its clock gate or leaf buffer until it meets the latest one.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_args {}
+set gate_registers 32
+set gate_master ICGx5_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 20.0
+set balance_rounds 3
+set hold_margin 20
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing
+set layer_adjustment 0.25
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set cell_gds [list \
+  $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layout_tech $kit_dir/KLayout/asap7.lyt

@@ -1,0 +1,295 @@
+source flow/config.tcl
+source flow/common.tcl
+set build $::env(BUILD)
+
+read_db $build/3_place.odb
+read_kit_liberty {slow fast}
+set_kit_rc
+read_flow_sdc
+set_dont_use $dont_use
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# core_clk sinks
+# The SRAM clock pins come off the net before the tree is built, since the tree builder would
+# give them a macro tree of their own, and are hung on the register tree afterwards.
+set clock_net [$block findNet core_clk]
+set gates {}
+set registers {}
+set srams {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend srams $iterm
+    $iterm disconnect
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+puts "cts: [llength $gates] clock gates, [llength $registers] ungated registers, [llength $srams] SRAMs"
+
+# k-means on positions, started from an even spread along x
+proc kmeans {points count} {
+  set points [lsort -real -index 0 $points]
+  set centers {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centers [lrange [lindex $points [expr {int(($k + 0.5) * [llength $points] / $count)}]] 0 1]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centers $k] center_x center_y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $groups $k]
+      if {$group eq ""} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      lset centers $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  set result {}
+  foreach group $groups center $centers {
+    if {$group ne ""} { lappend result [list $center $group] }
+  }
+  return $result
+}
+
+# clock gate clones
+# A gate with more than gate_registers registers is cloned by position, each copy at the center
+# of its share, so that the branch below every gate stays shallow. The copies share the enable
+# and the test enable.
+set clones {}
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set net [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal]} { lappend points [concat [center [$sink getInst]] [list $sink]] }
+  }
+  if {[llength $points] <= $gate_registers} continue
+  set index 0
+  foreach group [kmeans $points [expr {int(ceil([llength $points] / double($gate_registers)))}]] {
+    lassign $group position members
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block [$net getName]_$index]
+      $output setSigType CLOCK
+      [$copy findITerm GCLK] connect $output
+      foreach point $members {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $output
+      }
+      lappend clones [$copy findITerm CLK]
+    }
+    lassign $position x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+set gates [concat $gates $clones]
+puts "cts: [llength $clones] clock gate copies"
+
+# clock gates
+# ICGx5 has the pin load of ICGx1, and drives the root of its branch harder.
+foreach iterm $gates {
+  [$iterm getInst] swapMaster [$db findMaster $gate_master]
+}
+
+# tree from the pin and below every clock gate
+set tree_nets [list core_clk apb_clk]
+foreach iterm $gates {
+  lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load {*}$clock_tree_args
+unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+
+# The tree builder delays the ungated registers by its own estimate of the gated branches. Its
+# delay buffers come out again, since the branches are balanced on timing below.
+set estimates {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend estimates [get_cells [$inst getName]]
+  }
+}
+if {$estimates ne ""} {
+  remove_buffers {*}$estimates
+}
+puts "cts: [llength $estimates] delay buffers of the tree builder removed"
+
+# sram clocks
+# The SRAM clock pin is a large load at the far end of the macro, so each SRAM gets a buffer of
+# its own beside the pin, fed one level above the nearest leaf of the ungated registers so that
+# the long wire to it does not make it the latest sink.
+set leaves {}
+foreach iterm $registers {
+  set leaf [driver_of [$iterm getNet]]
+  if {$leaf ne "" && [lsearch -exact $leaves $leaf] < 0} {
+    lappend leaves $leaf
+  }
+}
+foreach iterm $srams {
+  set box [$iterm getBBox]
+  set x [expr {[$box xMin] / double($dbu)}]
+  set y [expr {[$box yMin] / double($dbu)}]
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign [center $leaf] leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set name [lindex [split [[$iterm getInst] getName] .] 0]
+  set output [odb::dbNet_create $block clock_net_$name]
+  $output setSigType CLOCK
+  set inst [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_buffer_$name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set source [[$best findITerm A] getNet]
+  set parent [driver_of $source]
+  if {$parent ne "" && [$parent findITerm A] ne "NULL"} {
+    set source [[$parent findITerm A] getNet]
+  }
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  puts [format "cts: %s fed beside %s, %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
+}
+
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+
+# balance
+# A register behind a clock gate is balanced at the gate, an ungated register or SRAM at its
+# leaf buffer. Each such point gets a chain of delay buffers in front of its input, sized from
+# the latest arrival at its sinks, until every point is within one delay step of the latest.
+proc balance_point {iterm} {
+  set leaf [driver_of [$iterm getNet]]
+  set inst $leaf
+  while {$inst ne ""} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set inst [driver_of [$input getNet]]
+  }
+  return [$leaf findITerm A]
+}
+
+set sinks $srams
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [string match SDF* [[$inst getMaster] getName]] && [$iterm getNet] ne "NULL"} {
+    lappend sinks $iterm
+  }
+}
+set points [dict create]
+foreach iterm $sinks {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[get_property [lindex [get_property $pin clocks] 0] name] ne "core_clk"} continue
+  dict lappend points [balance_point $iterm] $pin
+}
+proc latest_arrivals {points} {
+  set latest [dict create]
+  dict for {point pins} $points {
+    set arrival 0.0
+    foreach pin $pins {
+      set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    dict set latest $point $arrival
+  }
+  return $latest
+}
+
+# The step is the largest delay of one buffer, so that no chain overshoots the target.
+set latest [latest_arrivals $points]
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+foreach {point arrival} [lrange [lsort -stride 2 -index 1 -real -decreasing $latest] 0 9] {
+  puts [format "cts: latest point %s/%s %.1f ps" [[$point getInst] getName] [[$point getMTerm] getName] $arrival]
+}
+set delays 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set inserted 0
+  dict for {point arrival} [latest_arrivals $points] {
+    set count [expr {int(($target - $arrival) / $delay_step)}]
+    set inst [$point getInst]
+    set pin [get_pins [$inst getName]/[[$point getMTerm] getName]]
+    lassign [center $inst] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
+        -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
+      incr delays
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [dict values [latest_arrivals $points]]
+  puts [format "cts: balance round %d, %d delay buffers, points from %.1f to %.1f ps" $round $inserted \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  if {$inserted == 0} break
+}
+
+# repair
+# Setup is repaired at the slow corner and hold at the fast one, where the hold buffers are
+# allowed.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# results
+estimate_parasitics -placement
+write_metrics $build/4_cts.metrics
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
+puts "cts: $delays delay buffers"
+
+write_db $build/4_cts.odb
