@@ -42,3 +42,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 3 router markers
      - 57.4% of the core, 53,399 cells placed
+   * - first-full-pass (snap1)
+     - d7774ec flow with hold margin 10 ps
+     - GDS, whole sign-off run
+     - +61.6 (SS, extracted)
+     - 0
+     - −5.0 ps func FF, −234.5 ps shift SS
+     - 0
+     - 0 DRC, 0 router markers
+     - 59.3% of the core, 57,955 cells placed

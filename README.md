@@ -2,30 +2,32 @@
 
 Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 times in the cluster. Each tensor-product coefficient arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, four residues per 128-bit beat, and leaves in Q scaled by t/Q, computed with the fast base conversion of BEHZ and a centered Shenoy-Kumaresan correction. Four multiply-accumulate lanes and a pipelined Montgomery reducer complete one coefficient every 48 cycles. The block is one flat ASAP7 macro at 1.0 GHz with about 53,000 standard cells and six fakeram_256x128 SRAMs (input buffers, constant banks and output buffers), configured over APB.
 
-![placement](runs/trial_place.png)
+![routed layout, flops coloured by unit](runs/first_pass_final.png)
 
-The design is not signed off. It has been taken through detailed placement; clock tree, routing and the full sign-off run are still open.
+The design is not signed off. The first full pass reached GDS and the whole sign-off run: 25 checks pass, and hold in shift mode, one hold miss in func, clock slew on the apb_clk tree, one slew over the Liberty limit, unbuffered ports and the missing record stand open in signoff/pending. The RTL and the outline are frozen at commit 4f95a21.
 
 ## Targets
 
-Figures come from commit 85ac3a8 unless stated; each names its run in runs/.
+Figures come from the first full pass (run snap1, flow of commit d7774ec with a 10 ps hold margin) unless stated; each names its run in runs/.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core_clk, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +55.6 ps after placement, ideal clocks | first-placement |
-| hold at FF, 8 ps uncertainty | slack >= 0 | not run | |
-| apb_clk | 200 MHz | met after placement (no path near the limit) | first-placement |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +61.6 ps (extracted) | first-full-pass |
+| hold at FF, 8 ps uncertainty | slack >= 0 | −5.0 ps on 2 endpoints (func); −150.7 ps on scan inputs (shift) | first-full-pass, open |
+| apb_clk | 200 MHz | met | first-full-pass |
 | throughput | 192 lane-cycles per coefficient | 48 cycles x 4 lanes = 192 | bench run workload |
-| results bit-exact to the model | every beat | 11 of 11 bench runs pass | signoff bench |
-| stop after out_ready falls | at most 3 beats | 3 at most, checked after every fall | bench runs backpressure, workload |
+| results bit-exact to the model | every beat | 11 of 11 runs pass on RTL and both netlists | first-full-pass (bench, gatesim) |
+| stop after out_ready falls | at most 3 beats | at most 3, checked after every fall | bench runs backpressure, workload |
 | cells | about 51,000 (LANES nearest) | 53,048 at LANES 4, 48,044 at LANES 3 | trial-synthesis |
-| outline | 1.5:1, 54% at first floorplan | 1.500, 54.0% (core 209.52 x 138.24 um) | first-placement |
-| core_clk insertion delay, skew | 350 ps, 80 ps | not run | |
-| static IR drop | 3% per rail, 5 mW per SRAM | not run | |
+| outline | 1.5:1, 54% at first floorplan | 1.500, 54.0%, die 213.84 x 142.56 um | first-placement |
+| core_clk insertion delay | 350 ps | 335.2 ps (project script), 289 ps mean (sign-off) | first-full-pass |
+| core_clk skew | 80 ps | 53.5 ps (project script), 48 ps (sign-off) | first-full-pass |
+| static IR drop | 3% per rail, 5 mW per SRAM | 1.74% | first-full-pass |
 | SLVT share | at most 32% of cells | 12.3% after placement | first-placement |
+| DRC, LVS | no marker beyond a stock block | 0 markers, LVS clean | first-full-pass |
 | scan | 16 chains, core chains within 5% | 15 x 502-503 on core_clk, 89 on apb_clk, all shift | first-placement, scan-check |
 | stall | only APB, synchronizer, port, skid registers unheld | 636 unheld flops, all allowed | stall-check |
-| layers | signals M1-M7, power M8-M9 | signals M2-M7 in the flow settings | |
+| layers | signals M1-M7, power M8-M9 | signals on M2-M6 (M7 17 um), grid to M9 | first-full-pass |
 
 ## Layout of the repository
 
@@ -47,4 +49,4 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 The test command is `make ci`. It runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, and `signoff run --early` on the placed database.
 
-`make place` builds the placed database in build/sru/; every stage reruns when the content of its inputs changes.
+`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. `make signoff` builds the GDS and runs the sign-off command on every check in both modes, then the project's own scripts (scan shift, four-state run, stall script, clock script, floorplan and SLVT check); it takes about an hour and a half on eight threads and runs outside CI. Flat timing across a hierarchy has nothing to judge in this single flat level.
