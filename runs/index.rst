@@ -51,3 +51,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 59.3% of the core, 57,955 cells placed
+   * - signoff-1
+     - 5b81847 (committed flow, make final, hold margin 20 ps)
+     - GDS, whole sign-off run with --record, own scripts on the routed database
+     - +38.0 (SS, extracted)
+     - 0
+     - +11.0 ps func FF; −239.4 ps shift SS (open)
+     - 0
+     - 0 DRC, 0 router markers
+     - 60.2% of the core, 60,512 cells placed

@@ -4,30 +4,30 @@ Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 t
 
 ![routed layout, flops coloured by unit](runs/first_pass_final.png)
 
-The design is not signed off. The first full pass reached GDS and the whole sign-off run: 25 checks pass, and hold in shift mode, one hold miss in func, clock slew on the apb_clk tree, one slew over the Liberty limit, unbuffered ports and the missing record stand open in signoff/pending. The RTL and the outline are frozen at commit 4f95a21.
+The design is not signed off. The committed flow reaches GDS and the whole sign-off run (runs/signoff_1.rst): 25 checks pass, including bench, gatesim, equiv, rtl, crossings, DRC, LVS, power and IR, and the project's own scripts pass on the routed database. Hold in shift mode on the scan_in paths, clock-pin slew on eleven apb_clk registers and 84 unbuffered ports stand open in signoff/pending. The RTL and the outline are frozen at commit 4f95a21.
 
 ## Targets
 
-Figures come from the first full pass (run snap1, flow of commit d7774ec with a 10 ps hold margin) unless stated; each names its run in runs/.
+Figures come from run signoff-1 (flow of commit 5b81847, recorded in runs/signoff.csv) unless stated; each names its run in runs/.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +61.6 ps (extracted) | first-full-pass |
-| hold at FF, 8 ps uncertainty | slack >= 0 | −5.0 ps on 2 endpoints (func); −150.7 ps on scan inputs (shift) | first-full-pass, open |
-| apb_clk | 200 MHz | met | first-full-pass |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +38.0 ps (extracted) | signoff-1 |
+| hold, 8 ps uncertainty | slack >= 0 | +11.0 ps at FF (func); −239.4 ps at SS on scan_in paths (shift) | signoff-1, shift open |
+| apb_clk | 200 MHz | met; clock-pin slew 64.7 ps against 60 ps at TT | signoff-1, slew open |
 | throughput | 192 lane-cycles per coefficient | 48 cycles x 4 lanes = 192 | bench run workload |
-| results bit-exact to the model | every beat | 11 of 11 runs pass on RTL and both netlists | first-full-pass (bench, gatesim) |
+| results bit-exact to the model | every beat | 11 of 11 runs pass on RTL and both netlists | signoff-1 (bench, gatesim) |
 | stop after out_ready falls | at most 3 beats | at most 3, checked after every fall | bench runs backpressure, workload |
 | cells | about 51,000 (LANES nearest) | 53,048 at LANES 4, 48,044 at LANES 3 | trial-synthesis |
 | outline | 1.5:1, 54% at first floorplan | 1.500, 54.0%, die 213.84 x 142.56 um | first-placement |
-| core_clk insertion delay | 350 ps | 335.2 ps (project script), 289 ps mean (sign-off) | first-full-pass |
-| core_clk skew | 80 ps | 53.5 ps (project script), 48 ps (sign-off) | first-full-pass |
-| static IR drop | 3% per rail, 5 mW per SRAM | 1.74% | first-full-pass |
-| SLVT share | at most 32% of cells | 12.3% after placement | first-placement |
-| DRC, LVS | no marker beyond a stock block | 0 markers, LVS clean | first-full-pass |
-| scan | 16 chains, core chains within 5% | 15 x 502-503 on core_clk, 89 on apb_clk, all shift | first-placement, scan-check |
+| core_clk insertion delay | 350 ps | 334.9 ps (project script), 291 ps mean (sign-off) | signoff-1 |
+| core_clk skew | 80 ps | 58.8 ps (project script), 54 ps (sign-off) | signoff-1 |
+| static IR drop | 3% per rail, 5 mW per SRAM | 1.79% (estimate: SRAM power from the limits) | signoff-1 |
+| SLVT share | at most 32% of cells | 10.6% of 60,512 cells | signoff-1 |
+| DRC, LVS | no marker beyond a stock block | 0 markers, LVS clean | signoff-1 |
+| scan | 16 chains, core chains within 5% | 15 x 502-503 on core_clk, 89 on apb_clk, all shift on the routed netlist | signoff-1 |
 | stall | only APB, synchronizer, port, skid registers unheld | 636 unheld flops, all allowed | stall-check |
-| layers | signals M1-M7, power M8-M9 | signals on M2-M6 (M7 17 um), grid to M9 | first-full-pass |
+| layers | signals M1-M7, power M8-M9 | signals on M2-M7, grid to M9 | signoff-1 |
 
 ## Layout of the repository
 
