@@ -75,9 +75,14 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
 # clock domain crossings
 # core_clk and apb_clk are asynchronous. Every crossing goes through the two-flop handshake with its payload held while the request is up, so each direction is bounded to one core_clk period and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The flow keeps the hold check between the clocks. In shift mode the tester drives them in phase, so every crossing path and every scan_in path has an ordinary hold check there, and the edges at time zero give the same check here.
+if {!([info exists ::scan_en_free] && $::scan_en_free)} {
+  # no hold check between the asynchronous clocks
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+  # nor in the other direction
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+}
 
 # resets
 # core_rst_n and apb_rst_n are asynchronous and each enters its domain through a two-flop synchronizer, so only the wire to the first stage is bounded. The zero input delay only ties each to its clock.

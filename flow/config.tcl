@@ -77,6 +77,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_tree_args {}
 set gate_registers 32
 set gate_master ICGx5_ASAP7_75t_L
+# the limit on clock pins is 60 ps at the typical corner, and placement estimates at the slow corner
+# read about 1.3 times the routed typical slew
+set leaf_slew 50.0
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20.0
 set balance_rounds 3
@@ -92,3 +95,8 @@ set cell_gds [list \
   $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
   $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set layout_tech $kit_dir/KLayout/asap7.lyt
+
+# eco
+# hold buffers on the routed database, on extracted parasitics
+set eco_hold_margin 5.0
+set eco_rounds 3

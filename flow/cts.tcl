@@ -203,6 +203,51 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 
+# leaf slew
+# The tree builder can leave a leaf buffer tens of microns from its registers, most often on the
+# apb_clk tree, whose crossing registers sit beside the core logic. A leaf whose slowest clock pin
+# is over leaf_slew at the slow corner moves to the middle of its sinks. Nets into another buffer
+# or an SRAM stay where the tree put them.
+proc sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "A" || [[[$iterm getInst] getMaster] isBlock]} { return {} }
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf [driver_of $net]
+  if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
+  set pins [sink_pins $net]
+  if {$pins eq "" || [worst_slew $pins] <= $leaf_slew} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  puts [format "cts: leaf %s, %d sinks, %.1f ps, moved to %.1f %.1f" [$leaf getName] $count \
+    [worst_slew $pins] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  $leaf setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+  incr moved
+}
+estimate_parasitics -placement
+puts "cts: $moved leaf buffers moved"
+
 # balance
 # A register behind a clock gate is balanced at the gate, an ungated register or SRAM at its
 # leaf buffer. Each such point gets a chain of delay buffers in front of its input, sized from
@@ -272,6 +317,47 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   puts [format "cts: balance round %d, %d delay buffers, points from %.1f to %.1f ps" $round $inserted \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   if {$inserted == 0} break
+}
+
+# apb_clk latency
+# In shift mode the tester drives both clocks in phase, so every crossing path and every scan_in
+# path has a hold check between the two trees. The apb_clk root gets delay buffers until the mean
+# arrival at its registers meets that of the core_clk registers. Otherwise those paths would need
+# a quarter of a nanosecond of hold buffers inside the 1 ns bound of the crossing.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+set core_pins [concat {*}[dict values $points]]
+set apb_pins {}
+foreach iterm $sinks {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[get_property [lindex [get_property $pin clocks] 0] name] eq "apb_clk"} {
+    lappend apb_pins $pin
+  }
+}
+set apb_roots {}
+foreach iterm [[$block findNet apb_clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend apb_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+lassign [center [[lindex [[$block findNet apb_clk] getITerms] 0] getInst]] root_x root_y
+set apb_delays 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set count [expr {int(([mean_arrival $core_pins] - [mean_arrival $apb_pins]) / $delay_step)}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins $apb_roots -location [list $root_x $root_y] \
+      -buffer_name apb_clock_delay_$apb_delays -net_name apb_clock_delay_net_$apb_delays
+    incr apb_delays
+  }
+  estimate_parasitics -placement
+  puts [format "cts: apb_clk round %d, %d delay buffers, mean arrival %.1f ps against %.1f ps" $round $count \
+    [mean_arrival $apb_pins] [mean_arrival $core_pins]]
+  if {$count == 0} break
 }
 
 # repair

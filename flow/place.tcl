@@ -17,6 +17,11 @@ if {$unconstrained ne ""} {
   error "unconstrained endpoints"
 }
 
+# port buffers
+# Each port that switches gets a buffer of its own beside the pin, so that the outside load and
+# driver see one known cell.
+buffer_ports
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
