@@ -28,7 +28,7 @@ HASHES = $(BUILD)/hashes
 export BUILD TOP SDC CLOCK_PS THREADS
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route final gds clock-check \
+.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route eco final gds clock-check \
   clock-check-fails check check-fails clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
 .DELETE_ON_ERROR:
 
@@ -44,6 +44,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final gds: $(BUILD)/6_final.gds
 
 # A stage's hash covers every file that it reads and the settings that it is given. The file is
@@ -138,7 +139,15 @@ $(BUILD)/5_route.odb: $(HASHES)/route
 	$(call run,route,$(OPENROAD) flow/drt.tcl)
 	@cat $(BUILD)/5_route.metrics
 
-$(HASHES)/final: $(BUILD)/5_route.odb FORCE
+$(HASHES)/eco: $(BUILD)/5_route.odb FORCE
+	$(call content,$< flow/eco_extract.tcl flow/eco.tcl $(COMMON) $(SDC),)
+
+$(BUILD)/5_eco.odb: $(HASHES)/eco
+	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	@grep '^eco:' $(LOGS)/eco.log
+
+$(HASHES)/final: $(BUILD)/5_eco.odb FORCE
 	$(call content,$< flow/final.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/6_final.odb: $(HASHES)/final
