@@ -29,7 +29,7 @@ export BUILD TOP SDC CLOCK_PS THREADS
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl stitch place cts grt route eco final gds clock-check \
-  clock-check-fails check check-fails clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
+  clock-check-fails handoff handoff-check-fails check check-fails clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
 .DELETE_ON_ERROR:
 
 all: place check
@@ -161,6 +161,56 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/6_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 	@grep -E 'ERROR|All LEF cells|orphan' $(LOGS)/gds.log || true
+
+# hand-off views for the top level, one session per SDC mode and per Liberty corner
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LIBS = $(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
+  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF_LIBS)
+.PRECIOUS: $(HASHES)/handoff_sdc_% $(HASHES)/handoff_lib_%
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HASHES)/handoff: $(BUILD)/6_final.odb FORCE
+	$(call content,$< flow/handoff_views.tcl $(COMMON),$(TOP))
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef &: $(HASHES)/handoff
+	$(call run,handoff_views,$(OPENROAD) flow/handoff_views.tcl)
+
+# The SPEF carries the time at which it was written, so the later sessions hash the views'
+# inputs in its place.
+$(HASHES)/handoff_sdc_%: $(HANDOFF)/$(TOP).spef FORCE
+	$(call content,$(HASHES)/handoff flow/handoff_sdc.tcl $(COMMON) constraints/$*.sdc,$*)
+
+$(HANDOFF)/%.sdc: $(HASHES)/handoff_sdc_%
+	$(call run,handoff_$*,env HANDOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl)
+
+$(HASHES)/handoff_lib_%: $(HANDOFF)/$(TOP).spef FORCE
+	$(call content,$(HASHES)/handoff flow/handoff.tcl $(COMMON) constraints/func.sdc,$*)
+
+$(HANDOFF)/$(TOP)_%.lib: $(HASHES)/handoff_lib_%
+	$(call run,handoff_$*,env HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl)
+
+handoff: $(HANDOFF_VIEWS)
+	$(call run,handoff_check,env HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl)
+	@grep '^handoff:' $(LOGS)/handoff_check.log
+
+# the check must reject a copy of the views whose LEF has lost the pin out_ready
+handoff-check-fails: handoff
+	@rm -rf $(BUILD)/handoff-fails && mkdir -p $(BUILD)/handoff-fails $(BUILD)/reports
+	@for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(BUILD)/handoff-fails/; done
+	@rm $(BUILD)/handoff-fails/$(TOP).lef
+	sed '/^  PIN out_ready$$/,/^  END out_ready$$/d' $(HANDOFF)/$(TOP).lef > $(BUILD)/handoff-fails/$(TOP).lef
+	@if env HANDOFF_DIR=$(BUILD)/handoff-fails $(OPENROAD) flow/handoff_check.tcl \
+	    > $(BUILD)/reports/handoff_check_fails.log 2>&1; then \
+	  echo "handoff-check-fails: the check passed a LEF without out_ready"; exit 1; \
+	fi
+	@grep -q '^FAIL $(TOP).lef .*missing {out_ready}' $(BUILD)/reports/handoff_check_fails.log || \
+	  { tail -n 20 $(BUILD)/reports/handoff_check_fails.log; exit 1; }
+	@grep '^FAIL' $(BUILD)/reports/handoff_check_fails.log
+	@echo "handoff-check-fails: the LEF without out_ready was rejected"
 
 # core_clk insertion delay and skew on the routed database, limits from the specification
 CLOCK_CHECK = CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_CORNER=slow CLOCK_SDC="constraints/func.sdc constraints/shift.sdc" \

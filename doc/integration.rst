@@ -1,0 +1,226 @@
+Lautaret-SRU integration notes
+==============================
+
+The block sru is a flat hard macro in ASAP7 with six fakeram_256x128 SRAMs. It runs core_clk at 1.0 GHz and apb_clk at 200 MHz and is placed 32 times in the cluster. Its function is given in the Lautaret-SRU specification, and what is seen at its ports and registers in the Lautaret-SRU interface manual.
+
+Views
+-----
+
+``make handoff`` writes the views from the routed database and its GDS into the handoff folder of the build (build/sru/handoff by default) and then checks them. A view is written again only when the routed database, its script or the constraints change. The views are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - written by
+   * - sru.gds
+     - layout, cell layouts merged
+     - copy of the routed block's GDS
+   * - sru.lef
+     - abstract
+     - write_abstract_lef -bloat_occupied_layers
+   * - sru.v
+     - netlist with the SRAM instances, without fill, decap and tap cells
+     - write_verilog
+   * - sru.spef
+     - parasitics
+     - OpenRCX with the kit's RC rules, one set for every corner
+   * - sru_SS.lib, sru_TT.lib, sru_FF.lib
+     - timing models of the cell sru in func mode
+     - write_timing_model, one session per corner
+   * - func.sdc, shift.sdc
+     - constraints of each mode
+     - write_sdc on the routed design, with parasitics at all three corners
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - voltage
+     - temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+The last step of ``make handoff`` fails when a view is missing or empty, or when the LEF or a Liberty view lacks the cell sru or differs by name from the 386 ports of the routed block (384 signal ports, VDD and VSS). ``make handoff-check-fails`` runs the same check on a copy of the views whose LEF has lost the pin out_ready, and passes only when the check rejects it.
+
+Outline and pins
+----------------
+
+The block is 213.84 by 142.56 um (the LEF's SIZE), with its core 2.16 um inside the die on every side. The specification derives the outline in section Floorplan, clock and power. The views describe the block in orientation R0. A mirrored instance has its west and east pins on the opposite edges, and core_clk at the southeast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
+     - in_valid, in_last, in_data, in_ready
+     - M4
+   * - east
+     - out_valid, out_last, out_data, out_ready
+     - M4
+   * - south
+     - core_clk, core_rst_n, every apb_* port, scan_en, scan_in, scan_out
+     - M5
+
+The north edge has no pins, since the SRAMs stand against it. Signal pins are 0.024 by 0.084 um at the die edge, and their positions along each edge follow placement, so they can move between builds. core_clk is a 0.024 by 0.5 um pin on M5 at the southwest corner, from x = 5.136 to 5.160 um on the south edge, about 3 um east of the core's corner.
+
+Power
+-----
+
+VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, from y = 2.151 to 140.409 um. The first VSS strap starts at x = 4.36 um and the first VDD strap at x = 6.36 um, and each net repeats every 21.6 um. Inside, the grid has M1 and M2 rails, M5 and M6 straps, M7 straps between M6 and M8, and the M8 and M9 straps, as the specification gives in section Floorplan, clock and power.
+
+The top grid must connect all twenty straps. The abstract obstructs M1 to M9 over the whole block, so the top can reach the pins only from the Pad layer through V9, for example with Pad straps across the block and add_pdn_connect between M9 and Pad in a macro grid of sru. The kit gives M8 and M9 no resistance, so an IR analysis at the top needs set_layer_rc on both, as the block's flow does (resistance 8.4e-3 on M8 and 8.9e-3 on M9).
+
+The block's own static IR drop was 1.79% in run signoff-1. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid at the pins adds to it.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 inside the block and the clock tree on M4 to M7. M8 and M9 carry only the power grid. The abstract obstructs every layer from M1 to M9 across the full width, from the south edge up to y = 140.771 um, so top-level wires route around the block and only the Pad layer may cross it. The obstruction ends 1.79 um below the north edge, where the block has no shapes.
+
+Clocks and modes
+----------------
+
+The two SDCs are the project's constraints of the two modes as read on the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - core_clk
+     - apb_clk
+     - between the clocks
+     - scan_en
+   * - func
+     - 1000 ps
+     - 5000 ps
+     - asynchronous, each direction bounded to 1000 ps without clock latency, no hold check
+     - 0
+   * - shift
+     - 10000 ps
+     - 10000 ps
+     - one group, driven in phase by the tester
+     - 1
+
+Both modes have 30 ps of setup and 8 ps of hold uncertainty, and derates of 5% early and late on cells and nets, with 10% on the SRAMs, which have a typical view only. The SDCs drive every input with a BUFx4_ASAP7_75t_R and core_clk with a BUFx8_ASAP7_75t_R.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
+     - load (fF)
+   * - in_valid, in_last, in_data
+     - core_clk
+     - 400, 0
+     -
+     -
+   * - in_ready
+     - core_clk
+     -
+     - 400, 0
+     - 3
+   * - out_ready
+     - core_clk
+     - 500, 0
+     -
+     -
+   * - out_valid, out_last, out_data
+     - core_clk
+     -
+     - 500, 0
+     - 10
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pstrb
+     - apb_clk
+     - 2500, 0
+     -
+     -
+   * - apb_prdata, apb_pready, apb_pslverr
+     - apb_clk
+     -
+     - 2500, 0
+     - 5
+   * - scan_en, scan_in
+     - apb_clk
+     - 2500, 0
+     -
+     -
+   * - scan_out
+     - apb_clk
+     -
+     - 2500, 0
+     - 5
+   * - core_rst_n
+     - core_clk
+     - 0
+     -
+     -
+   * - apb_rst_n
+     - apb_clk
+     - 0
+     -
+     -
+
+The budgets count from the mean clock arrival at the block's registers. In the written SDCs that reference is a register clock pin named by -reference_pin, the one nearest the mean at all three corners, and its name changes between builds. In func the scan_in paths to core_clk registers are bounded to 3500 ps, the 2500 ps budget plus one period, because they reach only scan inputs of flops.
+
+Timing models
+-------------
+
+Each Liberty view is written in an OpenROAD session with only its own corner loaded. With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The session reads sru.spef and the func constraints with propagated clocks, so scan_en is held at 0 and the views have no shift arcs.
+
+The views contain no driving cell. write_timing_model counts an input's driving cell into every arc from it, the clock port's too, while the top drives the pins with its own cells. set_drive 0 after the SDC does not remove a driving cell in the installed OpenROAD, so the script reads the SDC with set_driving_cell turned off. At SS the driving cells had made the clock tree and clock-to-output arcs of this block 12 to 24 ps longer, and moved its setup and hold constraints by up to 30 ps.
+
+The views contain no derate either. write_timing_model gave the same view with and without the SDC's derates, so the top's own derates apply to the sru arcs. The SRAMs have a typical view only, used at every corner, so arcs through an SRAM are estimates at SS and FF. VDD and VSS appear in the views as input pins without arcs.
+
+Clock insertion delay
+---------------------
+
+The core_clk insertion delay inside the block was measured in run signoff-1 at the slow corner as 334.9 ps to the latest register or SRAM clock pin by the project's clock script, against the specification's limit of 350 ps, and as 291 ps mean by sign-off. The skew was 58.8 ps and 54 ps.
+
+The top need not enter these figures for balancing. Each Liberty view carries the block's own latency as min_clock_tree_path and max_clock_tree_path arcs on core_clk and apb_clk, which a top-level timer adds to the arrival at the pin. Without driving cell and derates they read lower than the sign-off figures. The table gives the rising edge as read from views written from the routed database in build/sru when this manual was written, and the figures change with every build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core_clk min (ps)
+     - core_clk max (ps)
+     - apb_clk min (ps)
+     - apb_clk max (ps)
+   * - SS
+     - 238.8
+     - 306.9
+     - 87.5
+     - 105.7
+   * - TT
+     - 186.9
+     - 238.6
+     - 70.1
+     - 86.3
+   * - FF
+     - 157.4
+     - 204.0
+     - 60.5
+     - 75.8
+
+Scan
+----
+
+The block has 16 scan chains, described in section Test of the specification, with scan_in and scan_out on the south edge. scan_en must be held at 0 in functional operation, and func.sdc holds it there by case analysis. In shift, scan_en is 1 and the tester drives core_clk and apb_clk in phase at 100 MHz, as shift.sdc constrains them. Hold in shift mode on the scan_in paths is still open (−239.4 ps at SS in run signoff-1) and stands in signoff/pending.
+
+Resets
+------
+
+core_rst_n and apb_rst_n are active low and asynchronous at the pins. Each is synchronized by two flops of its own domain, so the top can assert and release it at any time, but it must stay low for the minimum length given in section Resets of the interface manual, with both clocks running. The SDCs bound each reset pin to its first synchronizer stage at 1000 ps, without a hold check. What a reset of one domain alone does is specified in section Clocks and resets of the specification.

@@ -1,0 +1,75 @@
+set build $::env(BUILD)
+set top $::env(TOP)
+set handoff $::env(HANDOFF_DIR)
+
+read_db $build/6_final.odb
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  lappend ports [$bterm getName]
+}
+set failed 0
+
+# every view written
+foreach view [list $top.gds $top.lef $top.v $top.spef ${top}_SS.lib ${top}_TT.lib ${top}_FF.lib func.sdc shift.sdc] {
+  if {![file exists $handoff/$view] || [file size $handoff/$view] == 0} {
+    puts "FAIL $view is missing or empty"
+    set failed 1
+  }
+}
+
+proc read_view {view} {
+  set input [open $::handoff/$view]
+  set text [read $input]
+  close $input
+  return $text
+}
+
+proc captures {pattern text} {
+  set found {}
+  foreach {match capture} [regexp -all -line -inline $pattern $text] {
+    lappend found $capture
+  }
+  return $found
+}
+
+proc compare_pins {view cell pins} {
+  global ports failed
+  set missing {}
+  foreach port $ports {
+    if {$port ni $pins} { lappend missing $port }
+  }
+  set extra {}
+  foreach pin $pins {
+    if {$pin ni $ports} { lappend extra $pin }
+  }
+  if {!$cell} {
+    puts "FAIL $view has no cell $::top"
+    set failed 1
+  } elseif {[llength $pins] != [llength $ports] || [llength $missing] || [llength $extra]} {
+    puts "FAIL $view has [llength $pins] pins for [llength $ports] ports, missing {$missing}, extra {$extra}"
+    set failed 1
+  } else {
+    puts "handoff: $view has [llength $pins] pins"
+  }
+}
+
+# abstract pins, supplies included
+if {[file exists $handoff/$top.lef]} {
+  set text [read_view $top.lef]
+  set cell [regexp -line "^MACRO $top\$" $text]
+  compare_pins $top.lef $cell [captures {^  PIN (\S+)$} $text]
+}
+
+# timing model pins, bus bits one by one
+foreach corner {SS TT FF} {
+  set view ${top}_$corner.lib
+  if {![file exists $handoff/$view]} continue
+  set text [read_view $view]
+  set cell [regexp "cell \\(\"$top\"\\)" $text]
+  compare_pins $view $cell [captures {\mpin\s*\(\s*"?([^")\s]+)"?\s*\)} $text]
+}
+
+if {$failed} {
+  exit 1
+}
+puts "handoff: every view written, pins match the [llength $ports] ports of $top"
