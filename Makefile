@@ -29,7 +29,7 @@ export BUILD TOP SDC CLOCK_PS THREADS
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl stitch place cts grt route eco final gds clock-check \
-  clock-check-fails handoff handoff-check-fails check check-fails clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
+  clock-check-fails picture handoff handoff-check-fails check check-fails clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
 .DELETE_ON_ERROR:
 
 all: place check
@@ -211,6 +211,12 @@ handoff-check-fails: handoff
 	  { tail -n 20 $(BUILD)/reports/handoff_check_fails.log; exit 1; }
 	@grep '^FAIL' $(BUILD)/reports/handoff_check_fails.log
 	@echo "handoff-check-fails: the LEF without out_ready was rejected"
+
+# layout picture of the routed block, cells coloured by unit
+PICTURE ?= $(BUILD)/6_final.png
+picture: $(BUILD)/6_final.odb
+	PICTURE_ODB=$< PICTURE_TSV=$(BUILD)/picture.tsv openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/picture.tsv $(PICTURE)
 
 # core_clk insertion delay and skew on the routed database, limits from the specification
 CLOCK_CHECK = CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_CORNER=slow CLOCK_SDC="constraints/func.sdc constraints/shift.sdc" \

@@ -81,7 +81,7 @@ VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, from y = 2.15
 
 The top grid must connect all twenty straps. The abstract obstructs M1 to M9 over the whole block, so the top can reach the pins only from the Pad layer through V9, for example with Pad straps across the block and add_pdn_connect between M9 and Pad in a macro grid of sru. The kit gives M8 and M9 no resistance, so an IR analysis at the top needs set_layer_rc on both, as the block's flow does (resistance 8.4e-3 on M8 and 8.9e-3 on M9).
 
-The block's own static IR drop was 1.79% in run signoff-1. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid at the pins adds to it.
+The block's own static IR drop was 1.79% in run signoff-2. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid at the pins adds to it.
 
 Routing layers
 --------------
@@ -187,9 +187,9 @@ The views contain no derate either. write_timing_model gave the same view with a
 Clock insertion delay
 ---------------------
 
-The core_clk insertion delay inside the block was measured in run signoff-1 at the slow corner as 334.9 ps to the latest register or SRAM clock pin by the project's clock script, against the specification's limit of 350 ps, and as 291 ps mean by sign-off. The skew was 58.8 ps and 54 ps.
+The core_clk insertion delay inside the block was measured in run signoff-2 at the slow corner as 337.3 ps to the latest register or SRAM clock pin by the project's clock script, against the specification's limit of 350 ps, and as 291 ps mean by sign-off. The skew was 56.2 ps and 51 ps. The apb_clk tree is delayed at its root to about the same mean arrival (289 ps at SS by sign-off), so that the two trees meet in shift mode, where the tester drives both clocks in phase.
 
-The top need not enter these figures for balancing. Each Liberty view carries the block's own latency as min_clock_tree_path and max_clock_tree_path arcs on core_clk and apb_clk, which a top-level timer adds to the arrival at the pin. Without driving cell and derates they read lower than the sign-off figures. The table gives the rising edge as read from views written from the routed database in build/sru when this manual was written, and the figures change with every build.
+The top need not enter these figures for balancing. Each Liberty view carries the block's own latency as min_clock_tree_path and max_clock_tree_path arcs on core_clk and apb_clk, which a top-level timer adds to the arrival at the pin. Without driving cell and derates they read lower than the sign-off figures. The table gives the rising edge as read from the views of run signoff-2, and the figures change with every build.
 
 .. list-table::
    :header-rows: 1
@@ -200,25 +200,25 @@ The top need not enter these figures for balancing. Each Liberty view carries th
      - apb_clk min (ps)
      - apb_clk max (ps)
    * - SS
-     - 238.8
-     - 306.9
-     - 87.5
-     - 105.7
+     - 243.8
+     - 309.2
+     - 255.7
+     - 288.9
    * - TT
-     - 186.9
-     - 238.6
-     - 70.1
-     - 86.3
+     - 190.8
+     - 239.8
+     - 190.5
+     - 216.7
    * - FF
-     - 157.4
-     - 204.0
-     - 60.5
-     - 75.8
+     - 160.6
+     - 205.3
+     - 152.4
+     - 174.4
 
 Scan
 ----
 
-The block has 16 scan chains, described in section Test of the specification, with scan_in and scan_out on the south edge. scan_en must be held at 0 in functional operation, and func.sdc holds it there by case analysis. In shift, scan_en is 1 and the tester drives core_clk and apb_clk in phase at 100 MHz, as shift.sdc constrains them. Hold in shift mode on the scan_in paths is still open (−239.4 ps at SS in run signoff-1) and stands in signoff/pending.
+The block has 16 scan chains, described in section Test of the specification, with scan_in and scan_out on the south edge. scan_en must be held at 0 in functional operation, and func.sdc holds it there by case analysis. In shift, scan_en is 1 and the tester drives core_clk and apb_clk in phase at 100 MHz, as shift.sdc constrains them.
 
 Resets
 ------

@@ -60,3 +60,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 60.2% of the core, 60,512 cells placed
+   * - signoff-2
+     - 046fc39 (clean checkout, make signoff)
+     - GDS, ECO, whole sign-off run with --record (SIGNOFF PASS), own scripts, hand-off views
+     - +24.3 (SS, extracted)
+     - 0
+     - +10.8 ps func FF; +28.4 ps shift SS
+     - 0
+     - 0 DRC, 0 router markers
+     - 60.3% of the core, 60,881 cells placed
