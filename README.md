@@ -4,7 +4,7 @@ Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 t
 
 ![routed layout, cells coloured by unit](runs/signoff_2_final.png)
 
-The block is signed off. One `make signoff` from a clean checkout of commit 046fc39 rebuilt it to GDS and gave SIGNOFF PASS on every check of the sign-off command in both modes at SS, TT and FF, and the project's own scripts passed (run signoff-2, runs/signoff_2.rst). signoff/pending is empty. The RTL and the outline are frozen at commit 4f95a21.
+The block is signed off. One `make signoff` from a clean checkout of commit 046fc39 rebuilt it to GDS and gave SIGNOFF PASS on every check of the sign-off command in both modes at SS, TT and FF, and the project's own scripts passed (run signoff-2, runs/signoff_2.rst). Nothing is pending. The lock check had nothing to compare in that clone and passes in the working checkout. The RTL and the outline are frozen at commit 4f95a21.
 
 ## Targets
 
