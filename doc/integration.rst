@@ -79,7 +79,7 @@ Power
 
 VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, from y = 2.151 to 140.409 um. The first VSS strap starts at x = 4.36 um and the first VDD strap at x = 6.36 um, and each net repeats every 21.6 um. Inside, the grid has M1 and M2 rails, M5 and M6 straps, M7 straps between M6 and M8, and the M8 and M9 straps, as the specification gives in section Floorplan, clock and power.
 
-The top grid must connect all twenty straps. The abstract obstructs M1 to M9 over the whole block, so the top can reach the pins only from the Pad layer through V9, for example with Pad straps across the block and add_pdn_connect between M9 and Pad in a macro grid of sru. The kit gives M8 and M9 no resistance, so an IR analysis at the top needs set_layer_rc on both, as the block's flow does (resistance 8.4e-3 on M8 and 8.9e-3 on M9).
+The top grid must connect all twenty straps. The abstract obstructs M1 to M9 over the whole block, so the top can reach the pins only from the Pad layer through V9, for example with Pad straps across the block and add_pdn_connect between M9 and Pad in a macro grid of sru. No top level has been built with this connection yet. The kit gives M8 and M9 no resistance, so an IR analysis at the top needs set_layer_rc on both, as the block's flow does (resistance 8.4e-3 on M8 and 8.9e-3 on M9).
 
 The block's own static IR drop was 1.79% in run signoff-2. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid at the pins adds to it.
 
