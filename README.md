@@ -49,4 +49,4 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 The test command is `make ci`. It runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, and `signoff run --early` on the placed database.
 
-`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The last repair is an ECO stage on the routed database (flow/eco.tcl), which puts a hold buffer before each endpoint that extracted timing shows under 5 ps. `make signoff` builds the GDS and runs the sign-off command on every check in both modes, then the project's own scripts (scan shift, four-state run, stall script, clock script, floorplan and SLVT check); it takes about 70 minutes on eight threads and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of each mode) into build/sru/handoff/ and checks them, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
+`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The last repair is an ECO stage on the routed database (flow/eco.tcl), which puts a hold buffer before each endpoint that extracted timing shows under 5 ps. `make signoff` builds the GDS and runs the sign-off command on every check in both modes, then the project's own scripts (scan shift, four-state run, stall script, clock script, floorplan and SLVT check); it takes about an hour on eight threads and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of each mode) into build/sru/handoff/ and checks them, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
