@@ -1,7 +1,7 @@
 Sign-off from a clean checkout
 ==============================
 
-Commit 046fc39 was cloned into an empty folder with an empty build folder, and ``make signoff RECORD=--record THREADS=8`` rebuilt the block from synthesis to GDS and ran the sign-off command on every check in both modes at SS, TT and FF, followed by the project's own scripts. ``make handoff handoff-check-fails`` then wrote the hand-off views from the same database. The verdict was SIGNOFF PASS, and every project script passed.
+Commit 046fc39 was cloned into an empty folder with an empty build folder, and ``make signoff RECORD=--record THREADS=8`` rebuilt the block from synthesis to GDS and ran the sign-off command on every check in both modes at SS, TT and FF, followed by the project's own scripts. ``make handoff handoff-check-fails`` then wrote the hand-off views from the same database. The verdict was SIGNOFF PASS, and every project script passed. A later ``signoff run signoff/sru.toml --release`` on the same build, at commit da8fc9d with only documents changed, also gave SIGNOFF PASS, with every recorded figure within the record check's tolerance of runs/signoff.csv.
 
 Stage times on eight threads: synthesis 119 s, floorplan 8 s, power grid 35 s, scan 1 s, global placement 246 s, stitching 3 s, placement 72 s, clock tree 248 s, global route with repair 95 s, detailed route 903 s (9.8 GB), extraction for the ECO 19 s, ECO 420 s, final 121 s, GDS 8 s. The sign-off command took 855 s with eight jobs.
 
