@@ -82,3 +82,9 @@ max = 4
 figure = "lane_cycles_per_coefficient"
 value = "bench_cycles_per_coefficient * bench_lanes"
 max = 192.0
+
+# outline frozen with the RTL: die 213.84 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 30484.0
+max = 30486.0
