@@ -165,7 +165,7 @@ Field meanings:
 - ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it. A framing error in the same core cycle as the clear wins.
 - BANK_CMD: writing it starts one access to word WORD of bank BANK. With WRITE = 1 the four BANK_DATA registers are written to that word; with WRITE = 0 the word is read into BANK_DATA. If the bank is in use the write ends with PSLVERR, the SRAM and BANK_DATA are unchanged, and BANK_CMD keeps the new value. Reading BANK_CMD returns the last value written, with undefined bits zero. SELECT reads back its fields and VALID, other bits zero; VALID is ignored on write.
 
-Write rules: the byte strobes select the bytes written in BANK_DATA0 to BANK_DATA3 and in ERROR. A write to SELECT or BANK_CMD with apb_pstrb other than 1111 ends with PSLVERR and has no effect. A write to ID or STATUS, and any access to an offset not in the table, ends with PSLVERR. Any access to a core-side register while the core is in reset ends with PSLVERR. A read that ends with PSLVERR returns zero.
+Write rules: the byte strobes select the bytes written in BANK_DATA0 to BANK_DATA3 and in ERROR. apb_pstrb is ignored on reads. A read with strobes other than 0000 returns the register and changes nothing. A write to SELECT or BANK_CMD with apb_pstrb other than 1111 ends with PSLVERR and has no effect. A write to ID or STATUS, and any access to an offset not in the table, ends with PSLVERR. Any access to a core-side register while the core is in reset ends with PSLVERR. A read that ends with PSLVERR returns zero.
 
 Parameter sets are loaded by firmware word by word: BANK_DATA0 to 3, then BANK_CMD with WRITE = 1, for each of words 85·s to 85·s + 84 of set s. The image is given in the specification.
 

@@ -27,7 +27,7 @@ The self-checking top-level bench (tb/sru_tb.sv) was written from this specifica
    * - reset_min, seed 3
      - both resets at their minimum length, alone and together, from a random state, at every cycle of an APB read and write
    * - malformed
-     - in_last early and late, residues at or above their modulus, every APB error response, reset values
+     - in_last early and late, residues at or above their modulus, every APB error response, reset values, a BANK_DATA read with strobes set
    * - bfv
      - signed coefficients with counts of 16 and more of both signs, and edge values
 
@@ -36,7 +36,7 @@ Unit benches (tests/unit) cover the lane, the reducer, the correction and the AP
 Mutants
 -------
 
-The sign-off command's draw catches 29 of 30 mutants and 16 of 20 in control logic (run of commit 85ac3a8 in CI). Each survivor was traced through the RTL, and none can be seen at the ports under stimulus that the interface manual allows:
+The sign-off command's draw catches 29 of 30 mutants and 17 of 20 in control logic (mutant draw of 2026-12-26, on commit 57391e2 with the strobed read of BANK_DATA added to the malformed run). Each survivor was traced through the RTL, and none can be seen at the ports under stimulus that the interface manual allows:
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,5 @@ The sign-off command's draw catches 29 of 30 mutants and 16 of 20 in control log
      - the extra loads repeat the last correction output, which is then overwritten by the coefficient's own output 4 before the group is written
    * - staging enable of output 6, slot 1, inverted
      - with seven outputs the last load of the frame is output 6 itself; the register is not loaded again before its use
-   * - BANK_DATA written on reads
-     - APB4 reads carry PSTRB = 0, so the merge writes the register with its own value; only an illegal read with strobes set shows it
    * - reset of the sequencer's reducer control pipeline lost
      - a legal reset lasts at least 38 core cycles, far longer than the seven stages, and the invalid entries left in the pipeline differ only in tag bits that the reducer does not load

@@ -415,8 +415,8 @@ module sru_tb;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = write ? wdata : random32();
-    apb_pstrb = write ? strobe : 4'h0;
+    apb_pwdata = (write || strobe != 4'h0) ? wdata : random32();
+    apb_pstrb = strobe;
     @(negedge apb_clk);
     apb_penable = 1;
     forever begin
@@ -1119,7 +1119,7 @@ module sru_tb;
     repeat (random_range(0, 3)) @(posedge apb_clk);
 
     fork
-      apb_access(write, SELECT, value, 4'hF, data, error, done);
+      apb_access(write, SELECT, value, write ? 4'hF : 4'h0, data, error, done);
       begin
         @(negedge apb_clk);
         repeat (delay) @(posedge core_clk);
@@ -1207,6 +1207,9 @@ module sru_tb;
   task automatic run_malformed();
     tile_t tile;
     tile_t tiles [$];
+    logic [31:0] data;
+    bit error;
+    bit done;
 
     // reset values
     read_expect(SELECT, 32'h0);
@@ -1260,6 +1263,12 @@ module sru_tb;
     write_register(BANK_CMD, bank_command(0, 0, 7), 1, 4'b1110);
     read_expect(BANK_CMD, 32'h0, 32'hFFFF_FFFF, "after writes with partial strobes");
     read_expect(BANK_DATA, 32'hFF34_FF78, 32'hFFFF_FFFF, "after rejected commands");
+
+    // reads with strobes set
+    apb_access(0, BANK_DATA, 32'h5A5A_A5A5, 4'hF, data, error, done);
+    if (!done || error || data != 32'hFF34_FF78)
+      fail($sformatf("read of BANK_DATA0 with strobes 1111 returned %h (PSLVERR %0d), expected %h", data, error, 32'hFF34_FF78));
+    read_expect(BANK_DATA, 32'hFF34_FF78, 32'hFFFF_FFFF, "after a read with strobes 1111");
     bank_data_known = 0;
 
     // framing errors, residues out of range and bits 31:28
