@@ -241,15 +241,17 @@ clock-check-fails: $(BUILD)/6_final.odb
 check: $(BUILD)/3_place.odb
 	openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/scan_chains.tsv
 
-# the check must reject a database with one macro moved and flipped
+# the check must reject a database with one macro moved and flipped and one pin moved
 check-fails: $(BUILD)/3_place.odb
 	@rm -rf $(BUILD)/check-fails && mkdir -p $(BUILD)/check-fails
-	BAD=$(BUILD)/check-fails/3_place.odb $(OPENROAD) flow/spoil_macro.tcl > $(BUILD)/check-fails/spoil.log 2>&1
+	BAD=$(BUILD)/check-fails/3_place.odb $(OPENROAD) flow/spoil_floorplan.tcl > $(BUILD)/check-fails/spoil.log 2>&1
 	@if openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/check-fails/3_place.odb \
 	    $(BUILD)/scan_chains.tsv > $(BUILD)/check-fails/check.log 2>&1; then \
 	  echo "check-fails: the check passed a spoiled database"; exit 1; \
 	fi
 	@grep -q 'FAIL.*u_cbank0' $(BUILD)/check-fails/check.log || { cat $(BUILD)/check-fails/check.log; exit 1; }
+	@grep -q 'FAIL every port at its planned position (1 moved: in_data\[5\])' $(BUILD)/check-fails/check.log || \
+	  { cat $(BUILD)/check-fails/check.log; exit 1; }
 	@grep 'FAIL' $(BUILD)/check-fails/check.log
 	@echo "check-fails: the spoiled database was rejected"
 

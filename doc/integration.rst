@@ -56,23 +56,105 @@ Outline and pins
 
 The block is 213.84 by 142.56 um (the LEF's SIZE), with its core 2.16 um inside the die on every side. The specification derives the outline in section Floorplan, clock and power. The views describe the block in orientation R0. A mirrored instance has its west and east pins on the opposite edges, and core_clk at the southeast corner.
 
+Every port is fixed at the floorplan and keeps its position in every build. The specification derives the plan in section Pins. Positions are pin centres in um from the die's southwest corner, y along the west and east edges and x along the south edge. Signal pins are 0.024 um wide and reach 0.084 um into the die. core_clk is 0.024 by 0.5 um.
+
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
+     - ports, in order
+     - first position
+     - pitch
      - layer
    * - west
-     - in_valid, in_last, in_data, in_ready
+     - in_data[0] to in_data[127]
+     - y = 95.628
+     - 0.288
+     - M4
+   * - west
+     - in_valid, in_last, in_ready
+     - y = 132.780
+     - 0.288
      - M4
    * - east
-     - out_valid, out_last, out_data, out_ready
+     - out_data[0] to out_data[127]
+     - y = 56.460
+     - 0.288
+     - M4
+   * - east
+     - out_valid, out_last, out_ready
+     - y = 93.612
+     - 0.288
      - M4
    * - south
-     - core_clk, core_rst_n, every apb_* port, scan_en, scan_in, scan_out
+     - core_clk
+     - x = 5.148
+     -
+     - M5
+   * - south
+     - scan_in[k] and scan_out[k], k = 0 to 14, as in the table below
+     -
+     -
+     - M5
+   * - south
+     - scan_in[15], core_rst_n, scan_en, apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr[0] to [11], apb_pstrb[0] to [3], apb_pwdata[0] to [31], apb_prdata[0] to [31], apb_pready, apb_pslverr, scan_out[15]
+     - x = 74.892
+     - 0.576, stepping over the scan pins of chains 5 to 9; the last pin is at x = 131.916
      - M5
 
-The north edge has no pins, since the SRAMs stand against it. Signal pins are 0.024 by 0.084 um at the die edge, and their positions along each edge follow placement, so they can move between builds. core_clk is a 0.024 by 0.5 um pin on M5 at the southwest corner, from x = 5.136 to 5.160 um on the south edge, about 3 um east of the core's corner.
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan_in x
+     - scan_out x
+   * - 0
+     - 6.348
+     - 12.684
+   * - 1
+     - 19.596
+     - 26.508
+   * - 2
+     - 33.420
+     - 40.332
+   * - 3
+     - 47.820
+     - 54.732
+   * - 4
+     - 61.644
+     - 68.556
+   * - 5
+     - 75.468
+     - 82.380
+   * - 6
+     - 89.292
+     - 96.204
+   * - 7
+     - 103.692
+     - 110.604
+   * - 8
+     - 117.516
+     - 124.428
+   * - 9
+     - 131.340
+     - 138.252
+   * - 10
+     - 145.164
+     - 152.076
+   * - 11
+     - 159.564
+     - 166.476
+   * - 12
+     - 173.388
+     - 180.300
+   * - 13
+     - 187.212
+     - 194.124
+   * - 14
+     - 201.036
+     - 207.948
+
+The north edge has no pins, since the SRAMs stand against it. The floorplan check (``make check``, in CI) fails when a port of the placed or routed block is not where the floorplan put it, or when the plan itself breaks the rules above.
 
 Power
 -----

@@ -10,6 +10,8 @@ SETTINGS = [
     "target_utilization", "aspect_ratio", "nominal_core_width", "macro_pairs", "macro_halo",
     "min_row_width", "signal_layers", "clock_layers", "west_ports", "east_ports", "south_ports",
     "scan_chains", "core_chains", "chain_balance", "async_ports", "clock_ports",
+    "pin_layer_horizontal", "pin_layer_vertical", "west_bus", "east_bus", "west_controls", "east_controls",
+    "south_pitch", "south_band",
 ]
 
 # zone of each macro pair on the nominal 197 um core, west edge to east edge
@@ -179,6 +181,90 @@ def check_pins(block, dbu, config):
     judge(supply == {"M9"}, f"supply pins on {sorted(supply)}")
 
 
+def pin_box(bterm):
+    boxes = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+             for pin in bterm.getBPins() for box in pin.getBoxes()]
+    return boxes[0] if len(boxes) == 1 else None
+
+
+def bus(block, name):
+    bits = {}
+    for bterm in block.getBTerms():
+        match = re.fullmatch(rf"{re.escape(name)}\[(\d+)\]", bterm.getName())
+        if match:
+            bits[int(match.group(1))] = bterm
+    return [bits[index] for index in sorted(bits)] if bits else [block.findBTerm(name)]
+
+
+def check_pin_plan(floorplan, block, config):
+    # every port where the floorplan put it, fixed
+    _, planned = load(floorplan)
+    moved = []
+    loose = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        plan = planned.findBTerm(bterm.getName())
+        if plan is None or pin_box(plan) is None or pin_box(bterm) != pin_box(plan):
+            moved.append(bterm.getName())
+        if any(pin.getPlacementStatus() != "FIRM" for pin in bterm.getBPins()):
+            loose.append(bterm.getName())
+    judge(not moved, f"every port at its planned position ({len(moved)} moved{': ' + ', '.join(moved[:5]) if moved else ''})")
+    judge(not loose, f"every port fixed ({len(loose)} not{': ' + ', '.join(loose[:5]) if loose else ''})")
+
+    # stream buses in line with their SRAM pins, controls after them on the same pitch
+    dbu = planned.getDefUnits()
+    for side, layer in (("west", config["pin_layer_horizontal"]), ("east", config["pin_layer_horizontal"])):
+        name, macro, macro_pin = config[f"{side}_bus"].split()
+        ram = [inst for inst in planned.getInsts() if re.search(rf"(^|[./]){macro}[./]u_ram$", inst.getName())]
+        if len(ram) != 1:
+            judge(False, f"{side} bus macro {macro} found once")
+            continue
+        bits = bus(planned, name)
+        off = []
+        for index, bterm in enumerate(bits):
+            box = pin_box(bterm)
+            iterm = ram[0].findITerm(f"{macro_pin}[{index}]")
+            target = iterm.getBBox() if iterm else None
+            if box is None or target is None or box[0] != layer or \
+                    (box[2] + box[4]) != (target.yMin() + target.yMax()):
+                off.append(bterm.getName())
+        judge(len(bits) == 128 and not off,
+              f"{len(bits)} {name} pins on {layer} in line with {macro} {macro_pin} ({len(off)} off)")
+        centres = [(pin_box(bterm)[2] + pin_box(bterm)[4]) / 2 for bterm in bits if pin_box(bterm)]
+        controls = [planned.findBTerm(port) for port in config[f"{side}_controls"].split()]
+        steps = []
+        previous = centres[-1] if centres else 0
+        for bterm in controls:
+            box = pin_box(bterm) if bterm else None
+            steps.append(None if box is None else ((box[2] + box[4]) / 2 - previous) / dbu)
+            previous = (box[2] + box[4]) / 2 if box else previous
+        pitch = (centres[1] - centres[0]) / dbu if len(centres) > 1 else 0
+        judge(bool(steps) and None not in steps and all(step > 0 and abs(step / pitch - round(step / pitch)) < 1e-6
+                                                       for step in steps),
+              f"{side} controls {config[side + '_controls']} after the bus on its {pitch:.3f} um pitch")
+
+    # south edge: one layer, slots on the pitch, the band in its order, scan pins under their strips
+    pitch = round(float(config["south_pitch"]) * dbu)
+    south = [bterm for bterm in planned.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
+             and pin_box(bterm) and pin_box(bterm)[2] == planned.getDieArea().yMin() and bterm.getName() != "core_clk"]
+    centres = {bterm.getName(): (pin_box(bterm)[1] + pin_box(bterm)[3]) // 2 for bterm in south}
+    origin = min(centres.values()) % pitch if centres else 0
+    off = [name for name, x in centres.items() if (x - origin) % pitch
+           or pin_box(planned.findBTerm(name))[0] != config["pin_layer_vertical"]]
+    judge(south and not off, f"{len(south)} south pins on {config['pin_layer_vertical']} slots of {pitch / dbu:.3f} um ({len(off)} off)")
+    band = [bterm.getName() for name in config["south_band"].split() for bterm in bus(planned, name) if bterm]
+    ordered = all(centres.get(a, 0) < centres.get(b, 0) for a, b in zip(band, band[1:]))
+    judge(ordered and all(name in centres for name in band), f"south band of {len(band)} pins in its order, west to east")
+    core = planned.getCoreArea()
+    chains = int(config["core_chains"])
+    strip = core.dx() / chains
+    outside = [k for k in range(chains)
+               if not (core.xMin() + k * strip - pitch <= centres.get(f"scan_in[{k}]", -1) < centres.get(f"scan_out[{k}]", -1)
+                       <= core.xMin() + (k + 1) * strip + pitch)]
+    judge(not outside, f"scan_in[k] and scan_out[k] under strip k, west to east ({len(outside)} not: {outside})")
+
+
 def check_layers(block, config):
     tech = block.getDataBase().getTech()
     judge(config["signal_layers"] == "-".join(SIGNAL_LAYERS), f"signal layers {config['signal_layers']}")
@@ -293,6 +379,7 @@ def main():
     macros = check_macros(block, dbu, config)
     check_keepouts(block, dbu, config, macros)
     check_pins(block, dbu, config)
+    check_pin_plan(floorplan, block, config)
     check_layers(block, config)
     check_chains(block, chains, config)
     check_slvt(block)

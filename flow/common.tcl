@@ -43,15 +43,6 @@ proc read_flow_sdc {} {
   }
 }
 
-# ports by edge; the placer's positions pull each one next to its logic
-proc place_ports {} {
-  global west_ports east_ports south_ports pin_layer_horizontal pin_layer_vertical
-  set_io_pin_constraint -region left:* -pin_names $west_ports
-  set_io_pin_constraint -region right:* -pin_names $east_ports
-  set_io_pin_constraint -region bottom:* -pin_names $south_ports
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-}
-
 # slack by corner, setup at the slow one and hold at the fast one
 proc write_metrics {file} {
   set metrics [open $file w]

@@ -126,12 +126,124 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $min_row_width
 
 # pins
-# core_clk enters at the southwest corner, on the south edge. The others spread along their
-# edges, and global placement moves them next to the logic that uses them.
-place_pin -pin_name core_clk -layer $pin_layer_vertical \
-  -location [list [expr {$core_margin + $clock_pin_offset}] 0] -pin_size {0.024 0.5} \
-  -force_to_die_boundary
-place_ports
+# Every port is placed here once and fixed, and no later stage moves one.
+set tech [ord::get_db_tech]
+proc fix_pin {name layer x y width height} {
+  global block dbu tech
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name not found"
+  }
+  if {[llength [$bterm getBPins]]} {
+    error "port $name placed twice"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] \
+    [expr {round(($x - $width / 2.0) * $dbu)}] [expr {round(($y - $height / 2.0) * $dbu)}] \
+    [expr {round(($x + $width / 2.0) * $dbu)}] [expr {round(($y + $height / 2.0) * $dbu)}]
+  $bpin setPlacementStatus FIRM
+}
+
+# a bus in bit order, or the port itself
+proc port_names {name} {
+  global block
+  if {[$block findBTerm $name] ne "NULL"} {
+    return [list $name]
+  }
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> base index] && $base eq $name} {
+      lappend bits [list $index [$bterm getName]]
+    }
+  }
+  if {$bits eq ""} {
+    error "port $name not found"
+  }
+  lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }
+}
+
+proc macro_pin_y {macro pin} {
+  global block dbu
+  foreach inst [$block getInsts] {
+    if {[string match "*${macro}?u_ram" [$inst getName]]} {
+      set box [[$inst findITerm $pin] getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  error "macro $macro not found"
+}
+
+# Bit i of a stream bus lies in line with pin i of its SRAM, so that each bit runs straight
+# from the edge to the SRAM, and the stream controls follow the bus on the same pitch.
+proc place_bus {x bus controls} {
+  global pin_layer_horizontal pin_depth pin_width control_gap
+  lassign $bus name macro macro_pin
+  set index 0
+  foreach port [port_names $name] {
+    set y [macro_pin_y $macro "$macro_pin\[$index\]"]
+    fix_pin $port $pin_layer_horizontal $x $y $pin_depth $pin_width
+    incr index
+  }
+  set pitch [expr {[macro_pin_y $macro "$macro_pin\[1\]"] - [macro_pin_y $macro "$macro_pin\[0\]"]}]
+  set y [expr {$y + ($control_gap - 1) * $pitch}]
+  foreach port $controls {
+    set y [expr {$y + $pitch}]
+    fix_pin $port $pin_layer_horizontal $x $y $pin_depth $pin_width
+  }
+  puts [format "floorplan: %s from y %.3f um at a %.3f um pitch, controls to %.3f um" $name \
+    [macro_pin_y $macro "$macro_pin\[0\]"] $pitch $y]
+}
+place_bus [expr {$pin_depth / 2.0}] $west_bus $west_controls
+place_bus [expr {$die_width - $pin_depth / 2.0}] $east_bus $east_controls
+
+# core_clk enters at the southwest corner, on the south edge.
+set track_pitch [expr {[[$tech findLayer $pin_layer_vertical] getPitchX] / double($dbu)}]
+set track_offset [lindex [[$block findTrackGrid [$tech findLayer $pin_layer_vertical]] getGridX] 0]
+set track_offset [expr {$track_offset / double($dbu)}]
+set clock_x [expr {$core_margin + $clock_pin_offset}]
+set clock_x [expr {$track_offset + round(($clock_x - $track_offset) / $track_pitch) * $track_pitch}]
+fix_pin core_clk $pin_layer_vertical $clock_x 0.25 $pin_width 0.5
+
+# South slots lie on the vertical pin layer's tracks. Chain k of the core_clk registers covers
+# the k-th of 15 strips of the core, running north in its west half and back south in its east
+# half, so scan_in[k] and scan_out[k] sit under the middle of those halves. The band follows
+# from south_band_start, skipping taken slots.
+set taken [dict create]
+proc slot_of {x} {
+  global track_offset south_pitch
+  expr {int(round(($x - $track_offset) / $south_pitch))}
+}
+proc place_south {port slot} {
+  global taken track_offset south_pitch pin_layer_vertical pin_width pin_depth
+  while {[dict exists $taken $slot]} { incr slot }
+  dict set taken $slot $port
+  fix_pin $port $pin_layer_vertical [expr {$track_offset + $slot * $south_pitch}] [expr {$pin_depth / 2.0}] \
+    $pin_width $pin_depth
+  return $slot
+}
+foreach slot [list [expr {[slot_of $clock_x] - 1}] [slot_of $clock_x] [expr {[slot_of $clock_x] + 1}]] {
+  dict set taken $slot core_clk
+}
+set strip [expr {$core_width / $core_chains}]
+for {set k 0} {$k < $core_chains} {incr k} {
+  place_south "scan_in\[$k\]" [slot_of [expr {$core_margin + ($k + 0.25) * $strip}]]
+  place_south "scan_out\[$k\]" [slot_of [expr {$core_margin + ($k + 0.75) * $strip}]]
+}
+set slot [slot_of $south_band_start]
+foreach name $south_band {
+  foreach port [port_names $name] {
+    set slot [place_south $port $slot]
+  }
+}
+puts [format "floorplan: south band from x %.3f to %.3f um" $south_band_start [expr {$track_offset + $slot * $south_pitch}]]
+
+set unplaced [lmap bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] || [$bterm getSigType] in {POWER GROUND}} continue
+  $bterm getName
+}]
+if {$unplaced ne ""} {
+  error "ports without a place in the pin plan: $unplaced"
+}
 
 report_design_area
 write_db $build/2_floorplan.odb

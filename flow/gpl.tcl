@@ -11,10 +11,6 @@ set_dont_use $dont_use
 repair_tie_fanout -separation 5 [lindex $tie_cells 0]
 repair_tie_fanout -separation 5 [lindex $tie_cells 1]
 
-# a first pass without ports pulls them next to their logic
-global_placement -skip_io -density $place_density
-place_ports
-
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
