@@ -172,7 +172,7 @@ Each reset must stay low for at least 8 apb_clk cycles (40 ns), with both clocks
 Test
 ----
 
-Full scan in 16 chains of SDFH flops, swapped in after the floorplan and stitched by placement after global placement. Chains 0 to 14 hold the core_clk registers, balanced within 5%, and chain 15 holds the apb_clk registers, so no chain changes clock. No chain ends on the first flop of a synchronizer. Each clock gate's test enable is scan_en. The scan outputs are gated by scan_en and are constant in func. In shift both clocks come from the tester at 100 MHz, in phase, and are timed as one group. The RTL carries scan_en, scan_in and scan_out, with scan_out tied low until the chains are stitched.
+Full scan in 16 chains of SDFH flops, swapped in after the floorplan and stitched after global placement. Chains 0 to 14 hold the core_clk registers, 15 west-to-east strips of equal count, balanced within 5%, and chain 15 holds the apb_clk registers, so no chain changes clock. Within a chain the flops behind one clock gate stay together, since a hop between two branches of the tree carries their skew into its hold check: the groups follow each other from south to north by their mean position, and each group runs north in its west half and back south in its east half. The flop nearest scan_in[k] starts chain k, and the flop nearest scan_out[k] ends it. No chain ends on the first flop of a synchronizer. Each clock gate's test enable is scan_en. The scan outputs are gated by scan_en and are constant in func. In shift both clocks come from the tester at 100 MHz, in phase, and are timed as one group. The RTL carries scan_en, scan_in and scan_out, with scan_out tied low until the chains are stitched.
 
 Floorplan, clock and power
 --------------------------
@@ -213,6 +213,16 @@ The outline is a 1.5:1 rectangle, long side west to east, sized so that synthesi
 The first floorplan of the full design gave a die of 213.84 by 142.56 um (30,485 um²) and a core of 209.52 by 138.24 um (28,964 um²), 2.16 um inside the die on every side, at 54.0% utilization of 7,205 um² of cells and 8,427 um² of macros. The average cell came out at 0.133 um² rather than the planned 0.11 um², which is why the core is larger than the plan's estimate. This outline is frozen with the RTL, at commit 4f95a21.
 
 All six macros stand upright, flush with the north edge of the core, in back-to-back pairs. Routing over them uses M5 to M7, since fakeram obstructs M1 to M4. Rows shorter than 14 um beside a macro get no tap cell, so such gaps are blocked.
+
+Pins
+~~~~
+
+Every port is placed once, in the floorplan stage, and fixed there, so the pin plan is the same in every build. The fakeram's data pins lie on its pin edge at a pitch of 0.288 um (six M4 tracks): wd_in[i] at 39.228 + 0.288·i um and rd_out[i] at 0.060 + 0.288·i um above the macro's south edge, which is at y = 56.400 um. The stream buses use the same pitch, bit for bit in line with the SRAM pins that they reach:
+
+- in_data[i] is at the height of wd_in[i] of u_ibuf0, from y = 95.628 um to 132.204 um on M4. The input port registers each beat and writes it into the idle buffer, so each bit runs east from the pin through its register to u_ibuf0's west-facing pin, and crosses the pair on M5 to M7 to reach u_ibuf1's east-facing pin. in_valid, in_last and in_ready follow the bus after one empty slot, at 132.780, 133.068 and 133.356 um, next to the buffers' address and enable pins, which the same control logic drives.
+- out_data[i] is at the height of rd_out[i] of u_obuf1, from y = 56.460 um to 93.036 um on M4. The output register sits in the east column between u_obuf1's east-facing pins and the edge, and takes u_obuf0's word over the pair. out_valid, out_last and out_ready follow at 93.612, 93.900 and 94.188 um.
+
+The south pins are on M5, each on a slot of 0.576 um (12 tracks) from the first M5 track at x = 0.012 um, so that eleven free tracks separate two pins. core_clk is at x = 5.148 um, the M5 track nearest 3 um inside the core's west edge. Chain k of the core_clk registers (k = 0 to 14) covers the k-th of 15 strips of the core, 13.968 um wide, running north in the strip's west half and back south in its east half, so scan_in[k] is on the slot nearest the middle of the west half, x = 2.16 + 13.968·(k + 0.25) um, and scan_out[k] on the slot nearest the middle of the east half. The APB registers and the bank loader sit between their pins and the constant banks that they load (x = 87.3 to 120.7 um), so the remaining south pins form one band centred under the banks. From the first slot at or after x = 75.0 um and west to east, they are scan_in[15], core_rst_n, scan_en, apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr[0] to [11], apb_pstrb[0] to [3], apb_pwdata[0] to [31], apb_prdata[0] to [31], apb_pready, apb_pslverr and scan_out[15], each on the next free slot, so the band steps over the scan pins of chains 5 to 9 and ends at x = 131.916 um. Chain 15 holds the apb_clk registers, which gather along the band, and its pins close the band at both ends.
 
 core_clk enters at the southwest corner, and its tree is built by the tree builder from the pin, with LVT BUFx12f and BUFx16f buffers. A placed trunk to the south strip near x = 98 um, y = 44 um was tried and made every branch about 38 ps later, so it was dropped (run first-full-pass). Every clock gate with more than 32 registers is cloned by position, so that no branch below a gate is deep. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner: each ungated leaf and each gate gets delay buffers in front of it until it meets the latest branch. Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner.
 

@@ -68,25 +68,75 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# north along the west half of a group and back south along the east half, so that each chain
-# starts and ends near its ports on the south edge
-proc order_chain {group} {
+# Flops behind one clock gate stay together, since a hop between two branches of the clock tree
+# carries their skew into its hold check. Groups are taken from south to north by their mean
+# position, and each group runs north along its west half and back south along its east half.
+proc clock_gate_of {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+proc serpentine {group} {
   set by_x [lsort -integer -index 1 [lmap inst $group { list $inst {*}[center $inst] }]]
   set half [expr {[llength $by_x] / 2}]
   set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
   return [lmap item [concat $up $down] { lindex $item 0 }]
 }
-
-proc keep_off_end {chain} {
-  global first_stage
-  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {![dict exists $first_stage [lindex $chain $i]]} {
-      set last [lindex $chain $i]
-      return [concat [lreplace $chain $i $i] [list $last]]
-    }
+proc order_chain {group} {
+  set by_gate [dict create]
+  foreach inst $group {
+    dict lappend by_gate [clock_gate_of $inst] $inst
   }
-  error "chain holds only synchronizer stages"
+  set gates {}
+  dict for {gate members} $by_gate {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [lindex [center $inst] 1]}]
+    }
+    lappend gates [list $gate [expr {$sum / [llength $members]}]]
+  }
+  set chain {}
+  foreach gate [lsort -real -index 1 $gates] {
+    set chain [concat $chain [serpentine [dict get $by_gate [lindex $gate 0]]]]
+  }
+  return $chain
+}
+
+# The flop nearest scan_in[k] starts chain k. The flop nearest scan_out[k] that is not a first
+# synchronizer stage ends it, since its output reaches the port.
+proc port_center {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc nearest {chain name skip} {
+  lassign [port_center $name] port_x port_y
+  set best -1
+  set best_distance inf
+  set index 0
+  foreach inst $chain {
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$distance < $best_distance && ![dict exists $skip $inst]} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no flop can end the chain at $name"
+  }
+  return $best
+}
+proc end_at_ports {chain k} {
+  global first_stage
+  set first [nearest $chain "scan_in\[$k\]" {}]
+  set chain [concat [list [lindex $chain $first]] [lreplace $chain $first $first]]
+  set last [expr {[nearest [lrange $chain 1 end] "scan_out\[$k\]" $first_stage] + 1}]
+  concat [lreplace $chain $last $last] [list [lindex $chain $last]]
 }
 
 # chains 0 to 14 split the core_clk flops into west-to-east strips of equal count
@@ -104,10 +154,10 @@ for {set k 0} {$k < $core_chains} {incr k} {
   set first [expr {$k * $count / $core_chains}]
   set last [expr {($k + 1) * $count / $core_chains - 1}]
   set group [lmap item [lrange $core_flops $first $last] { lindex $item 0 }]
-  lappend chains [keep_off_end [order_chain $group]]
+  lappend chains [end_at_ports [order_chain $group] $k]
 }
 # chain 15 holds the apb_clk flops
-lappend chains [keep_off_end [order_chain $apb_flops]]
+lappend chains [end_at_ports [order_chain $apb_flops] $core_chains]
 if {[llength $chains] != $scan_chains} {
   error "[llength $chains] chains built, $scan_chains expected"
 }
@@ -165,8 +215,5 @@ puts [format "stitch: core chains %d to %d flops, spread %.1f%%" \
 if {$spread > $chain_balance} {
   error "core chains differ by more than [expr {100 * $chain_balance}]%"
 }
-
-# scan ports follow their chains
-place_ports
 
 write_db $build/3_stitch.odb
