@@ -371,6 +371,37 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# clock routing rule
+# Every clock net that feeds another buffer or a clock gate routes at double width and spacing.
+# Leaf nets, which feed only registers and SRAMs, keep the default rule.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+set leaf_nets 0
+set pending [list [$block findNet core_clk] [$block findNet apb_clk]]
+while {$pending ne ""} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set above 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+      set above 1
+    } elseif {[[$iterm getMTerm] getName] eq "A"} {
+      lappend pending [[$inst findITerm Y] getNet]
+      set above 1
+    }
+  }
+  if {$above} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  } else {
+    incr leaf_nets
+  }
+}
+puts "cts: $trunk_nets clock nets above the leaves on clock_trunk, $leaf_nets leaf nets on the default rule"
+
 # results
 estimate_parasitics -placement
 write_metrics $build/4_cts.metrics
