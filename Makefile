@@ -197,20 +197,24 @@ handoff: $(HANDOFF_VIEWS)
 	$(call run,handoff_check,env HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl)
 	@grep '^handoff:' $(LOGS)/handoff_check.log
 
-# the check must reject a copy of the views whose LEF has lost the pin out_ready
+# the check must reject a copy of the views whose LEF has lost the pin out_ready and moved in_data[0]
 handoff-check-fails: handoff
 	@rm -rf $(BUILD)/handoff-fails && mkdir -p $(BUILD)/handoff-fails $(BUILD)/reports
 	@for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(BUILD)/handoff-fails/; done
 	@rm $(BUILD)/handoff-fails/$(TOP).lef
-	sed '/^  PIN out_ready$$/,/^  END out_ready$$/d' $(HANDOFF)/$(TOP).lef > $(BUILD)/handoff-fails/$(TOP).lef
+	sed -e '/^  PIN out_ready$$/,/^  END out_ready$$/d' \
+	  -e '/^  PIN in_data\[0\]$$/,/^  END in_data\[0\]$$/s/RECT  0 /RECT  0.5 /' \
+	  $(HANDOFF)/$(TOP).lef > $(BUILD)/handoff-fails/$(TOP).lef
 	@if env HANDOFF_DIR=$(BUILD)/handoff-fails $(OPENROAD) flow/handoff_check.tcl \
 	    > $(BUILD)/reports/handoff_check_fails.log 2>&1; then \
 	  echo "handoff-check-fails: the check passed a LEF without out_ready"; exit 1; \
 	fi
 	@grep -q '^FAIL $(TOP).lef .*missing {out_ready}' $(BUILD)/reports/handoff_check_fails.log || \
 	  { tail -n 20 $(BUILD)/reports/handoff_check_fails.log; exit 1; }
+	@grep -q '^FAIL $(TOP).lef pins off the pin plan: {in_data\[0\]}' $(BUILD)/reports/handoff_check_fails.log || \
+	  { tail -n 20 $(BUILD)/reports/handoff_check_fails.log; exit 1; }
 	@grep '^FAIL' $(BUILD)/reports/handoff_check_fails.log
-	@echo "handoff-check-fails: the LEF without out_ready was rejected"
+	@echo "handoff-check-fails: the LEF without out_ready and with in_data[0] moved was rejected"
 
 # layout picture of the routed block, cells coloured by unit
 PICTURE ?= $(BUILD)/6_final.png

@@ -224,6 +224,8 @@ Every port is placed once, in the floorplan stage, and fixed there, so the pin p
 
 The south pins are on M5, each on a slot of 0.576 um (12 tracks) from the first M5 track at x = 0.012 um, so that eleven free tracks separate two pins. core_clk is at x = 5.148 um, the M5 track nearest 3 um inside the core's west edge. Chain k of the core_clk registers (k = 0 to 14) covers the k-th of 15 strips of the core, 13.968 um wide, running north in the strip's west half and back south in its east half, so scan_in[k] is on the slot nearest the middle of the west half, x = 2.16 + 13.968·(k + 0.25) um, and scan_out[k] on the slot nearest the middle of the east half. The APB registers and the bank loader sit between their pins and the constant banks that they load (x = 87.3 to 120.7 um), so the remaining south pins form one band centred under the banks. From the first slot at or after x = 75.0 um and west to east, they are scan_in[15], core_rst_n, scan_en, apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr[0] to [11], apb_pstrb[0] to [3], apb_pwdata[0] to [31], apb_prdata[0] to [31], apb_pready, apb_pslverr and scan_out[15], each on the next free slot, so the band steps over the scan pins of chains 5 to 9 and ends at x = 131.916 um. Chain 15 holds the apb_clk registers, which gather along the band, and its pins close the band at both ends.
 
-core_clk enters at the southwest corner, and its tree is built by the tree builder from the pin, with LVT BUFx12f and BUFx16f buffers. A placed trunk to the south strip near x = 98 um, y = 44 um was tried and made every branch about 38 ps later, so it was dropped (run first-full-pass). Every clock gate with more than 32 registers is cloned by position, so that no branch below a gate is deep. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner: each ungated leaf and each gate gets delay buffers in front of it until it meets the latest branch. Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner.
+core_clk enters at the southwest corner, and its tree is built by the tree builder from the pin, with LVT BUFx12f and BUFx16f buffers. A placed trunk to the south strip near x = 98 um, y = 44 um was tried and made every branch about 38 ps later, so it was dropped (run first-full-pass). Every clock gate with more than 32 registers is cloned by position, so that no branch below a gate is deep. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner: each ungated leaf and each gate gets delay buffers in front of it until it meets the latest branch. Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner. Every clock net that feeds another buffer or a clock gate, from the pin down to the input of each leaf buffer, routes at double spacing on M4 to M7 under the rule clock_trunk, which keeps most of its neighbours' coupling off those long nets. The width stays at the default, because M4 and M5 take only rectangles and a wider wire leaves a step where it meets a pin, and M2 and M3 keep the default rule for pin access. Leaf nets, which reach only register and SRAM clock pins over a few microns, keep the default rule, so that the rule costs no tracks among the registers.
+
+Hold is repaired after the tree and again after global routing to a margin of 10 ps over the estimate at the fast corner, on top of the 8 ps hold uncertainty. In run signoff-2, of the 3,473 endpoints within 40 ps of a hold miss after the tree, the extracted slack of the routed block fell short of the placement estimate by a median of 0.1 ps, by more than 8.8 ps at 1% of them and by more than 10 ps at 21. The ECO stage on the routed database puts a hold buffer before every endpoint that extracted timing shows under 5 ps, so it takes that tail. The 20 ps margin used before had put 4,698 of that run's 6,664 hold buffers on scan hops that met hold without them by 0 to 20 ps.
 
 apb_clk has a small tree of its own. Its root gets delay buffers until the mean arrival at its registers meets that of the core_clk registers, because in shift mode both clocks are driven in phase and every crossing path and scan_in path then has a hold check between the two trees. A leaf buffer whose clock pins are slow in the placement estimate is moved to the middle of its sinks, to keep clock-pin slew within 60 ps at the typical corner. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M8 and M9 straps and block power pins on M9, with M5 straps over each SRAM's M4 supply pins. Static IR drop must stay within 3% per rail with 5 mW per SRAM. Flops and clock buffers are LVT, and SLVT is limited to 32% of cells.

@@ -372,9 +372,12 @@ optimize_mirroring
 check_placement -verbose
 
 # clock routing rule
-# Every clock net that feeds another buffer or a clock gate routes at double width and spacing.
-# Leaf nets, which feed only registers and SRAMs, keep the default rule.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Every clock net that feeds another buffer or a clock gate routes at double spacing on the clock
+# layers, with the default width, since M4 and M5 take only rectangles and a wider wire leaves
+# steps where it meets a pin. M2 and M3 keep the default rule for pin access. Leaf nets, which feed
+# only registers and SRAMs, keep the default rule.
+set ndr_layers [string map {- :} $clock_layers]
+create_ndr -name clock_trunk -spacing [list $ndr_layers *2]
 set trunk_nets 0
 set leaf_nets 0
 set pending [list [$block findNet core_clk] [$block findNet apb_clk]]

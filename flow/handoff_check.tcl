@@ -60,6 +60,57 @@ if {[file exists $handoff/$top.lef]} {
   compare_pins $top.lef $cell [captures {^  PIN (\S+)$} $text]
 }
 
+# abstract pins at the positions of the pin plan, which the floorplan fixed
+set plan [odb::dbDatabase_create]
+odb::read_db $plan $build/2_floorplan.odb
+set plan_block [[$plan getChip] getBlock]
+set plan_dbu [$plan_block getDefUnits]
+if {[file exists $handoff/$top.lef]} {
+  set moved {}
+  set text [read_view $top.lef]
+  foreach {match name layer rect} [regexp -all -inline -line \
+      {^  PIN (\S+)\n(?:.*\n)*?      LAYER (\S+) ;\n\s+RECT\s+([-0-9. ]+) ;} $text] {
+    set bterm [$plan_block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set want [lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$corner / double($plan_dbu)} }]
+    set off 0
+    foreach have [string trim $rect] expected $want {
+      if {abs($have - $expected) > 0.0005} { set off 1 }
+    }
+    if {$off || $layer ne [[$box getTechLayer] getName]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    puts "FAIL $top.lef pins off the pin plan: {$moved}"
+    set failed 1
+  } else {
+    puts "handoff: $top.lef pins at the positions of the pin plan"
+  }
+}
+
+# every signal port named in each mode's constraints
+foreach mode {func shift} {
+  if {![file exists $handoff/$mode.sdc]} continue
+  set named {}
+  foreach list [captures {get_ports \{([^\}]*)\}} [read_view $mode.sdc]] {
+    foreach name $list { dict set named $name 1 }
+  }
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $named [$bterm getName]]} { lappend missing [$bterm getName] }
+  }
+  set extra [lmap name [dict keys $named] { if {$name in $ports} continue; set name }]
+  if {[llength $missing] || [llength $extra]} {
+    puts "FAIL $mode.sdc misses ports {$missing} and names unknown ports {$extra}"
+    set failed 1
+  } else {
+    puts "handoff: $mode.sdc names all [dict size $named] signal ports"
+  }
+}
+
 # timing model pins, bus bits one by one
 foreach corner {SS TT FF} {
   set view ${top}_$corner.lib
