@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_spef $build/6_final.spef
 
-# worst slack of the stream ports, setup at the slow corner and hold at the fast one
+# worst slack of the stream and APB ports, setup at the slow corner and hold at the fast one
 set check [dict get {slow max fast min} $corner]
 proc worst {label args} {
   global check
@@ -25,3 +25,5 @@ worst "in_valid, in_last, in_data to registers" -from [get_ports {in_valid in_la
 worst "registers to in_ready" -to [get_ports in_ready]
 worst "out_ready to registers" -from [get_ports out_ready]
 worst "registers to out_valid, out_last, out_data" -to [get_ports {out_valid out_last out_data[*]}]
+worst "APB inputs to registers" -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}]
+worst "registers to apb_prdata, apb_pready, apb_pslverr" -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
