@@ -36,7 +36,7 @@ Unit benches (tests/unit) cover the lane, the reducer, the correction and the AP
 Mutants
 -------
 
-The sign-off command's draw catches 29 of 30 mutants and 17 of 20 in control logic (mutant draw of 2026-12-26, on commit 57391e2 with the strobed read of BANK_DATA added to the malformed run). Each survivor was traced through the RTL, and none can be seen at the ports under stimulus that the interface manual allows:
+The sign-off command's draw catches 29 of 30 mutants and 17 of 20 in control logic in run signoff-3, on commit 86a2221 (runs/signoff_3.rst). The strobed read of BANK_DATA in the malformed run, added for the survivor that wrote BANK_DATA on reads, now kills that mutant. Each of the four survivors was traced through the RTL, and none can be seen at the ports under stimulus that the interface manual allows:
 
 .. list-table::
    :header-rows: 1
