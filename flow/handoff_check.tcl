@@ -66,27 +66,47 @@ odb::read_db $plan $build/2_floorplan.odb
 set plan_block [[$plan getChip] getBlock]
 set plan_dbu [$plan_block getDefUnits]
 if {[file exists $handoff/$top.lef]} {
+  # first layer and rectangle of each pin, read line by line
+  set pin_shapes [dict create]
+  set name ""
+  foreach line [split [read_view $top.lef] "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set layer ""
+      dict set pin_shapes $name {}
+    } elseif {[regexp {^  END (\S+)$} $line]} {
+      set name ""
+    } elseif {$name eq "" || [dict get $pin_shapes $name] ne ""} {
+      continue
+    } elseif {$layer eq ""} {
+      regexp {^\s+LAYER (\S+) ;} $line -> layer
+    } elseif {[regexp {^\s+RECT\s+([-0-9. ]+) ;} $line -> rect]} {
+      dict set pin_shapes $name [list $layer [string trim $rect]]
+    }
+  }
   set moved {}
-  set text [read_view $top.lef]
-  foreach {match name layer rect} [regexp -all -inline -line \
-      {^  PIN (\S+)\n(?:.*\n)*?      LAYER (\S+) ;\n\s+RECT\s+([-0-9. ]+) ;} $text] {
-    set bterm [$plan_block findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+  set compared 0
+  foreach bterm [$plan_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    # a missing pin is reported with the pin names above
+    if {![dict exists $pin_shapes $name]} continue
+    lassign [dict get $pin_shapes $name] layer rect
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set want [lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$corner / double($plan_dbu)} }]
     set off 0
-    foreach have [string trim $rect] expected $want {
-      if {abs($have - $expected) > 0.0005} { set off 1 }
+    foreach have $rect expected $want {
+      if {$have eq "" || $expected eq "" || abs($have - $expected) > 0.0005} { set off 1 }
     }
     if {$off || $layer ne [[$box getTechLayer] getName]} {
       lappend moved $name
     }
+    incr compared
   }
   if {[llength $moved]} {
     puts "FAIL $top.lef pins off the pin plan: {$moved}"
     set failed 1
   } else {
-    puts "handoff: $top.lef pins at the positions of the pin plan"
+    puts "handoff: $top.lef has all $compared signal pins at the positions of the pin plan"
   }
 }
 
