@@ -103,7 +103,7 @@ if {[file exists $handoff/$top.lef]} {
     incr compared
   }
   if {[llength $moved]} {
-    puts "FAIL $top.lef pins off the pin plan: {$moved}"
+    puts "FAIL $top.lef pins off the pin plan: {[join $moved]}"
     set failed 1
   } else {
     puts "handoff: $top.lef has all $compared signal pins at the positions of the pin plan"
