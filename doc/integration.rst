@@ -49,7 +49,7 @@ Views
      - 0.77 V
      - 0 C
 
-The last step of ``make handoff`` fails when a view is missing or empty, or when the LEF or a Liberty view lacks the cell sru or differs by name from the 386 ports of the routed block (384 signal ports, VDD and VSS). ``make handoff-check-fails`` runs the same check on a copy of the views whose LEF has lost the pin out_ready, and passes only when the check rejects it.
+The last step of ``make handoff`` fails when a view is missing or empty, when the LEF or a Liberty view lacks the cell sru or differs by name from the 386 ports of the routed block (384 signal ports, VDD and VSS), when a LEF pin is not where the floorplan placed it, or when an SDC leaves out a signal port. ``make handoff-check-fails`` runs the same check on a copy of the views whose LEF has lost the pin out_ready and has in_data[0] moved, and passes only when the check rejects both.
 
 Outline and pins
 ----------------
@@ -163,7 +163,7 @@ VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, from y = 2.15
 
 The top grid must connect all twenty straps. The abstract obstructs M1 to M9 over the whole block, so the top can reach the pins only from the Pad layer through V9, for example with Pad straps across the block and add_pdn_connect between M9 and Pad in a macro grid of sru. No top level has been built with this connection yet. The kit gives M8 and M9 no resistance, so an IR analysis at the top needs set_layer_rc on both, as the block's flow does (resistance 8.4e-3 on M8 and 8.9e-3 on M9).
 
-The block's own static IR drop was 1.79% in run signoff-2. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid at the pins adds to it.
+The block's own static IR drop was 1.86% on VDD and 1.54% on VSS in run signoff-3, with ideal supplies at the twenty M9 straps. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid up to the straps adds to it, so the top must keep its own share within the 3% of the specification less the block's.
 
 Routing layers
 --------------
@@ -269,33 +269,9 @@ The views contain no derate either. write_timing_model gave the same view with a
 Clock insertion delay
 ---------------------
 
-The core_clk insertion delay inside the block was measured in run signoff-2 at the slow corner as 337.3 ps to the latest register or SRAM clock pin by the project's clock script, against the specification's limit of 350 ps, and as 291 ps mean by sign-off. The skew was 56.2 ps and 51 ps. The apb_clk tree is delayed at its root to about the same mean arrival (289 ps at SS by sign-off), so that the two trees meet in shift mode, where the tester drives both clocks in phase.
+core_clk enters at the south edge 5.1 um from the southwest corner, where the cluster's tree taps in. In the release run (runs/signoff_3.rst) the project's clock script read an insertion delay of 321.8 ps at the slow corner to the latest register or SRAM clock pin, against the specification's limit of 350 ps, and a skew of 48.4 ps over every core_clk sink, against 80 ps. The apb_clk tree is delayed at its root to about the same mean arrival, so that the two trees meet in shift mode, where the tester drives both clocks in phase.
 
-The top need not enter these figures for balancing. Each Liberty view carries the block's own latency as min_clock_tree_path and max_clock_tree_path arcs on core_clk and apb_clk, which a top-level timer adds to the arrival at the pin. Without driving cell and derates they read lower than the sign-off figures. The table gives the rising edge as read from the views of run signoff-2, and the figures change with every build.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - core_clk min (ps)
-     - core_clk max (ps)
-     - apb_clk min (ps)
-     - apb_clk max (ps)
-   * - SS
-     - 243.8
-     - 309.2
-     - 255.7
-     - 288.9
-   * - TT
-     - 190.8
-     - 239.8
-     - 190.5
-     - 216.7
-   * - FF
-     - 160.6
-     - 205.3
-     - 152.4
-     - 174.4
+The top need not enter these figures for balancing. Each Liberty view carries the block's own latency as min_clock_tree_path and max_clock_tree_path arcs on core_clk and apb_clk, which a top-level timer adds to the arrival at the pin. Without driving cell and derates they read lower than the clock script's figures, and they change with every build, so the views of the release build are the ones to use.
 
 Scan
 ----
@@ -306,3 +282,16 @@ Resets
 ------
 
 core_rst_n and apb_rst_n are active low and asynchronous at the pins. Each is synchronized by two flops of its own domain, so the top can assert and release it at any time, but it must stay low for the minimum length given in section Resets of the interface manual, with both clocks running. The SDCs bound each reset pin to its first synchronizer stage at 1000 ps, without a hold check. What a reset of one domain alone does is specified in section Clocks and resets of the specification.
+
+Estimates
+---------
+
+The fakeram_256x128 has a typical-only view, and the flow and the sign-off command use it at every corner with a derate of 10%. Three kinds of figure rest on it and are estimates: the timing of every path that starts or ends at an SRAM pin, the block's power (67.8 mW on the workload at TT in run signoff-3, of which the sign-off command counts 46.9 mW in the six SRAMs), and the static IR drop above. Timing inside the standard-cell logic rests on the kit's Liberty at each corner and on extracted parasitics.
+
+Not tried
+---------
+
+- No top level has been built with this block, so the connection of a top grid to the M9 straps, the top's share of IR drop and the abutment of the tensor unit on the west edge have not been tried.
+- Flat timing of the block inside a top has not been run, only the block alone with its budgets.
+- A mirrored placement has not been built or checked.
+- The views have been read by the hand-off check, not by a top-level timer or router.

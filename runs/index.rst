@@ -69,3 +69,30 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 60.3% of the core, 60,881 cells placed
+   * - closure-1
+     - cbf9c55 (pin plan, scan chains by clock gate, hold margin 10 ps; its clock rule set nothing)
+     - GDS, ECO; no sign-off run
+     - +35.2 (SS, flow's extraction)
+     - 0
+     - +5.5 ps FF (flow's extraction)
+     - 0
+     - 0 router markers
+     - 57.9% of the core, 55,226 cells placed
+   * - closure-2
+     - 942e77d (clean checkout, make signoff, clock rule at double spacing)
+     - GDS, ECO, whole sign-off run with --record: SIGNOFF FAIL on slew at 6 pins
+     - +7.6 (SS, extracted)
+     - 0
+     - +5.0 ps func FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 58.3% of the core, 55,227 cells placed
+   * - signoff-3
+     - 86a2221 (clean checkout, make signoff, release 1.0)
+     - GDS, ECO, whole sign-off run with --record (SIGNOFF PASS), --release (SIGNOFF PASS), own scripts, hand-off views checked at 250ebc6
+     - +6.7 (SS, extracted)
+     - 0
+     - +5.0 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 58.3% of the core, 55,236 cells placed
