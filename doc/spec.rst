@@ -226,6 +226,6 @@ The south pins are on M5, each on a slot of 0.576 um (12 tracks) from the first 
 
 core_clk enters at the southwest corner, and its tree is built by the tree builder from the pin, with LVT BUFx12f and BUFx16f buffers. A placed trunk to the south strip near x = 98 um, y = 44 um was tried and made every branch about 38 ps later, so it was dropped (run first-full-pass). Every clock gate with more than 32 registers is cloned by position, so that no branch below a gate is deep. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner: each ungated leaf and each gate gets delay buffers in front of it until it meets the latest branch. Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner. Every clock net that feeds another buffer or a clock gate, from the pin down to the input of each leaf buffer, routes at double spacing on M4 to M7 under the rule clock_trunk, which keeps most of its neighbours' coupling off those long nets. The width stays at the default, because M4 and M5 take only rectangles and a wider wire leaves a step where it meets a pin, and M2 and M3 keep the default rule for pin access. Leaf nets, which reach only register and SRAM clock pins over a few microns, keep the default rule, so that the rule costs no tracks among the registers.
 
-Hold is repaired after the tree and again after global routing to a margin of 10 ps over the estimate at the fast corner, on top of the 8 ps hold uncertainty. In run signoff-2, of the 3,473 endpoints within 40 ps of a hold miss after the tree, the extracted slack of the routed block fell short of the placement estimate by a median of 0.1 ps, by more than 8.8 ps at 1% of them and by more than 10 ps at 21. The ECO stage on the routed database puts a hold buffer before every endpoint that extracted timing shows under 5 ps, so it takes that tail. The 20 ps margin used before had put 4,698 of that run's 6,664 hold buffers on scan hops that met hold without them by 0 to 20 ps.
+Hold is repaired after the tree and again after global routing to a margin of 10 ps over the estimate at the fast corner, on top of the 8 ps hold uncertainty. In run signoff-2, of the 3,473 endpoints within 40 ps of a hold miss after the tree, the extracted slack of the routed block fell short of the placement estimate by a median of 0.1 ps, by more than 8.8 ps at 1% of them and by more than 10 ps at 21. The ECO stage on the routed database puts a hold buffer before every endpoint that extracted timing shows under 5 ps, so it takes that tail. Before that it repairs slew and capacitance on the extracted view to 10% inside the Liberty limits, because a routed net can load its driver more than the global route estimate did. The 20 ps margin used before had put 4,698 of that run's 6,664 hold buffers on scan hops that met hold without them by 0 to 20 ps.
 
 apb_clk has a small tree of its own. Its root gets delay buffers until the mean arrival at its registers meets that of the core_clk registers, because in shift mode both clocks are driven in phase and every crossing path and scan_in path then has a hold check between the two trees. A leaf buffer whose clock pins are slow in the placement estimate is moved to the middle of its sinks, to keep clock-pin slew within 60 ps at the typical corner. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M8 and M9 straps and block power pins on M9, with M5 straps over each SRAM's M4 supply pins. Static IR drop must stay within 3% per rail with 5 mW per SRAM. Flops and clock buffers are LVT, and SLVT is limited to 32% of cells.

@@ -24,7 +24,7 @@ Tool lines of attempt 3::
 Before and after
 ----------------
 
-Run closure-1 routed with the empty rule of attempt 1, so it stands for the default rule. Run signoff-3 is the release build with the rule of attempt 4. Both have the pin plan and the hold fixes, and are the same up to the clock tree. Insertion delay and skew are the clock script's, at SS on the extracted routed block, over every core_clk register and SRAM clock pin. Slack at global route is the flow's estimate; slack of the routed block is the flow's extracted timing for closure-1 and sign-off for signoff-3.
+Run closure-1 routed with the empty rule of attempt 1, so it stands for the default rule. Run signoff-3 is the release build with the rule of attempt 4. Both have the pin plan and the hold fixes, and are the same up to the clock tree. Insertion delay and skew are the clock script's, at SS on the extracted routed block, over every core_clk register and SRAM clock pin. Slack at global route is the flow's estimate. Slack of the routed block is the flow's extracted timing for closure-1 and sign-off for signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ Run closure-1 routed with the empty rule of attempt 1, so it stands for the defa
      - +5.5 ps
      - +5.0 ps
 
-The rule took 16 ps off the insertion delay, because double spacing takes most of the coupling capacitance off the long trunk nets. Skew grew by 6 ps and setup slack fell by 29 ps. The tree is balanced on the placement estimate before the rule is set and before any clock net is routed, so the rule changes the branches' arrivals after balancing, and not by the same amount on every branch. The worst path of signoff-3 is launched 42 ps later than it is captured (runs/worst_setup.rst). Balancing on an estimate that knows the rule was not tried.
+The rule took 16 ps off the insertion delay. The likely cause is the lower coupling capacitance of the spaced trunk nets, which was not measured. Skew grew by 6 ps and setup slack fell by 29 ps. The tree is balanced on the placement estimate before the rule is set and before any clock net is routed, so the rule changes the branches' arrivals after balancing, and not by the same amount on every branch. The worst path of signoff-3 is launched 42 ps later than it is captured (runs/worst_setup.rst). Balancing on an estimate that knows the rule was not tried.
 
 Tool lines of run signoff-3::
 

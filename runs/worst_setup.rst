@@ -28,4 +28,4 @@ Three things limit it:
 - The synchronizer's leaf has four balancing delay buffers in front of it, so it is clocked at 291 ps, while the lane 3 register below its pipeline clock gate is clocked at 249 ps. That costs 42 ps.
 - Of the 53 core_clk endpoints within 50 ps of a miss, 41 start at core_rst_n_sync and 12 at corr_index, the worst path of run closure-1.
 
-Release 1.0 keeps the RTL and the flow as they are, because the path meets timing at every corner. Two fixes were not tried. A balanced buffer tree for the reset net, built by script after placement in place of the chain, would take about three of the seven stages off these paths. A reset register per unit, loaded from core_rst_n_sync, would cut the net into short ones at the cost of one cycle of reset latency, which the reset's minimum length in the interface manual would have to cover. The second is an RTL change and would need the same review as the plan.
+Release 1.0 keeps the RTL and the flow as they are, because the path meets timing at every corner. Two fixes were not tried. A balanced buffer tree for the reset net, built by script after placement in place of the chain, would reach the same loads in two or three levels instead of seven. A reset register per unit, loaded from core_rst_n_sync, would cut the net into short ones at the cost of one cycle of reset latency, which the reset's minimum length in the interface manual would have to cover. The second is an RTL change and would need the same review as the plan.
