@@ -88,8 +88,17 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 DRC, 0 router markers
      - 58.3% of the core, 55,227 cells placed
    * - signoff-3
-     - 86a2221 (clean checkout, make signoff, release 1.0)
+     - 86a2221 (clean checkout, make signoff, same build as release 1.0)
      - GDS, ECO, whole sign-off run with --record (SIGNOFF PASS), --release (SIGNOFF PASS), own scripts, hand-off views checked at 250ebc6
+     - +6.7 (SS, extracted)
+     - 0
+     - +5.0 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 58.3% of the core, 55,236 cells placed
+   * - signoff-4
+     - 250ebc6 (clean checkout, make signoff, release 1.0)
+     - GDS, ECO, whole sign-off run with --record (SIGNOFF PASS), --release (SIGNOFF PASS), own scripts, hand-off views and their failing copy
      - +6.7 (SS, extracted)
      - 0
      - +5.0 ps func and shift FF

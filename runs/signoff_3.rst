@@ -1,7 +1,7 @@
-Sign-off of release 1.0
-=======================
+Sign-off of the release build
+=============================
 
-Run signoff-3 is the release run. Commit 86a2221 was cloned into an empty folder with the locked limits beside it and an empty build folder, ``make signoff RECORD=--record THREADS=8`` rebuilt the block from synthesis to GDS and ran the sign-off command and the project's own scripts, ``signoff run signoff/sru.toml --release`` ran on the same build, and ``make handoff handoff-check-fails`` wrote and checked the hand-off views. The verdict was SIGNOFF PASS, the release check passed with nothing open, and every project script passed. The hand-off check failed on a fault of its own, described below, and passed once that was fixed.
+Run signoff-3 was the first release run, and run signoff-4 repeated it at commit 250ebc6 after the fix to the hand-off check described below (runs/signoff_4.rst). Commit 86a2221 was cloned into an empty folder with the locked limits beside it and an empty build folder, ``make signoff RECORD=--record THREADS=8`` rebuilt the block from synthesis to GDS and ran the sign-off command and the project's own scripts, ``signoff run signoff/sru.toml --release`` ran on the same build, and ``make handoff handoff-check-fails`` wrote and checked the hand-off views. The verdict was SIGNOFF PASS, the release check passed with nothing open, and every project script passed. The hand-off check failed on a fault of its own, described below, and passed once that was fixed.
 
 Stage times on eight threads: synthesis 116 s, floorplan 30 s, power grid 39 s, scan 2 s, global placement 292 s, stitching 5 s, placement 76 s, clock tree 162 s, global route with repair 132 s, detailed route 1,643 s, extraction for the ECO 17 s, ECO 1,060 s, final 145 s, GDS 9 s, 62 minutes in all. The detailed route of the ECO stage, which runs the router's first pass over the whole block again for 59 nets, takes most of the ECO's time.
 

@@ -8,7 +8,7 @@ The picture shows the routed block of run signoff-3. The legend names the colour
 
 ## Release 1.0
 
-Release 1.0 is the block built by commit 86a2221 and handed off with the views checked at commit 250ebc6, which changes only the hand-off check. Its run, signoff-3 (runs/signoff_3.rst), was made from a clean checkout of 86a2221 with the locked limits beside it and an empty build folder. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS and gave SIGNOFF PASS on every check of the sign-off command in both modes at SS, TT and FF, every project script passed, and runs/signoff.csv was recorded. `signoff run signoff/sru.toml --release` on the same build then passed with nothing open. `make handoff` wrote the views from that build, and its check failed on a fault of its own, a regular expression that compared only one LEF pin with the pin plan. At 250ebc6 the check compares all 384 signal pins and passes on those views, and `make handoff-check-fails` sees it reject a LEF with a pin missing and a pin moved. Later commits change only records and documents.
+Release 1.0 is commit 250ebc6. Its run, signoff-4 (runs/signoff_4.rst), was made from a clean checkout of that commit with the locked limits beside it and an empty build folder. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS and gave SIGNOFF PASS on every check of the sign-off command in both modes at SS, TT and FF, every project script passed, and runs/signoff.csv was recorded. `signoff run signoff/sru.toml --release` on the same build then passed with nothing open, and `make handoff handoff-check-fails` wrote the hand-off views and checked them. Run signoff-4 repeated run signoff-3 (runs/signoff_3.rst), made at commit 86a2221 with the same flow, figure for figure. In signoff-3 the hand-off check had failed on a fault of its own, a regular expression that compared only one LEF pin with the pin plan, and 250ebc6 holds the fix. Later commits change only records and documents.
 
 Closed in this release: the locked outline (die-area goal met), a fixed pin plan held by the floorplan check, hold buffers at their cause (6,754 in run signoff-2, 1,318 now), a double-spacing routing rule on the clock nets above the leaves, slew repair on the extracted view in the ECO stage, and the bench's read with strobes set.
 
@@ -23,7 +23,7 @@ Open or unchecked:
 
 ## Targets
 
-Figures come from run signoff-3 unless stated. Each names its run in runs/.
+Figures come from run signoff-3 unless stated, and run signoff-4, the release run, gave the same. Each names its run in runs/.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -71,4 +71,4 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 The test command is `make ci`. It runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, and `signoff run --early` on the placed database.
 
-`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The last repair is an ECO stage on the routed database (flow/eco.tcl). On the extracted parasitics it repairs slew and capacitance with 10% to spare, puts a hold buffer before each endpoint under 5 ps, and routes the touched nets again. `make signoff` builds the GDS and runs the sign-off command on every check in both modes, then the project's own scripts (scan shift, four-state run, stall script, clock script, floorplan and SLVT check); it took 83 minutes on eight threads in run signoff-3 and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of each mode) into build/sru/handoff/ and checks them, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
+`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The last repair is an ECO stage on the routed database (flow/eco.tcl). On the extracted parasitics it repairs slew and capacitance with 10% to spare, puts a hold buffer before each endpoint under 5 ps, and routes the touched nets again. `make signoff` builds the GDS and runs the sign-off command on every check in both modes, then the project's own scripts (scan shift, four-state run, stall script, clock script, floorplan and SLVT check); it took 89 minutes on eight threads in run signoff-4 and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of each mode) into build/sru/handoff/ and checks them, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
