@@ -22,6 +22,8 @@ if {$unconstrained ne ""} {
 # driver see one known cell.
 buffer_ports
 
+source flow/reset_tree.tcl
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
