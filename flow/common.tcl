@@ -24,10 +24,9 @@ proc read_kit_lef {} {
 }
 
 proc set_kit_rc {} {
-  global kit_dir
+  global kit_dir clock_wire_rc
   source $kit_dir/setRC.tcl
-  # clock nets are estimated on M5, whose resistance is well below the kit's clock default
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 }
 
 # The flow's SDC keeps scan_en free so that shift paths are timed and repaired. A name in it
@@ -53,4 +52,53 @@ proc write_metrics {file} {
   }
   close $metrics
   puts [exec cat $file]
+}
+
+# placed centre of an instance in microns
+proc placed_center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# k-means on positions, started from an even spread along x
+proc kmeans {points count} {
+  set points [lsort -real -index 0 $points]
+  set centers {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centers [lrange [lindex $points [expr {int(($k + 0.5) * [llength $points] / $count)}]] 0 1]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centers $k] center_x center_y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $groups $k]
+      if {$group eq ""} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      lset centers $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  set result {}
+  foreach group $groups center $centers {
+    if {$group ne ""} { lappend result [list $center $group] }
+  }
+  return $result
 }

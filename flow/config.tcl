@@ -82,6 +82,11 @@ set clock_ports {core_clk apb_clk}
 # placement
 set place_density 0.62
 set setup_margin 0
+set reset_synchronizer {core_rst_n_sync$_DFF_P_}
+set reset_leaf_loads 24
+set reset_branch_loads 12
+set reset_buffer_cells {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set reset_root_cell BUFx16f_ASAP7_75t_L
 
 # clock tree
 # Clock gates with more registers than gate_registers are cloned by position. The tree builder
@@ -92,6 +97,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_tree_args {}
 set gate_registers 32
 set gate_master ICGx5_ASAP7_75t_L
+# Clock wires are estimated with M5's resistance and 0.6 of its capacitance, the fit of the
+# estimate to the extracted arrivals at the 7,532 core_clk sinks of release 1.0, whose trunk
+# routes at double spacing. With M5's own capacitance the estimate's error spread over 34.9 ps
+# from sink to sink, and with the fit over 19.7 ps.
+set clock_wire_rc {1.93005E-02 1.02956E-01}
 # the limit on clock pins is 60 ps at the typical corner, and placement estimates at the slow corner
 # read about 1.3 times the routed typical slew
 set leaf_slew 50.0
@@ -105,6 +115,7 @@ set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 
 # routing
 set layer_adjustment 0.25
+set recover_margin 25
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set cell_gds [list \

@@ -11,11 +11,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -43,48 +38,6 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [llength $gates] clock gates, [llength $registers] ungated registers, [llength $srams] SRAMs"
 
-# k-means on positions, started from an even spread along x
-proc kmeans {points count} {
-  set points [lsort -real -index 0 $points]
-  set centers {}
-  for {set k 0} {$k < $count} {incr k} {
-    lappend centers [lrange [lindex $points [expr {int(($k + 0.5) * [llength $points] / $count)}]] 0 1]
-  }
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set groups [lrepeat $count {}]
-    foreach point $points {
-      lassign $point x y
-      set best 0
-      set best_distance inf
-      for {set k 0} {$k < $count} {incr k} {
-        lassign [lindex $centers $k] center_x center_y
-        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-        if {$distance < $best_distance} {
-          set best $k
-          set best_distance $distance
-        }
-      }
-      lset groups $best [concat [lindex $groups $best] [list $point]]
-    }
-    for {set k 0} {$k < $count} {incr k} {
-      set group [lindex $groups $k]
-      if {$group eq ""} continue
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach point $group {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
-      }
-      lset centers $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    }
-  }
-  set result {}
-  foreach group $groups center $centers {
-    if {$group ne ""} { lappend result [list $center $group] }
-  }
-  return $result
-}
-
 # clock gate clones
 # A gate with more than gate_registers registers is cloned by position, each copy at the center
 # of its share, so that the branch below every gate stays shallow. The copies share the enable
@@ -95,7 +48,7 @@ foreach iterm $gates {
   set net [[$gate findITerm GCLK] getNet]
   set points {}
   foreach sink [$net getITerms] {
-    if {[$sink isInputSignal]} { lappend points [concat [center [$sink getInst]] [list $sink]] }
+    if {[$sink isInputSignal]} { lappend points [concat [placed_center [$sink getInst]] [list $sink]] }
   }
   if {[llength $points] <= $gate_registers} continue
   set index 0
@@ -175,7 +128,7 @@ foreach iterm $srams {
   set best ""
   set best_distance inf
   foreach leaf $leaves {
-    lassign [center $leaf] leaf_x leaf_y
+    lassign [placed_center $leaf] leaf_x leaf_y
     set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
     if {$distance < $best_distance} {
       set best $leaf
@@ -198,6 +151,44 @@ foreach iterm $srams {
   $iterm connect $output
   puts [format "cts: %s fed beside %s, %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
 }
+
+# clock routing rule
+# Every clock net that feeds another buffer or a clock gate routes at double spacing on the clock
+# layers, with the default width, since M4 and M5 take only rectangles and a wider wire leaves
+# steps where it meets a pin. M2 and M3 keep the default rule for pin access. Leaf nets, which feed
+# only registers and SRAMs, keep the default rule. The rule is set before the tree is balanced, on
+# the nets that the tree builder made, and again at the end on the delay buffers' nets.
+set ndr_layers [string map {- :} $clock_layers]
+create_ndr -name clock_trunk -spacing [list $ndr_layers *2]
+proc assign_clock_rule {block} {
+  set trunk_nets 0
+  set leaf_nets 0
+  set pending [list [$block findNet core_clk] [$block findNet apb_clk]]
+  while {$pending ne ""} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set above 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+        set above 1
+      } elseif {[[$iterm getMTerm] getName] eq "A"} {
+        lappend pending [[$inst findITerm Y] getNet]
+        set above 1
+      }
+    }
+    if {$above} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk_nets
+    } else {
+      incr leaf_nets
+    }
+  }
+  puts "cts: $trunk_nets clock nets above the leaves on clock_trunk, $leaf_nets leaf nets on the default rule"
+}
+assign_clock_rule $block
 
 set ::clock_tree_built 1
 read_flow_sdc
@@ -235,7 +226,7 @@ foreach net [$block getNets] {
   set sum_y 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [center [$iterm getInst]] x y
+    lassign [placed_center [$iterm getInst]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
@@ -304,7 +295,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set count [expr {int(($target - $arrival) / $delay_step)}]
     set inst [$point getInst]
     set pin [get_pins [$inst getName]/[[$point getMTerm] getName]]
-    lassign [center $inst] x y
+    lassign [placed_center $inst] x y
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
         -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
@@ -345,7 +336,7 @@ foreach iterm [[$block findNet apb_clk] getITerms] {
     lappend apb_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }
-lassign [center [[lindex [[$block findNet apb_clk] getITerms] 0] getInst]] root_x root_y
+lassign [placed_center [[lindex [[$block findNet apb_clk] getITerms] 0] getInst]] root_x root_y
 set apb_delays 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set count [expr {int(([mean_arrival $core_pins] - [mean_arrival $apb_pins]) / $delay_step)}]
@@ -371,39 +362,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# clock routing rule
-# Every clock net that feeds another buffer or a clock gate routes at double spacing on the clock
-# layers, with the default width, since M4 and M5 take only rectangles and a wider wire leaves
-# steps where it meets a pin. M2 and M3 keep the default rule for pin access. Leaf nets, which feed
-# only registers and SRAMs, keep the default rule.
-set ndr_layers [string map {- :} $clock_layers]
-create_ndr -name clock_trunk -spacing [list $ndr_layers *2]
-set trunk_nets 0
-set leaf_nets 0
-set pending [list [$block findNet core_clk] [$block findNet apb_clk]]
-while {$pending ne ""} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set above 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend pending [[$inst findITerm GCLK] getNet]
-      set above 1
-    } elseif {[[$iterm getMTerm] getName] eq "A"} {
-      lappend pending [[$inst findITerm Y] getNet]
-      set above 1
-    }
-  }
-  if {$above} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  } else {
-    incr leaf_nets
-  }
-}
-puts "cts: $trunk_nets clock nets above the leaves on clock_trunk, $leaf_nets leaf nets on the default rule"
+# rule on the nets added since
+assign_clock_rule $block
 
 # results
 estimate_parasitics -placement
