@@ -110,7 +110,7 @@ $(BUILD)/3_stitch.odb: $(HASHES)/stitch
 	@grep '^stitch: core' $(LOGS)/stitch.log
 
 $(HASHES)/place: $(BUILD)/3_stitch.odb FORCE
-	$(call content,$< flow/place.tcl $(COMMON) $(SDC),)
+	$(call content,$< flow/place.tcl flow/reset_tree.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/3_place.odb: $(HASHES)/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
