@@ -23,6 +23,7 @@ units = [
     ("APB registers", "u_apb_regs", 0xccff00),
     ("crossing", "u_cdc", 0x00ffcc),
     ("bank loader", "u_const_loader", 0x330033),
+    ("shared logic", "shared", 0x7f7f7f),
     ("other logic", "logic", 0xc8c8c8),
     ("clock tree", "clock", 0x0000ff),
     ("clock gates", "clock_gate", 0xff00ff),
@@ -70,11 +71,11 @@ with open(tsv_path) as handle:
         elif kind == "pin":
             pins.append((fields[0], db.Box(*map(int, fields[1:5]))))
 
-# cells by unit, anything unlisted counts as other logic
+# cells by unit, a group without a legend entry stops the picture
 known = {group for _, group, _ in units}
-for group in list(cells):
-    if group not in known:
-        cells.setdefault("logic", []).extend(cells.pop(group))
+unknown = sorted(set(cells) - known)
+if unknown:
+    sys.exit(f"picture: groups {', '.join(unknown)} have no legend entry")
 shown_units = [unit for unit in units if unit[1] in cells]
 for _, group, color in sorted(shown_units, key=lambda unit: unit[1] != "logic"):
     layer = add_layer(color, color)
