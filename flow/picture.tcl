@@ -34,6 +34,14 @@ dict for {driver nets} $top_nets {
   foreach net $nets { dict set net_unit $net $driver }
 }
 
+# Flattening may also name a register after an input port of the unit that the register feeds.
+set input_ports {
+  {^g_lane\[\d\]\.u_lane\.operand$} u_broadcast
+  {^g_lane\[\d\]\.u_lane\.(clear|last|stall)$} u_sequencer
+  {^u_const_loader\.active_bank$} u_sequencer
+  {^u_apb_regs\.xfer_rdata$} u_cdc
+}
+
 proc unit_of {name} {
   if {[regexp {^(g_lane\[\d\]|u_[a-z_]+[0-9]?)\.} $name -> prefix]} {
     return [expr {[dict exists $::owner $prefix] ? [dict get $::owner $prefix] : $prefix}]
@@ -97,6 +105,10 @@ foreach inst [$block getInsts] {
       set stem [lindex [split $name {[$}] 0]
       if {![dict exists $net_unit $stem]} { error "register $name has no hierarchy and its net $stem no unit" }
       set unit($inst) [dict get $net_unit $stem]
+    }
+    set stem [regsub {(\[\d+\])?\$.*$} $name ""]
+    foreach {pattern driver} $input_ports {
+      if {[regexp $pattern $stem]} { set unit($inst) $driver }
     }
     set group($inst) [expr {$unit($inst) eq "" ? "logic" : $unit($inst)}]
   } else {
