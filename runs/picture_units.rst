@@ -34,7 +34,7 @@ A cell belongs to a unit in the first of these ways that applies:
    * - scan_out
      - none
 
-The reach of every cell is a sorted list of sink numbers, built once from the sinks backwards in topological order of the combinational cells, so the walk is linear in the netlist and needs no recursion. The script stops on a combinational loop. On release 1.0 it runs in 8.7 s (``time openroad -exit -no_init flow/picture.tcl``, whole script). flow/picture.py stops on a group that has no legend entry, so the legend always names what is drawn.
+The reach of every cell is a sorted list of sink numbers, built once from the sinks backwards in topological order of the combinational cells, so every cell is visited once and no recursion is needed. The script stops on a combinational loop. On release 1.0 it runs in 8.7 s (``time openroad -exit -no_init flow/picture.tcl``, whole script). flow/picture.py stops on a group that has no legend entry, so the legend always names what is drawn.
 
 Shares
 ------
