@@ -28,7 +28,9 @@ module sru_broadcast
   localparam logic [1:0] SOURCE_V = 2'd2;
   localparam logic [1:0] SOURCE_Y = 2'd3;
 
-  // v and y stores, one half per frame parity, addressed by {parity, index}
+  // v and y stores, one half per frame parity, addressed by {parity, index}. Entries are not
+  // reset: an entry that no result of the coefficient wrote is broadcast only in a slot whose
+  // constants are all zero
   logic [15:0][27:0] v_store;
   logic [15:0][27:0] y_store;
 
@@ -39,17 +41,14 @@ module sru_broadcast
 
       sru_clock_gate u_gate (
         .clk(clk),
-        .enable(rst || (!stall && result_valid && result_tag.dest == DEST_V
-                        && result_tag.index == 3'(i) && result_tag.parity == 1'(p))),
+        .enable(!stall && result_valid && result_tag.dest == DEST_V
+                && result_tag.index == 3'(i) && result_tag.parity == 1'(p)),
         .scan_en(scan_en),
         .gclk(v_clk)
       );
 
       always_ff @(posedge v_clk) begin
-        if (rst)
-          value <= '0;
-        else
-          value <= result_value;
+        value <= result_value;
       end
 
       assign v_store[8*p+i] = value;
@@ -63,17 +62,14 @@ module sru_broadcast
 
       sru_clock_gate u_gate (
         .clk(clk),
-        .enable(rst || (!stall && result_valid && result_tag.dest == DEST_Y
-                        && result_tag.index == 3'(m) && result_tag.parity == 1'(p))),
+        .enable(!stall && result_valid && result_tag.dest == DEST_Y
+                && result_tag.index == 3'(m) && result_tag.parity == 1'(p)),
         .scan_en(scan_en),
         .gclk(y_clk)
       );
 
       always_ff @(posedge y_clk) begin
-        if (rst)
-          value <= '0;
-        else
-          value <= result_value;
+        value <= result_value;
       end
 
       assign y_store[8*p+m] = value;
@@ -103,16 +99,13 @@ module sru_broadcast
 
   sru_clock_gate u_operand_gate (
     .clk(clk),
-    .enable(rst || !stall),
+    .enable(!stall),
     .scan_en(scan_en),
     .gclk(operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    if (rst)
-      operand <= '0;
-    else
-      operand <= selected;
+    operand <= selected;
   end
 
 endmodule

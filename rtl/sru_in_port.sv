@@ -116,16 +116,18 @@ module sru_in_port
       beat_last <= 1'b0;
       beat_buffer <= 1'b0;
       beat_word <= '0;
-      beat_data <= '0;
       frame_error <= 1'b0;
     end else begin
       beat_valid <= accept;
       beat_last <= accept && tile_active && at_last;
       beat_buffer <= accept_buffer;
       beat_word <= count;
-      beat_data <= in_data;
       frame_error <= accept && (in_last != (tile_active && at_last));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= in_data;
   end
 
   // buffer write, one cycle after the accept

@@ -25,7 +25,7 @@ module sru_lane (
 
   sru_clock_gate u_drain_gate (
     .clk(clk),
-    .enable(rst || (!stall && last_pipe[2])),
+    .enable(!stall && last_pipe[2]),
     .scan_en(scan_en),
     .gclk(drain_clk)
   );
@@ -36,16 +36,17 @@ module sru_lane (
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
-      operand_q <= '0;
-      constant_q <= '0;
       clear_pipe <= '0;
       last_pipe <= '0;
     end else begin
-      operand_q <= operand;
-      constant_q <= constant;
       clear_pipe <= {clear_pipe[1:0], clear};
       last_pipe <= {last_pipe[1:0], last};
     end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    operand_q <= operand;
+    constant_q <= constant;
   end
 
   // partial products in three groups of constant bits (9, 9, 10)
@@ -103,21 +104,12 @@ module sru_lane (
   logic [37:0] high_carry_q;
 
   always_ff @(posedge pipe_clk) begin
-    if (rst) begin
-      low_sum_q <= '0;
-      low_carry_q <= '0;
-      middle_sum_q <= '0;
-      middle_carry_q <= '0;
-      high_sum_q <= '0;
-      high_carry_q <= '0;
-    end else begin
-      low_sum_q <= low_sum;
-      low_carry_q <= low_carry;
-      middle_sum_q <= middle_sum;
-      middle_carry_q <= middle_carry;
-      high_sum_q <= high_sum;
-      high_carry_q <= high_carry;
-    end
+    low_sum_q <= low_sum;
+    low_carry_q <= low_carry;
+    middle_sum_q <= middle_sum;
+    middle_carry_q <= middle_carry;
+    high_sum_q <= high_sum;
+    high_carry_q <= high_carry;
   end
 
   // product in two rows
@@ -144,13 +136,8 @@ module sru_lane (
   logic [55:0] product_carry_q;
 
   always_ff @(posedge pipe_clk) begin
-    if (rst) begin
-      product_sum_q <= '0;
-      product_carry_q <= '0;
-    end else begin
-      product_sum_q <= product_sum;
-      product_carry_q <= product_carry;
-    end
+    product_sum_q <= product_sum;
+    product_carry_q <= product_carry;
   end
 
   // accumulation loop
@@ -173,25 +160,16 @@ module sru_lane (
     .carry(next_carry)
   );
 
+  // no reset: the first product of every sum comes with clear_pipe[2], which zeroes the loop
   always_ff @(posedge pipe_clk) begin
-    if (rst) begin
-      loop_sum <= '0;
-      loop_carry <= '0;
-    end else begin
-      loop_sum <= next_sum;
-      loop_carry <= next_carry;
-    end
+    loop_sum <= next_sum;
+    loop_carry <= next_carry;
   end
 
   // drain
   always_ff @(posedge drain_clk) begin
-    if (rst) begin
-      drain_sum <= '0;
-      drain_carry <= '0;
-    end else begin
-      drain_sum <= next_sum;
-      drain_carry <= next_carry;
-    end
+    drain_sum <= next_sum;
+    drain_carry <= next_carry;
   end
 
 endmodule

@@ -99,7 +99,7 @@ module sru_out_port (
 
   sru_clock_gate u_data_gate (
     .clk(clk),
-    .enable(rst || rd_valid),
+    .enable(rd_valid),
     .scan_en(scan_en),
     .gclk(data_clk)
   );
@@ -116,10 +116,7 @@ module sru_out_port (
 
   for (genvar s = 0; s < 4; s++) begin : g_field
     always_ff @(posedge data_clk) begin
-      if (rst)
-        out_field[s] <= '0;
-      else
-        out_field[s] <= rd_word[32*s +: 28];
+      out_field[s] <= rd_word[32*s +: 28];
     end
 
     assign out_data[32*s +: 32] = {4'd0, out_field[s]};

@@ -37,16 +37,13 @@ module sru_out_stage (
 
       sru_clock_gate u_gate (
         .clk(clk),
-        .enable(rst || (!stall && result_valid && result_index == 3'(i) && coef[1:0] == 2'(s))),
+        .enable(!stall && result_valid && result_index == 3'(i) && coef[1:0] == 2'(s)),
         .scan_en(scan_en),
         .gclk(held_clk)
       );
 
       always_ff @(posedge held_clk) begin
-        if (rst)
-          value <= '0;
-        else
-          value <= result_value;
+        value <= result_value;
       end
 
       assign held[i][s] = value;
@@ -81,13 +78,15 @@ module sru_out_stage (
   always_ff @(posedge write_clk) begin
     if (rst) begin
       obuf_addr <= '0;
-      obuf_wdata <= '0;
       obuf_buffer <= 1'b0;
     end else begin
       obuf_addr <= {1'b0, result_index, coef[5:2]};
-      obuf_wdata <= {4'd0, result_value, 4'd0, held_row[2], 4'd0, held_row[1], 4'd0, held_row[0]};
       obuf_buffer <= fill_buffer;
     end
+  end
+
+  always_ff @(posedge write_clk) begin
+    obuf_wdata <= {4'd0, result_value, 4'd0, held_row[2], 4'd0, held_row[1], 4'd0, held_row[0]};
   end
 
   always_ff @(posedge clk) begin

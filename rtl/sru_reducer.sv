@@ -30,7 +30,7 @@ module sru_reducer
 
     sru_clock_gate u_table_gate (
       .clk(clk),
-      .enable(rst || (!stall && table_we && table_word == 3'(w))),
+      .enable(!stall && table_we && table_word == 3'(w)),
       .scan_en(scan_en),
       .gclk(table_clk)
     );
@@ -39,14 +39,10 @@ module sru_reducer
       logic [27:0] entry_modulus;
       logic [31:0] entry_inverse;
 
+      // no reset: every reload writes all entries before the first coefficient
       always_ff @(posedge table_clk) begin
-        if (rst) begin
-          entry_modulus <= '0;
-          entry_inverse <= '0;
-        end else begin
-          entry_modulus <= table_data[64*h+:28];
-          entry_inverse <= table_data[64*h+32+:32];
-        end
+        entry_modulus <= table_data[64*h+:28];
+        entry_inverse <= table_data[64*h+32+:32];
       end
 
       assign modulus[2*w+h] = entry_modulus;
@@ -103,17 +99,16 @@ module sru_reducer
   tag_t tag_1;
 
   always_ff @(posedge stage_clk[1]) begin
-    if (rst) begin
-      sum_1 <= '0;
-      carry_1 <= '0;
-      entry_1 <= '0;
+    if (rst)
       tag_1 <= '0;
-    end else begin
-      sum_1 <= selected_sum;
-      carry_1 <= selected_carry;
-      entry_1 <= in_entry;
+    else
       tag_1 <= in_tag;
-    end
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    sum_1 <= selected_sum;
+    carry_1 <= selected_carry;
+    entry_1 <= in_entry;
   end
 
   // 2: T and -m^-1
@@ -134,17 +129,16 @@ module sru_reducer
   tag_t tag_2;
 
   always_ff @(posedge stage_clk[2]) begin
-    if (rst) begin
-      total_2 <= '0;
-      inverse_2 <= '0;
-      entry_2 <= '0;
+    if (rst)
       tag_2 <= '0;
-    end else begin
-      total_2 <= total;
-      inverse_2 <= inverse[entry_1];
-      entry_2 <= entry_1;
+    else
       tag_2 <= tag_1;
-    end
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    total_2 <= total;
+    inverse_2 <= inverse[entry_1];
+    entry_2 <= entry_1;
   end
 
   // 3: rows of T * -m^-1 mod 2^32, multiplier split at bit 16
@@ -188,25 +182,20 @@ module sru_reducer
   tag_t tag_3;
 
   always_ff @(posedge stage_clk[3]) begin
-    if (rst) begin
-      factor_low_sum_3 <= '0;
-      factor_low_carry_3 <= '0;
-      factor_high_sum_3 <= '0;
-      factor_high_carry_3 <= '0;
-      total_high_3 <= '0;
-      total_low_nonzero_3 <= 1'b0;
-      entry_3 <= '0;
+    if (rst)
       tag_3 <= '0;
-    end else begin
-      factor_low_sum_3 <= factor_low_sum;
-      factor_low_carry_3 <= factor_low_carry;
-      factor_high_sum_3 <= factor_high_sum;
-      factor_high_carry_3 <= factor_high_carry;
-      total_high_3 <= total_2[59:32];
-      total_low_nonzero_3 <= |total_2[31:0];
-      entry_3 <= entry_2;
+    else
       tag_3 <= tag_2;
-    end
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    factor_low_sum_3 <= factor_low_sum;
+    factor_low_carry_3 <= factor_low_carry;
+    factor_high_sum_3 <= factor_high_sum;
+    factor_high_carry_3 <= factor_high_carry;
+    total_high_3 <= total_2[59:32];
+    total_low_nonzero_3 <= |total_2[31:0];
+    entry_3 <= entry_2;
   end
 
   // 4: factor f = T * -m^-1 mod 2^32 and the modulus
@@ -245,19 +234,17 @@ module sru_reducer
   tag_t tag_4;
 
   always_ff @(posedge stage_clk[4]) begin
-    if (rst) begin
-      factor_4 <= '0;
-      modulus_4 <= '0;
-      total_high_4 <= '0;
-      total_low_nonzero_4 <= 1'b0;
+    if (rst)
       tag_4 <= '0;
-    end else begin
-      factor_4 <= factor;
-      modulus_4 <= modulus[entry_3];
-      total_high_4 <= total_high_3;
-      total_low_nonzero_4 <= total_low_nonzero_3;
+    else
       tag_4 <= tag_3;
-    end
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    factor_4 <= factor;
+    modulus_4 <= modulus[entry_3];
+    total_high_4 <= total_high_3;
+    total_low_nonzero_4 <= total_low_nonzero_3;
   end
 
   // 5: rows of f * m + (T / 2^32 + carry) * 2^32, factor split at bit 16
@@ -304,21 +291,18 @@ module sru_reducer
   tag_t tag_5;
 
   always_ff @(posedge stage_clk[5]) begin
-    if (rst) begin
-      low_sum_5 <= '0;
-      low_carry_5 <= '0;
-      high_sum_5 <= '0;
-      high_carry_5 <= '0;
-      modulus_5 <= '0;
+    if (rst)
       tag_5 <= '0;
-    end else begin
-      low_sum_5 <= low_sum;
-      low_carry_5 <= low_carry;
-      high_sum_5 <= high_sum;
-      high_carry_5 <= high_carry;
-      modulus_5 <= modulus_4;
+    else
       tag_5 <= tag_4;
-    end
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    low_sum_5 <= low_sum;
+    low_carry_5 <= low_carry;
+    high_sum_5 <= high_sum;
+    high_carry_5 <= high_carry;
+    modulus_5 <= modulus_4;
   end
 
   // 6: U = (T + f * m) / 2^32
@@ -354,15 +338,15 @@ module sru_reducer
   tag_t tag_6;
 
   always_ff @(posedge stage_clk[6]) begin
-    if (rst) begin
-      reduced_6 <= '0;
-      modulus_6 <= '0;
+    if (rst)
       tag_6 <= '0;
-    end else begin
-      reduced_6 <= reduced_total[60:32];
-      modulus_6 <= modulus_5;
+    else
       tag_6 <= tag_5;
-    end
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    reduced_6 <= reduced_total[60:32];
+    modulus_6 <= modulus_5;
   end
 
   // 7: final subtraction
@@ -378,13 +362,14 @@ module sru_reducer
   );
 
   always_ff @(posedge stage_clk[7]) begin
-    if (rst) begin
-      out_value <= '0;
+    if (rst)
       out_tag <= '0;
-    end else begin
-      out_value <= difference[28] ? reduced_6[27:0] : difference[27:0];
+    else
       out_tag <= tag_6;
-    end
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
+    out_value <= difference[28] ? reduced_6[27:0] : difference[27:0];
   end
 
   assign out_valid = valid[7];

@@ -37,7 +37,7 @@ module sru_sk_correct
 
     sru_clock_gate u_mb_gate (
       .clk(clk),
-      .enable(rst || (!stall && mb_we && mb_word == 1'(w))),
+      .enable(!stall && mb_we && mb_word == 1'(w)),
       .scan_en(scan_en),
       .gclk(mb_clk)
     );
@@ -46,11 +46,7 @@ module sru_sk_correct
       logic [27:0] entry_mb;
 
       always_ff @(posedge mb_clk) begin
-        if (rst) begin
-          entry_mb <= '0;
-        end else begin
-          entry_mb <= mb_data[32*e+:28];
-        end
+        entry_mb <= mb_data[32*e+:28];
       end
 
       assign mb[4*w+e] = entry_mb;
@@ -73,17 +69,13 @@ module sru_sk_correct
 
   sru_clock_gate u_sk_gate (
     .clk(clk),
-    .enable(rst || !stall),
+    .enable(!stall),
     .scan_en(scan_en),
     .gclk(sk_clk)
   );
 
   always_ff @(posedge sk_clk) begin
-    if (rst) begin
-      sk_modulus <= '0;
-    end else begin
-      sk_modulus <= modulus[4'(na + 4'd6)];
-    end
+    sk_modulus <= modulus[4'(na + 4'd6)];
   end
 
   assign alpha_negative = result_value > {1'b0, sk_modulus[27:1]};
@@ -105,19 +97,14 @@ module sru_sk_correct
 
     sru_clock_gate u_alpha_gate (
       .clk(clk),
-      .enable(rst || (alpha_write && result_parity == 1'(p))),
+      .enable(alpha_write && result_parity == 1'(p)),
       .scan_en(scan_en),
       .gclk(alpha_clk)
     );
 
     always_ff @(posedge alpha_clk) begin
-      if (rst) begin
-        entry_magnitude <= '0;
-        entry_negative <= 1'b0;
-      end else begin
-        entry_magnitude <= alpha_negative ? alpha_complement : result_value[26:0];
-        entry_negative <= alpha_negative;
-      end
+      entry_magnitude <= alpha_negative ? alpha_complement : result_value[26:0];
+      entry_negative <= alpha_negative;
     end
 
     assign k_magnitude[p] = entry_magnitude;
@@ -137,17 +124,13 @@ module sru_sk_correct
 
       sru_clock_gate u_r_gate (
         .clk(clk),
-        .enable(rst || (r_write && result_parity == 1'(p) && result_index == 3'(i))),
+        .enable(r_write && result_parity == 1'(p) && result_index == 3'(i)),
         .scan_en(scan_en),
         .gclk(r_clk)
       );
 
       always_ff @(posedge r_clk) begin
-        if (rst) begin
-          entry_r <= '0;
-        end else begin
-          entry_r <= result_value;
-        end
+        entry_r <= result_value;
       end
 
       assign r_store[p][i] = entry_r;
@@ -220,17 +203,13 @@ module sru_sk_correct
 
   sru_clock_gate u_issue_gate (
     .clk(clk),
-    .enable(rst || (!stall && corr_issue)),
+    .enable(!stall && corr_issue),
     .scan_en(scan_en),
     .gclk(issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
-    if (rst) begin
-      partial_q <= '0;
-    end else begin
-      partial_q <= partial;
-    end
+    partial_q <= partial;
   end
 
   // second stage: final adder
@@ -260,17 +239,13 @@ module sru_sk_correct
 
   sru_clock_gate u_product_gate (
     .clk(clk),
-    .enable(rst || (!stall && issue_q)),
+    .enable(!stall && issue_q),
     .scan_en(scan_en),
     .gclk(product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    if (rst) begin
-      corr_product <= '0;
-    end else begin
-      corr_product <= product;
-    end
+    corr_product <= product;
   end
 
   // correction of r_i, first stage: r_i + p_i when k < 0, r_i - p_i otherwise
@@ -308,17 +283,16 @@ module sru_sk_correct
   );
 
   always_ff @(posedge correct_clk) begin
-    if (rst) begin
-      first_sum_q <= '0;
-      correct_modulus_q <= '0;
-      correct_negative_q <= 1'b0;
+    if (rst)
       correct_index_q <= '0;
-    end else begin
-      first_sum_q <= first_sum;
-      correct_modulus_q <= correct_negative ? ~{1'b0, correct_modulus} : {1'b0, correct_modulus};
-      correct_negative_q <= correct_negative;
+    else
       correct_index_q <= result_index;
-    end
+  end
+
+  always_ff @(posedge correct_clk) begin
+    first_sum_q <= first_sum;
+    correct_modulus_q <= correct_negative ? ~{1'b0, correct_modulus} : {1'b0, correct_modulus};
+    correct_negative_q <= correct_negative;
   end
 
   // second stage: one correction by q_i, whose sign was applied in the first
@@ -356,13 +330,14 @@ module sru_sk_correct
   );
 
   always_ff @(posedge output_clk) begin
-    if (rst) begin
+    if (rst)
       out_index <= '0;
-      out_value <= '0;
-    end else begin
+    else
       out_index <= correct_index_q;
-      out_value <= use_second ? second_sum[27:0] : first_sum_q[27:0];
-    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    out_value <= use_second ? second_sum[27:0] : first_sum_q[27:0];
   end
 
 endmodule

@@ -29,12 +29,16 @@ module sru_lane_tb;
 
   always #5 clk = ~clk;
 
-  // reference: products in flight, running sum and drain, all exact modulo 2^60
+  // reference: products in flight, running sum and drain, all exact modulo 2^60. The datapath
+  // registers have no reset, so each value carries a flag that says whether it is defined.
   logic [63:0] product_pipe [3];
+  logic [2:0] product_known;
   logic [2:0] clear_pipe;
   logic [2:0] last_pipe;
   logic [63:0] running;
+  logic running_known;
   logic [63:0] drained;
+  logic drained_known;
 
   function automatic logic [27:0] random_residue();
     int pick;
@@ -50,21 +54,30 @@ module sru_lane_tb;
   task automatic model_reset();
     for (int k = 0; k < 3; k++)
       product_pipe[k] = '0;
+    product_known = '0;
     clear_pipe = '0;
     last_pipe = '0;
     running = '0;
+    running_known = 1'b0;
     drained = '0;
+    drained_known = 1'b0;
   endtask
 
   task automatic model_step();
     logic [63:0] next;
+    logic next_known;
     next = ((clear_pipe[2] ? 64'd0 : running) + product_pipe[2]) & SUM_MASK;
+    next_known = (clear_pipe[2] || running_known) && product_known[2];
     running = next;
-    if (last_pipe[2])
+    running_known = next_known;
+    if (last_pipe[2]) begin
       drained = next;
+      drained_known = next_known;
+    end
     product_pipe[2] = product_pipe[1];
     product_pipe[1] = product_pipe[0];
     product_pipe[0] = 64'(operand) * 64'(constant);
+    product_known = {product_known[1:0], 1'b1};
     clear_pipe = {clear_pipe[1:0], clear};
     last_pipe = {last_pipe[1:0], last};
   endtask
@@ -74,6 +87,7 @@ module sru_lane_tb;
   int failed;
   int sums;
   int resets;
+  int undefined;
   int stalls;
   int remaining;
   bit random_flags;
@@ -87,6 +101,7 @@ module sru_lane_tb;
     failed = 0;
     sums = 0;
     resets = 0;
+    undefined = 0;
     stalls = 0;
     remaining = 0;
     random_flags = 1'b0;
@@ -103,9 +118,11 @@ module sru_lane_tb;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
 
-      // compare the drain with the reference
+      // compare the drain with the reference once a sum since the last reset has reached it
       observed = (64'(drain_sum) + 64'(drain_carry)) & SUM_MASK;
-      if (observed == drained) begin
+      if (!drained_known) begin
+        undefined++;
+      end else if (observed == drained) begin
         passed++;
       end else begin
         failed++;
@@ -154,7 +171,8 @@ module sru_lane_tb;
       end
     end
 
-    $display("sru_lane: %0d sums, %0d stall cycles, %0d resets", sums, stalls, resets);
+    $display("sru_lane: %0d sums, %0d stall cycles, %0d resets, %0d cycles with the drain undefined", sums, stalls,
+             resets, undefined);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "sru_lane bench failed");

@@ -46,9 +46,11 @@ module sru_reducer_tb;
 
   always #5 clk = ~clk;
 
-  // reference table and pipeline
+  // reference table and pipeline. The table has no reset, so an entry is compared only once it
+  // has been written since the last reset, and a zero modulus marks it as not written.
   logic [27:0] table_modulus [15];
   logic [31:0] table_inverse [15];
+  logic table_known [15];
   logic [27:0] next_modulus [15];
   logic expected_valid [8];
   logic [27:0] expected_value [8];
@@ -107,6 +109,7 @@ module sru_reducer_tb;
     for (int e = 0; e < 15; e++) begin
       table_modulus[e] = '0;
       table_inverse[e] = '0;
+      table_known[e] = 1'b0;
     end
     for (int k = 0; k < 8; k++) begin
       expected_valid[k] = 1'b0;
@@ -166,7 +169,7 @@ module sru_reducer_tb;
                    expected_valid[7], expected_value[7], expected_tag[7]);
       end
       for (int e = 0; e < 15; e++) begin
-        if (modulus[e] != table_modulus[e]) begin
+        if (table_known[e] && modulus[e] != table_modulus[e]) begin
           failed++;
           if (failed <= 10)
             $display("cycle %0d: modulus %0d is %h, expected %h", cycle, e, modulus[e], table_modulus[e]);
@@ -247,6 +250,7 @@ module sru_reducer_tb;
             if (2 * int'(table_word) + h < 15) begin
               table_modulus[2*table_word+h] = next_modulus[2*table_word+h];
               table_inverse[2*table_word+h] = negative_inverse(next_modulus[2*table_word+h]);
+              table_known[2*table_word+h] = 1'b1;
             end
           end
           load_word--;

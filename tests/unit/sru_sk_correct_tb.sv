@@ -47,38 +47,52 @@ module sru_sk_correct_tb;
 
   always #5 clk = ~clk;
 
-  // reference stores and pipeline
+  // reference stores and pipeline. The stores and the product have no reset, so each value
+  // carries a flag that says whether it has been written since the last reset.
   logic [27:0] mb_model [7];
+  logic mb_known [7];
   logic [27:0] r_model [2][7];
   logic r_current [2][7];
+  logic r_known [2][7];
   logic [26:0] magnitude_model [2];
   logic negative_model [2];
+  logic alpha_known [2];
   logic issue_pending;
   logic [54:0] issue_product;
+  logic issue_known;
   logic [54:0] product_model;
+  logic product_known;
   logic expected_valid [3];
   logic [2:0] expected_index [3];
   logic [27:0] expected_value [3];
+  logic expected_known [3];
 
   task automatic model_reset();
     for (int i = 0; i < 7; i++) begin
       mb_model[i] = '0;
+      mb_known[i] = 1'b0;
       r_model[0][i] = '0;
       r_model[1][i] = '0;
       r_current[0][i] = 1'b1;
       r_current[1][i] = 1'b1;
+      r_known[0][i] = 1'b0;
+      r_known[1][i] = 1'b0;
     end
     for (int p = 0; p < 2; p++) begin
       magnitude_model[p] = '0;
       negative_model[p] = 1'b0;
+      alpha_known[p] = 1'b0;
     end
     issue_pending = 1'b0;
     issue_product = '0;
+    issue_known = 1'b0;
     product_model = '0;
+    product_known = 1'b0;
     for (int k = 0; k < 3; k++) begin
       expected_valid[k] = 1'b0;
       expected_index[k] = '0;
       expected_value[k] = '0;
+      expected_known[k] = 1'b0;
     end
   endtask
 
@@ -149,9 +163,10 @@ module sru_sk_correct_tb;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
 
-      // compare outputs with the reference
-      if (corr_product == product_model && out_valid == expected_valid[2]
-          && (!out_valid || (out_index == expected_index[2] && out_value == expected_value[2]))) begin
+      // compare outputs with the reference, values only where they are defined
+      if ((!product_known || corr_product == product_model) && out_valid == expected_valid[2]
+          && (!out_valid || (out_index == expected_index[2]
+                             && (!expected_known[2] || out_value == expected_value[2])))) begin
         passed++;
       end else begin
         failed++;
@@ -230,15 +245,20 @@ module sru_sk_correct_tb;
         expected_valid[2] = expected_valid[1];
         expected_index[2] = expected_index[1];
         expected_value[2] = expected_value[1];
+        expected_known[2] = expected_known[1];
         if (issue_pending) begin
           product_model = issue_product;
+          product_known = issue_known;
           products++;
         end
         issue_pending = corr_issue;
-        if (corr_issue)
+        if (corr_issue) begin
           issue_product = 55'(64'(magnitude_model[corr_parity]) * 64'(mb_model[corr_index]));
+          issue_known = alpha_known[corr_parity] && mb_known[corr_index];
+        end
         expected_valid[1] = result_valid && result_tag.dest == DEST_P;
         if (expected_valid[1]) begin
+          expected_known[1] = r_known[result_tag.parity][result_tag.index] && alpha_known[result_tag.parity];
           q = modulus[result_tag.index];
           r = r_model[result_tag.parity][result_tag.index];
           if (negative_model[result_tag.parity])
@@ -253,17 +273,21 @@ module sru_sk_correct_tb;
         // store writes
         if (mb_we) begin
           for (int e = 0; e < 4; e++) begin
-            if (4 * int'(mb_word) + e < 7)
+            if (4 * int'(mb_word) + e < 7) begin
               mb_model[4*mb_word+e] = mb_data[32*e+:28];
+              mb_known[4*mb_word+e] = 1'b1;
+            end
           end
           mb_pending--;
         end
         if (result_valid && result_tag.dest == DEST_R) begin
           r_model[result_tag.parity][result_tag.index] = result_value;
           r_current[result_tag.parity][result_tag.index] = 1'b1;
+          r_known[result_tag.parity][result_tag.index] = 1'b1;
         end
         if (result_valid && result_tag.dest == DEST_ALPHA) begin
           negative_model[result_tag.parity] = result_value > half;
+          alpha_known[result_tag.parity] = 1'b1;
           magnitude_model[result_tag.parity] = 27'(result_value > half ? sk_modulus - result_value : result_value);
           if (result_value > half)
             negatives++;
