@@ -114,6 +114,8 @@ Every cycle in which out_valid is high is a transfer; there is no ready handshak
 
 An output tile has 16·nq beats of its tile's own nq. Beat 16·i + g carries out_i of coefficients 4g to 4g+3, coefficient 4g + s in slot s, with bits 31:28 of each slot zero. out_last is high on the last beat of each tile. Tiles leave in the order in which they arrived.
 
+out_data is defined only in cycles in which out_valid is high, apart from bits 31:28 of each slot, which are always zero. From a core reset until the first beat after it, bits 27:0 of each slot are undefined.
+
 Registers
 ---------
 

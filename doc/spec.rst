@@ -153,7 +153,7 @@ Clocks and resets
 
 core_clk runs at 1.0 GHz and apb_clk at 200 MHz, asynchronous to each other. Every crossing goes through one four-phase request and acknowledge handshake (sru_cdc_handshake) with two-flop synchronizers (sru_sync). The request carries the address, write data, strobes and direction, held stable while the request is up; the acknowledge carries read data and an error bit, held stable while the acknowledge is up. The payload registers of the crossing have no reset, so an acknowledge that the APB side has captured always completes with its own data.
 
-core_rst_n and apb_rst_n are asynchronous at the pins. Each is synchronized in its own domain by two flops, and every register behind it uses a synchronous reset, except the crossing's payload registers and the synchronizer flops themselves. The synchronized reset of each domain also crosses to the other domain through its own synchronizer, as a reset flag.
+core_rst_n and apb_rst_n are asynchronous at the pins. Each is synchronized in its own domain by two flops, and the registers behind it that keep a reset under the reset rule below use a synchronous reset. The synchronized reset of each domain also crosses to the other domain through its own synchronizer, as a reset flag.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +168,75 @@ core_rst_n and apb_rst_n are asynchronous at the pins. Each is synchronized in i
      - both sides as above
 
 Each reset must stay low for at least 8 apb_clk cycles (40 ns), with both clocks running. That covers two flops of synchronization in its own domain, two in the other domain, the abort of a request on the APB side and its fall through the core side's synchronizer, so neither side sees a stale request or acknowledge after the reset ends. The reset takes effect two or three cycles after the pin falls, and the first access after it ends is accepted normally.
+
+Reset rule
+~~~~~~~~~~
+
+Control state keeps its reset. That covers the state machines, counters, pointers and flags, every valid, last, clear and tag bit, every register that drives an SRAM enable or address, and every register that is seen at a port or read over APB. A datapath register has no reset when no port, APB read, clock-gate enable or control decision reads it before a valid, last or clear bit has loaded it. The lane's loop sum and carry are such registers, because the first product of every sum arrives with clear_pipe[2], which zeroes the loop.
+
+Two cases are less direct. The v and y stores broadcast entries that no result of the current coefficient wrote (v_i for i ≥ nq, y_m for m ≥ na), but only in slots whose lane constants are all zero, so the product is zero whatever the entry holds. The output register behind out_data is datapath, since out_data is defined only while out_valid is high. A clock gate whose registers all lack a reset has no reset term in its enable, so those registers are not clocked during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - reset bits, release 1.0
+     - reset bits
+     - bits without reset
+   * - sru_lane (four lanes, 638, 6 and 632 bits each)
+     - 2,552
+     - 24
+     - 2,528
+   * - sru_reducer
+     - 1,685
+     - 56
+     - 1,629
+   * - sru_sk_correct
+     - 1,043
+     - 9
+     - 1,034
+   * - sru_broadcast
+     - 868
+     - 0
+     - 868
+   * - sru_out_stage
+     - 732
+     - 16
+     - 716
+   * - sru_in_port
+     - 187
+     - 59
+     - 128
+   * - sru_out_port
+     - 135
+     - 23
+     - 112
+   * - sru_sequencer
+     - 349
+     - 349
+     - 0
+   * - sru_const_loader
+     - 191
+     - 191
+     - 0
+   * - sru_cdc_handshake
+     - 5
+     - 5
+     - 88
+   * - sru_apb_regs
+     - 35
+     - 35
+     - 0
+   * - reset synchronizers
+     - 0
+     - 0
+     - 4
+   * - total
+     - 7,782
+     - 767
+     - 7,107
+
+Bits are counted as declared in the RTL. Of the 767 reset bits, 731 are on core_rst and 36 on apb_rst. The crossing's bits without reset are its 80 payload bits and the flops of its four synchronizers.
 
 Test
 ----
