@@ -20,11 +20,6 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
-# power recovery
-# Cells off the critical paths are sized down or moved to a slower threshold while every path keeps
-# recover_margin at the slow corner, ahead of the hold repair, which the slower cells help.
-repair_timing -recover_power 100 -setup_margin $recover_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
