@@ -18,7 +18,8 @@ give_up() {
 
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || give_up "no file list"
 
-# simulation copy of the broadcast, whose clock-gate ports icarus would evaluate to x
+# simulation copies: the broadcast, whose clock-gate ports icarus would evaluate to x, and the
+# procedural adder, without which a traffic cycle takes about 20 ms
 python3 tests/fourstate/rtl_copy.py broadcast rtl/sru_broadcast.sv "$build/rtl/sru_broadcast.sv" \
   || give_up "simulation copy of sru_broadcast.sv not made"
 files=$(echo " $files " | sed "s| rtl/sru_broadcast.sv | $build/rtl/sru_broadcast.sv |; s| rtl/sru_adder.sv | tests/fourstate/sru_adder_model.sv |")
@@ -91,17 +92,17 @@ judge() {
 # build
 compile sim $files
 compile unreset $unreset_files
-for adder in rtl/sru_adder.sv tests/fourstate/sru_adder_model.sv; do
-  iverilog -g2012 -o "$build/adder_$(basename "$(dirname "$adder")").vvp" -s sru_adder_check "$adder" \
-    tests/fourstate/sru_adder_check.sv > "$build/adder_compile.log" 2>&1
-done
+iverilog -g2012 -o "$build/adder_rtl.vvp" -s sru_adder_check rtl/sru_adder.sv tests/fourstate/sru_adder_check.sv \
+  > "$build/adder_rtl_compile.log" 2>&1
+iverilog -g2012 -o "$build/adder_model.vvp" -s sru_adder_check tests/fourstate/sru_adder_model.sv \
+  tests/fourstate/sru_adder_check.sv > "$build/adder_model_compile.log" 2>&1
 
 # the reset run must pass, the run without reset and the unreset build must fail
 launch reset sim
 launch skip_reset sim +skip_reset
 launch unreset unreset
 launch adder_rtl adder_rtl
-launch adder_model adder_fourstate
+launch adder_model adder_model
 wait
 
 passed=0
