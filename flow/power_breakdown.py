@@ -101,7 +101,7 @@ def main():
     clock_cells = set()
     if arguments.clock_cells:
         try:
-            clock_cells = set(Path(arguments.clock_cells).read_text().split())
+            clock_cells = set(Path(arguments.clock_cells).read_text().replace("\\", "").split())
         except OSError as error:
             fail(f"{arguments.clock_cells}: {error}")
     sums, vt_counts, srams = read_table(table_path, clock_cells)
