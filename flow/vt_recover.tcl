@@ -133,7 +133,7 @@ puts [format "vt_recover: before, setup WNS %.2f ps at the slow corner, hold WNS
 # An endpoint fails when it falls under the limit, or when it was already under it and gets
 # worse. The swapped cells on its path, and those that load a net of the path, are undone.
 proc vt_failures {swapped} {
-  global vt_margin hold_limit setup_floor hold_floor
+  global vt_margin vt_block vt_instances hold_limit setup_floor hold_floor electrical_before
   set undo [dict create]
   foreach {check scene limit floor} [list max slow $vt_margin $setup_floor min fast $hold_limit $hold_floor] {
     dict for {endpoint entry} [vt_endpoints $check $scene $limit] {
@@ -159,12 +159,12 @@ proc vt_failures {swapped} {
   # capacitance limit takes back the swapped cells on its net.
   set electrical {}
   dict for {pin flag} [vt_electrical] {
-    if {![dict exists $::electrical_before $pin]} { lappend electrical $pin }
+    if {![dict exists $electrical_before $pin]} { lappend electrical $pin }
   }
   if {$electrical ne ""} {
     set nets [dict create]
     dict for {name previous} $swapped {
-      foreach iterm [[$::vt_block findInst $name] getITerms] {
+      foreach iterm [[$vt_block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         foreach other [$net getITerms] {
@@ -180,7 +180,7 @@ proc vt_failures {swapped} {
 
   # every path through a swapped cell keeps the margin
   dict for {name previous} $swapped {
-    lassign [vt_slacks [dict get $::vt_instances $name]] setup hold
+    lassign [vt_slacks [dict get $vt_instances $name]] setup hold
     if {$setup < $vt_margin || $hold < 0.0} { dict set undo $name 1 }
   }
   dict keys $undo
