@@ -27,6 +27,7 @@ proc vt_footprint {master} {
 }
 
 set vt_twins [dict create]
+set vt_unmatched {}
 proc vt_twin {name} {
   global vt_twins vt_db
   if {[dict exists $vt_twins $name]} { return [dict get $vt_twins $name] }
@@ -37,6 +38,8 @@ proc vt_twin {name} {
     if {$master ne "NULL" && [llength [get_lib_cells -quiet */$slower]] >= 2 &&
         [vt_footprint $master] eq [vt_footprint [$vt_db findMaster $name]]} {
       set twin $master
+    } else {
+      lappend ::vt_unmatched $name
     }
   }
   dict set vt_twins $name $twin
@@ -261,7 +264,11 @@ dict for {name original} $vt_swapped {
 }
 puts "vt_recover: [dict get $kinds SL>L] SLVT to LVT, [dict get $kinds L>R] LVT to RVT,\
   [dict get $kinds SL>R] SLVT to RVT"
-puts "vt_recover: $vt_tried swaps tried, [dict size $vt_undone] undone, [dict size $vt_fixed] cells left alone"
+puts "vt_recover: $vt_tried swaps tried, [dict size $vt_undone] undone, [dict size $vt_fixed] cells left alone,\
+  [llength $vt_unmatched] masters with no slower twin of the same footprint"
+if {$vt_unmatched ne ""} {
+  puts "vt_recover: no twin for [join [lsort $vt_unmatched] {, }]"
+}
 puts [format "vt_recover: setup WNS %.2f ps before, %.2f ps after, hold WNS %.2f ps before, %.2f ps after" \
   $setup_before $setup_after $hold_before $hold_after]
 puts "vt_recover: [dict size $electrical_before] pins over the slew or capacitance limit before,\

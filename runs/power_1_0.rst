@@ -94,18 +94,20 @@ flow/vt_recover.tcl swaps cells to the next slower flavour (SLVT to LVT, LVT to 
 The trial read the ECO database of run signoff-4 (5_eco.odb) and its flow extraction (5_eco.spef) for both corners, as the ECO stage loads them, and wrote the result into a separate build folder. The script printed::
 
   vt_recover: before, setup WNS 6.66 ps at the slow corner, hold WNS 4.98 ps at the fast corner, margin 15 ps
-  vt_recover: band 415 ps, 1395 of 1395 cells kept after 0 undo rounds, setup WNS 6.99 ps, hold WNS 5.01 ps, 23 s
-  vt_recover: band 215 ps, 10034 of 10036 cells kept after 1 undo rounds, setup WNS 7.12 ps, hold WNS 5.07 ps, 48 s
-  vt_recover: band 115 ps, 5420 of 6351 cells kept after 1 undo rounds, setup WNS 7.18 ps, hold WNS 5.01 ps, 71 s
-  vt_recover: band 65 ps, 1165 of 3015 cells kept after 1 undo rounds, setup WNS 7.16 ps, hold WNS 9.88 ps, 85 s
-  vt_recover: band 40 ps, 30 of 857 cells kept after 1 undo rounds, setup WNS 7.16 ps, hold WNS 9.88 ps, 96 s
+  vt_recover: band 415 ps, 1395 of 1395 cells kept after 0 undo rounds, setup WNS 6.99 ps, hold WNS 5.01 ps, 30 s
+  vt_recover: band 215 ps, 10034 of 10036 cells kept after 1 undo rounds, setup WNS 7.12 ps, hold WNS 5.07 ps, 58 s
+  vt_recover: band 115 ps, 5420 of 6351 cells kept after 1 undo rounds, setup WNS 7.18 ps, hold WNS 5.01 ps, 80 s
+  vt_recover: band 65 ps, 1165 of 3015 cells kept after 1 undo rounds, setup WNS 7.16 ps, hold WNS 9.88 ps, 98 s
+  vt_recover: band 40 ps, 30 of 857 cells kept after 1 undo rounds, setup WNS 7.16 ps, hold WNS 9.88 ps, 107 s
   vt_recover: 1473 SLVT to LVT, 9803 LVT to RVT, 3384 SLVT to RVT
-  vt_recover: 21654 swaps tried, 3610 undone, 5937 cells left alone
+  vt_recover: 21654 swaps tried, 3610 undone, 5937 cells left alone, 0 masters with no slower twin of the same footprint
   vt_recover: setup WNS 6.66 ps before, 7.16 ps after, hold WNS 4.98 ps before, 9.88 ps after
   vt_recover: 0 pins over the slew or capacitance limit before, 0 after
-  vt_recover: 97.3 s
+  vt_recover: 108.8 s
 
-A fresh session on the swapped database, with the same parasitics, gave the slack below. The flow's clock check on both databases, after its extraction, gave the same core_clk figures.
+The whole session, with the loading of the database, Liberty and parasitics, took 2 min 43 s on four threads. Every SLVT and LVT master in the block has a slower twin of the same footprint. The kit draws the threshold implants as obstructions, and a comparison that took them in found no twin at all, so only routing and cut layers are compared.
+
+A fresh session on the swapped database, with the same parasitics, gave the slack below. The flow's clock check ran on both databases after its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -220,5 +222,7 @@ The tool's lines after the swaps::
      - 89.7%
 
 A copy of the script with its undo step taken out and two more batches (15 and 0 ps) swapped 21,822 cells and reached a setup WNS of −130.56 ps and one new slew violation. Its final check undid all of them and printed ``setup WNS -130.56 ps, hold WNS 10.78 ps or 1 new slew and capacitance violations are worse than allowed, every swap undone``, with the slack back at 6.66 ps and 4.98 ps.
+
+The ECO stage writes its database before the final extraction, since extraction drops the router's patches. Swaps made after that extraction are therefore in memory only, and writing the database again at that point would lose the patches. The trial wrote the swapped database from a session that had read the parasitics from the SPEF and had not extracted.
 
 OpenROAD's ``repair_timing -recover_power PERCENT`` downsizes cells and moves them to a slower flavour on paths with positive slack, for the given percentage of those paths, and ``-match_cell_footprint`` holds it to cells of the same layout boundary. The ORFS flow runs it after global routing, before the detailed route. It is not used here.
