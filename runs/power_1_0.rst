@@ -62,7 +62,7 @@ Breakdown
 
 Leakage is 0.885 mW against 36.917 mW of internal and switching power, 2.3% of the table. The SRAMs' Liberty view carries 0.773 mW of it, so the standard cells leak 0.112 mW.
 
-The table carries each SRAM at its Liberty power, 2.824 mW. The sign-off command adds the specification's 5 mW to each SRAM instance on top of that (power.macro_mw), so its 67.8 mW is the table's 37.8 mW and 30.0 mW for the six SRAMs. Its macro figure is 46.9 mW, 7.82 mW for each SRAM. If the 5 mW of the specification is meant as the whole power of one SRAM, the block figure counts 16.9 mW twice.
+The table carries each SRAM at its Liberty power, 2.824 mW. The sign-off command adds the specification's 5 mW to each SRAM instance on top of that (power.macro_mw), so its 67.8 mW is the table's 37.8 mW and 30.0 mW for the six SRAMs. Its macro figure is 46.9 mW, 7.82 mW for each SRAM. If the 5 mW of the specification is meant as the whole power of one SRAM, the block figure is high by the SRAMs' Liberty power of 16.9 mW.
 
 Tool lines
 ----------
