@@ -28,7 +28,7 @@ HASHES = $(BUILD)/hashes
 export BUILD TOP SDC CLOCK_PS THREADS
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route eco final gds clock-check \
+.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route eco vt final gds clock-check \
   clock-check-fails picture handoff handoff-check-fails check check-fails clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
 .DELETE_ON_ERROR:
 
@@ -45,6 +45,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+vt: $(BUILD)/5_vt.odb
 final gds: $(BUILD)/6_final.gds
 
 # A stage's hash covers every file that it reads and the settings that it is given. The file is
@@ -147,7 +148,14 @@ $(BUILD)/5_eco.odb: $(HASHES)/eco
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@grep '^eco:' $(LOGS)/eco.log
 
-$(HASHES)/final: $(BUILD)/5_eco.odb FORCE
+$(HASHES)/vt: $(BUILD)/5_eco.odb FORCE
+	$(call content,$< flow/vt.tcl flow/vt_recover.tcl $(COMMON) $(SDC),)
+
+$(BUILD)/5_vt.odb: $(HASHES)/vt
+	$(call run,vt,$(OPENROAD) flow/vt.tcl)
+	@grep '^vt_recover:' $(LOGS)/vt.log
+
+$(HASHES)/final: $(BUILD)/5_vt.odb FORCE
 	$(call content,$< flow/final.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/6_final.odb: $(HASHES)/final

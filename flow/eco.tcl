@@ -124,4 +124,6 @@ if {$changed > 0} {
     read_spef -corner $corner $build/reports/5_eco.spef
   }
   report_slack after
+} else {
+  file copy -force $build/reports/5_route.spef $build/reports/5_eco.spef
 }

@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/common.tcl
 set build $::env(BUILD)
 
-read_db $build/5_eco.odb
+read_db $build/5_vt.odb
 set block [ord::get_db_block]
 
 # fill and supplies

@@ -1,4 +1,3 @@
-if {![info exists vt_margin]} { set vt_margin 15 }
 set vt_start [clock milliseconds]
 set vt_block [ord::get_db_block]
 set vt_db [ord::get_db]
