@@ -238,6 +238,13 @@ Two cases are less direct. The v and y stores broadcast entries that no result o
 
 Bits are counted as declared in the RTL. Of the 767 reset bits, 731 are on core_rst and 36 on apb_rst. The crossing's bits without reset are its 80 payload bits and the flops of its four synchronizers.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized core reset leaves one flop, core_rst_n_sync, near the core_rst_n pin, and reaches the reset gate of every register that keeps its reset. In release 1.0 it reached 2,049 gates through a chain of seven placement buffers, 689 ps from the synchronizer's output to the farthest gate, and 41 of the 50 setup endpoints nearest a miss started there. Under the reset rule it reaches 515 gates.
+
+Two distributions were weighed. A reset register per unit, loaded from core_rst_n_sync, cuts the net into short ones, but it needs an RTL change and adds a cycle of reset latency that the minimum reset length of the interface manual would have to cover. A buffer tree built from the placed loads needs neither. The placement stage removes the buffers that timing-driven placement put on the net, clusters the gates by position into groups of about 24 with one BUFx4f at the centre of each, clusters those buffers into groups of about 12 with one BUFx8 each, and drives the top level from one BUFx16f beside the synchronizer, so every gate is three buffers deep. On the placed block of run trial-2 that tree has 30 buffers and reaches its farthest gate 253 ps after the synchronizer's output, and only 2 of the 50 worst setup endpoints start at the synchronizer. The tree is the one used, since it takes the reset off the critical paths without a change of function.
+
 Test
 ----
 
@@ -293,8 +300,12 @@ Every port is placed once, in the floorplan stage, and fixed there, so the pin p
 
 The south pins are on M5, each on a slot of 0.576 um (12 tracks) from the first M5 track at x = 0.012 um, so that eleven free tracks separate two pins. core_clk is at x = 5.148 um, the M5 track nearest 3 um inside the core's west edge. Chain k of the core_clk registers (k = 0 to 14) covers the k-th of 15 strips of the core, 13.968 um wide, running north in the strip's west half and back south in its east half, so scan_in[k] is on the slot nearest the middle of the west half, x = 2.16 + 13.968·(k + 0.25) um, and scan_out[k] on the slot nearest the middle of the east half. The APB registers and the bank loader sit between their pins and the constant banks that they load (x = 87.3 to 120.7 um), so the remaining south pins form one band centred under the banks. From the first slot at or after x = 75.0 um and west to east, they are scan_in[15], core_rst_n, scan_en, apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr[0] to [11], apb_pstrb[0] to [3], apb_pwdata[0] to [31], apb_prdata[0] to [31], apb_pready, apb_pslverr and scan_out[15], each on the next free slot, so the band steps over the scan pins of chains 5 to 9 and ends at x = 131.916 um. Chain 15 holds the apb_clk registers, which gather along the band, and its pins close the band at both ends.
 
-core_clk enters at the southwest corner, and its tree is built by the tree builder from the pin, with LVT BUFx12f and BUFx16f buffers. A placed trunk to the south strip near x = 98 um, y = 44 um was tried and made every branch about 38 ps later, so it was dropped (run first-full-pass). Every clock gate with more than 32 registers is cloned by position, so that no branch below a gate is deep. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner: each ungated leaf and each gate gets delay buffers in front of it until it meets the latest branch. Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner. Every clock net that feeds another buffer or a clock gate, from the pin down to the input of each leaf buffer, routes at double spacing on M4 to M7 under the rule clock_trunk, which keeps most of its neighbours' coupling off those long nets. The width stays at the default, because M4 and M5 take only rectangles and a wider wire leaves a step where it meets a pin, and M2 and M3 keep the default rule for pin access. Leaf nets, which reach only register and SRAM clock pins over a few microns, keep the default rule, so that the rule costs no tracks among the registers.
+core_clk enters at the southwest corner, and its tree is built by the tree builder from the pin, with LVT BUFx12f and BUFx16f buffers. A placed trunk to the south strip near x = 98 um, y = 44 um was tried and made every branch about 38 ps later, so it was dropped (run first-full-pass). Every clock gate with more than 32 registers is cloned by position, so that no branch below a gate is deep. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner: each ungated leaf and each gate gets delay buffers in front of it until it meets the latest branch. Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner. Every clock net that feeds another buffer or a clock gate, from the pin down to the input of each leaf buffer, routes at double spacing on M4 to M7 under the rule clock_trunk, which keeps most of its neighbours' coupling off those long nets. The width stays at the default, because M4 and M5 take only rectangles and a wider wire leaves a step where it meets a pin, and M2 and M3 keep the default rule for pin access. Leaf nets, which reach only register and SRAM clock pins over a few microns, keep the default rule, so that the rule costs no tracks among the registers. The rule is set as soon as the tree is built, before the balancing.
+
+The tree is balanced on a placement estimate whose clock wires have the resistance of M5 and 0.6 of its capacitance. That is the fit of the estimate to the extracted arrivals at the 7,532 core_clk register clock pins of release 1.0, whose trunk routes under the rule: with M5's own capacitance the estimate missed the extracted arrival by 22 to 57 ps from pin to pin (standard deviation 4.1 ps), and with the fit by a spread of 19.7 ps (standard deviation 2.9 ps).
 
 Hold is repaired after the tree and again after global routing to a margin of 10 ps over the estimate at the fast corner, on top of the 8 ps hold uncertainty. In run signoff-2, of the 3,473 endpoints within 40 ps of a hold miss after the tree, the extracted slack of the routed block fell short of the placement estimate by a median of 0.1 ps, by more than 8.8 ps at 1% of them and by more than 10 ps at 21. The ECO stage on the routed database puts a hold buffer before every endpoint that extracted timing shows under 5 ps, so it takes that tail. Before that it repairs slew and capacitance on the extracted view to 10% inside the Liberty limits, because a routed net can load its driver more than the global route estimate did. The 20 ps margin used before had put 4,698 of that run's 6,664 hold buffers on scan hops that met hold without them by 0 to 20 ps.
+
+After the ECO, cells off the critical paths move to a slower threshold of the same footprint (SLVT to LVT, LVT to RVT), so no wire changes. A cell is kept at the slower threshold only while every path through it keeps 20 ps of setup slack at the slow corner on the extracted view, hold stays met and no new slew or capacitance violation appears. The 20 ps are three times the slack that release 1.0 signed off with, so that the margin won by the reset tree and the balancing is not spent on power. Clock tree cells, clock gates and cells on port nets keep their threshold. repair_timing -recover_power, tried after global routing, takes no margin and spent the global-route slack (run trial-1), so it is not used.
 
 apb_clk has a small tree of its own. Its root gets delay buffers until the mean arrival at its registers meets that of the core_clk registers, because in shift mode both clocks are driven in phase and every crossing path and scan_in path then has a hold check between the two trees. A leaf buffer whose clock pins are slow in the placement estimate is moved to the middle of its sinks, to keep clock-pin slew within 60 ps at the typical corner. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M8 and M9 straps and block power pins on M9, with M5 straps over each SRAM's M4 supply pins. Static IR drop must stay within 3% per rail with 5 mW per SRAM. Flops and clock buffers are LVT, and SLVT is limited to 32% of cells.
