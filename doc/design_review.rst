@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, with only the requirements and the plan as input. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. Rows S1 to S5 came from a second reading of the plan. The specification that resolved them changes the architecture (the centered count and its correction product), so it was reviewed again in the same way, which gave rows T1 to T9. Rows whose cover is a bench run name the run as it stands in design.json.
+The plan was reviewed against the requirements before design work, with only the requirements and the plan as input. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. Rows S1 to S5 came from a second reading of the plan. The specification that resolved them changes the architecture (the centered count and its correction product), so it was reviewed again in the same way, which gave rows T1 to T9. The reset rule of release 1.1, which removes the reset from datapath registers, was reviewed in the same way against the specification and the RTL, which gave rows U1 and U2; no case was found in which an unreset register reaches a port, a valid bit, a clock-gate enable, an SRAM control or an error flag. Rows whose cover is a bench run name the run as it stands in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ The plan was reviewed against the requirements before design work, with only the
      - minor
      - The 54% is defined at the first floorplan, before the swap.
      - floorplan check in CI
+   * - U1
+     - With LANES = 3 a tile takes 4,096 cycles, so the four-state run's wait of 4,000 cycles for in_ready ends before the second tile is taken, and the run fails on the check, not on the design.
+     - minor
+     - The four-state run's waits scale with the frame length.
+     - four-state run (both lane counts on copies of the package)
+   * - U2
+     - The specification said that a broadcast of w_j with j ≥ na − 1 is forced to zero, but the RTL broadcasts the store entry there, which after the reset rule may never have been written.
+     - minor
+     - The specification says that every constant meeting such a w_j is zero, so the value broadcast does not matter.
+     - bench on RTL from random register values; four-state run

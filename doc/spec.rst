@@ -66,7 +66,7 @@ The sequencer runs a fixed frame of F = 192/LANES cycles (48 with four lanes, 64
      - w_0 to w_6 from the y store, then y_sk at s_R + 7 in the last pass
      - lane l computes output o = p·LANES + l: r_o for o < 7, α for o = 7; clear at s_R, last at s_R + 6 (α at s_R + 7)
 
-With four lanes phase V takes 7 slots, W 22 and A and R 15, so 44 of the 48 slots are busy. With three lanes they take 7, 30 and 22, 59 of 64. A broadcast of a value that does not exist in the set (x_i with i ≥ nq, x_{nq+m} with m ≥ na, w_j with j ≥ na − 1) is forced to zero, and every constant of a lane without a result is zero.
+With four lanes phase V takes 7 slots, W 22 and A and R 15, so 44 of the 48 slots are busy. With three lanes they take 7, 30 and 22, 59 of 64. A broadcast of an input residue that does not exist in the set (x_i with i ≥ nq, x_{nq+m} with m ≥ na) is forced to zero. Every constant of a lane without a result is zero, and so is every constant that meets a w_j with j ≥ na − 1, so the value broadcast there does not matter (see the reset rule).
 
 The reducer takes each drain register in its own cycle: lane 0 at every V slot, lane l of a W pass at its last slot, and lane l of an A and R pass l cycles after the pass's w_6 slot. A lane without a result (m ≥ na in W, o = 8 with three lanes) is reduced but its result is dropped. The correction unit forms |k|·MB_i in a two-stage 27 by 28-bit multiplier of its own, and the reducer takes that product of output i at slot s_W(1) + i, while W pass 1 broadcasts v and no lane ends a sum.
 

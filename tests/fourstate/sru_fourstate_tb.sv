@@ -9,9 +9,10 @@ module sru_fourstate_tb;
   localparam int RESET_APB_CYCLES = 10;
   localparam int SETTLE_EDGES = 4;
   localparam int APB_TIMEOUT = 40;
-  localparam int READY_TIMEOUT = 4000;
+  // a tile takes 64 frames, so the waits scale with the frame length
+  localparam int READY_TIMEOUT = 192 * sru_pkg::FRAME_CYCLES;
   localparam int STALL_POLLS = 60;
-  localparam int DRAIN_TIMEOUT = 8000;
+  localparam int DRAIN_TIMEOUT = 480 * sru_pkg::FRAME_CYCLES;
 
   localparam int LANES = sru_pkg::LANES;
   localparam int SET_WORDS = sru_pkg::SET_WORDS;
