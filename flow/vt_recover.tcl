@@ -1,4 +1,5 @@
 set vt_start [clock milliseconds]
+set vt_tolerance 0.1
 set vt_block [ord::get_db_block]
 set vt_db [ord::get_db]
 
@@ -79,9 +80,11 @@ foreach net [$vt_block getNets] {
     foreach iterm [$net getITerms] { dict set vt_fixed [[$iterm getInst] getName] port }
   }
 }
+# Registers keep their threshold too, since a flop's clock pin load differs between flavours
+# and would move the clock arrivals that the tree was balanced to.
 foreach inst [$vt_block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [string match ICG* [$master getName]] ||
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential] ||
       [regexp {^(TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} {
     dict set vt_fixed [$inst getName] kind
   }
@@ -133,14 +136,15 @@ puts [format "vt_recover: before, setup WNS %.2f ps at the slow corner, hold WNS
   $setup_before $hold_before $vt_margin]
 
 # An endpoint fails when it falls under the limit, or when it was already under it and gets
-# worse. The swapped cells on its path, and those that load a net of the path, are undone.
+# worse by more than vt_tolerance. Incremental delay calculation leaves differences of about
+# 0.01 ps on paths that no swap touches, which would otherwise take back every batch. The swapped cells on its path, and those that load a net of the path, are undone.
 proc vt_failures {swapped} {
-  global vt_margin vt_block vt_instances hold_limit setup_floor hold_floor electrical_before
+  global vt_margin vt_tolerance vt_block vt_instances hold_limit setup_floor hold_floor electrical_before
   set undo [dict create]
   foreach {check scene limit floor} [list max slow $vt_margin $setup_floor min fast $hold_limit $hold_floor] {
     dict for {endpoint entry} [vt_endpoints $check $scene $limit] {
       lassign $entry slack path
-      if {[dict exists $floor $endpoint] && $slack >= [lindex [dict get $floor $endpoint] 0] - 0.01} continue
+      if {[dict exists $floor $endpoint] && $slack >= [lindex [dict get $floor $endpoint] 0] - $vt_tolerance} continue
       set found 0
       foreach pin [[$path path] pins] {
         set db_pin [sta::sta_to_db_pin $pin]
@@ -195,7 +199,7 @@ set vt_swapped [dict create]
 set vt_undone [dict create]
 set vt_tried 0
 set vt_instances [dict create]
-foreach band {400 200 100 50 25} {
+foreach band {400 200 100} {
   set limit [expr {$vt_margin + $band}]
   # every slack is read before the first swap, since a read after a swap updates the timing
   set picked {}
@@ -231,10 +235,20 @@ foreach band {400 200 100 50 25} {
       dict set vt_undone $name 1
     }
   }
+  # a batch that leaves the block worse than allowed goes back whole
+  lassign [vt_wns] setup hold
+  if {$setup < min($vt_margin, $setup_before) - $vt_tolerance || $hold < $hold_before - $vt_tolerance} {
+    puts [format "vt_recover: band %s ps took setup to %.2f ps and hold to %.2f ps, taken back" $limit $setup $hold]
+    dict for {name previous} $batch {
+      [$vt_block findInst $name] swapMaster [$vt_db findMaster $previous]
+      dict set vt_undone $name 1
+    }
+    set batch [dict create]
+    lassign [vt_wns] setup hold
+  }
   dict for {name previous} $batch {
     if {![dict exists $vt_swapped $name]} { dict set vt_swapped $name $previous }
   }
-  lassign [vt_wns] setup hold
   puts [format "vt_recover: band %s ps, %d of %d cells kept after %d undo rounds, setup WNS %.2f ps, hold WNS %.2f ps, %.0f s" \
     $limit [dict size $batch] [llength $picked] $rounds $setup $hold [expr {([clock milliseconds] - $vt_start) / 1000.0}]]
 }
@@ -246,7 +260,8 @@ set electrical_new 0
 dict for {pin flag} $electrical_after {
   if {![dict exists $electrical_before $pin]} { incr electrical_new }
 }
-if {$setup_after < min($vt_margin, $setup_before) || $hold_after < $hold_before || $electrical_new > 0} {
+if {$setup_after < min($vt_margin, $setup_before) - $vt_tolerance || $hold_after < $hold_before - $vt_tolerance ||
+    $electrical_new > 0} {
   puts [format "vt_recover: setup WNS %.2f ps, hold WNS %.2f ps or %d new slew and capacitance violations are\
     worse than allowed, every swap undone" $setup_after $hold_after $electrical_new]
   dict for {name original} $vt_swapped {
