@@ -127,9 +127,11 @@ set layout_tech $kit_dir/KLayout/asap7.lyt
 # hold buffers on the routed database, on extracted parasitics
 set eco_hold_margin 5.0
 set eco_rounds 3
+# Setup is repaired on the extracted view to eco_setup_margin at the slow corner, three times
+# the slack that release 1.0 signed off with.
+set eco_setup_margin 20
 
 # threshold recovery
-# Recovery may only spend setup slack above vt_margin at the slow corner, three times the
-# slack that release 1.0 signed off with, so that no margin won by the reset tree and the clock
-# balancing goes to power.
-set vt_margin 20
+# Recovery may only spend setup slack above the margin that the ECO repairs to, so that no
+# margin goes to power.
+set vt_margin $eco_setup_margin

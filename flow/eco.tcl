@@ -58,6 +58,13 @@ report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin 10 -cap_margin 10
 puts "eco: [llength [changed_cells $placed]] cells added or resized for slew and capacitance"
 
+# setup
+# Paths under eco_setup_margin are repaired on the extracted view, mostly by sizing, before the
+# hold buffers, which must not undo it.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+report_slack "after setup repair"
+puts "eco: [llength [changed_cells $placed]] cells added or resized up to the setup repair"
+
 # hold buffers
 # Each endpoint that misses hold by less than eco_hold_margin gets one hold buffer in front of its
 # pin, the smallest, in rounds. The routed wires of every net that the buffers or the
