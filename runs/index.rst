@@ -105,3 +105,48 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 58.3% of the core, 55,236 cells placed
+   * - trial-1
+     - 188233f (reset tree on the RTL of release 1.0, fitted clock estimate, repair_timing -recover_power after global route)
+     - ECO stage, stopped at its first reading (runs/power_recovery.rst)
+     - -5.0 at global route, -46.7 extracted
+     - -17.5 at global route
+     - +6.5 ps FF
+     - 0
+     - 0 router markers; 3,995 pins over the slew limit
+     - not read
+   * - trial-2
+     - 95be975 with the global-route script of 02e6fcf (reset rule, reset tree, fitted clock estimate)
+     - ECO, final (runs/clock_balance.rst, runs/reset_plan.rst)
+     - +8.5 (SS, extracted)
+     - 0
+     - +6.7 ps FF
+     - 0
+     - 0 router markers
+     - 54,577 cells, 8,271 um² of cells
+   * - trial-3
+     - ECO stage of f099fe8 on the routed block of trial-2
+     - ECO (setup repair to 20 ps)
+     - +21.5 (SS, extracted)
+     - 0
+     - +6.7 ps FF
+     - 0
+     - 0 router markers
+     - 9 cells added or resized
+   * - release run of eafdf4a
+     - eafdf4a (clean checkout)
+     - stopped in the ECO stage, since trial-2 had shown that its threshold recovery took back every swap; it had repeated trial-2 to that point
+     - +8.4 before the ECO
+     - 0
+     - -3.1 ps FF before the ECO
+     - 0
+     - not run
+     - not read
+   * - signoff-5
+     - 84299f0 (clean checkout, make signoff, six threads)
+     - GDS, ECO, threshold recovery, whole sign-off run with --record (SIGNOFF PASS), --release (SIGNOFF PASS), own scripts, hand-off views (runs/signoff_5.rst)
+     - +8.4 (SS, extracted)
+     - 0
+     - +6.7 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 54,577 cells placed, 8,271 um² of cells

@@ -202,3 +202,12 @@ Setup at the slow corner on the release database with its SPEF (6_final.spef of 
      - 149 µm
 
 The 4,759 paths that start or end in the reducer have a mean length of 72 µm against 29 µm for the other 11,891, and 14 of them have less than 100 ps of slack against 136 of the others. Its worst data slack (63.4 ps) is on the path to the SK correction, not inside the reducer, and the block's worst data path (37.9 ps) lies in the SK correction. A placement region for the reducer would gather cells that already form one block in the south-east. It could shorten only the 133 µm from the inverse table, which has 198 ps of slack, and the reset paths, whose length comes from the synchronizer at (75.5 µm, 18.9 µm). The figures give no timing reason for a region. A region was not tried.
+
+Release 1.1
+-----------
+
+The picture of release 1.1 (runs/signoff_6_final.png, run signoff-6) is drawn with the same rule. Of its 54,577 cells, 59 (0.1% of cells and of area) stay in other logic and 220 (0.4%) are shared logic. The reducer holds 12,504 cells (22.9%), the SK correction 7,984 (14.6%), and each lane about 5,280 (9.7%), and the reducer still fills the south-east below the output buffers. In release 1.1 the reducer's worst path is again the one to the SK correction (runs/worst_setup.rst), now the worst path of the block, and it is limited by the tag's fan-out and by the launch clock, not by the distance between the two units, which sit side by side. A region was not tried in release 1.1 either. Lines of flow/picture.tcl::
+
+  picture: u_reducer         12504 cells  22.9%  area  22.1%
+  picture: shared              220 cells   0.4%  area   0.3%
+  picture: logic                59 cells   0.1%  area   0.1%

@@ -29,3 +29,26 @@ Three things limit it:
 - Of the 53 core_clk endpoints within 50 ps of a miss, 41 start at core_rst_n_sync and 12 at corr_index, the worst path of run closure-1.
 
 Release 1.0 keeps the RTL and the flow as they are, because the path meets timing at every corner. Two fixes were not tried. A balanced buffer tree for the reset net, built by script after placement in place of the chain, would reach the same loads in two or three levels instead of seven. A reset register per unit, loaded from core_rst_n_sync, would cut the net into short ones at the cost of one cycle of reset latency, which the reset's minimum length in the interface manual would have to cover. The second is an RTL change and would need the same review as the plan.
+
+Release 1.1
+-----------
+
+In release 1.1 (run signoff-6) no path from core_rst_n_sync is among the 50 worst setup endpoints at SS (runs/reset_plan.rst). The worst path runs from the reducer's result_tag[2] to the SK correction's first sum, at +21.7 ps in the flow's extracted timing of the final database::
+
+  Startpoint: result_tag[2]$_SDFF_PN0_
+  Endpoint: u_sk_correct.first_sum_q[17]$_DFF_P_
+            268.06 ^ u_reducer.g_stage_gate[7].u_stage_gate.u_icg_1/GCLK (ICGx5_ASAP7_75t_L)
+      1.58  315.37 ^ result_tag[2]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+     61.64  377.01 v result_tag[2]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+     30.46  407.47 v rebuffer4225/Y (BUFx6f_ASAP7_75t_L)
+     49.75  457.23 v place3066/Y (BUFx5_ASAP7_75t_L)
+     45.36  502.59 v place3060/Y (BUFx3_ASAP7_75t_L)
+     63.65  566.24 v place3059/Y (BUFx6f_ASAP7_75t_L)
+     53.34  619.58 v place3058/Y (BUFx6f_ASAP7_75t_L)
+     ...
+     51.52 1212.48 ^ _54019_/Y (XOR2x2_ASAP7_75t_R)
+           1235.41 ^ u_sk_correct.u_correct_gate.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+      1.02 1276.61 ^ u_sk_correct.first_sum_q[17]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                21.66   slack (MET)
+
+Three things limit it. The tag selects the modulus of the result in the correction's first sum, so result_tag[2] fans out through five buffers to about a hundred gates, and reaches its first logic gate 243 ps after its own clock edge. The sum behind it is 15 gates deep. The launch is 38.8 ps later than the capture: the tag register sits below a clone of the reducer's last stage gate, which the balance delayed by one buffer, and the correction's gate has no such buffer. The same path was the worst at +8.4 ps before the ECO stage, when result_tag[2] drove a BUFx24 with 106 loads and the first gate took 171 ps. The ECO stage found five endpoints under its 20 ps margin and resized six cells for them, one to a larger size and five to a faster threshold. The 50 worst endpoints start at corr_index[0] (29), corr_index[1] (10), result_tag[2] (9), u_reducer.low_sum_5[39] and active_select[1].
