@@ -54,7 +54,7 @@ The last step of ``make handoff`` fails when a view is missing or empty, when th
 Outline and pins
 ----------------
 
-The block is 213.84 by 142.56 um (the LEF's SIZE), with its core 2.16 um inside the die on every side. The specification derives the outline in section Floorplan, clock and power. The views describe the block in orientation R0. A mirrored instance has its west and east pins on the opposite edges, and core_clk at the southeast corner.
+The block is 213.84 by 142.56 um (the LEF's SIZE), with its core 2.16 um inside the die on the west, north and east sides and 3.51 um inside on the south side in release 1.1 (the specification, section Floorplan, clock and power, says why). The specification derives the outline in section Floorplan, clock and power. The views describe the block in orientation R0. A mirrored instance has its west and east pins on the opposite edges, and core_clk at the southeast corner.
 
 Every port is fixed at the floorplan and keeps its position in every build. The specification derives the plan in section Pins. Positions are pin centres in um from the die's southwest corner, y along the west and east edges and x along the south edge. Signal pins are 0.024 um wide and reach 0.084 um into the die. core_clk is 0.024 by 0.5 um.
 
@@ -163,7 +163,7 @@ VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, from y = 2.15
 
 The top grid must connect all twenty straps. The abstract obstructs M1 to M9 over the whole block, so the top can reach the pins only from the Pad layer through V9, for example with Pad straps across the block and add_pdn_connect between M9 and Pad in a macro grid of sru. No top level has been built with this connection yet. The kit gives M8 and M9 no resistance, so an IR analysis at the top needs set_layer_rc on both, as the block's flow does (resistance 8.4e-3 on M8 and 8.9e-3 on M9).
 
-The block's own static IR drop was 1.86% on VDD and 1.54% on VSS in run signoff-3, with ideal supplies at the twenty M9 straps. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid up to the straps adds to it, so the top must keep its own share within the 3% of the specification less the block's.
+The block's own static IR drop was 1.67% on VDD and 1.53% on VSS in run signoff-6 (release 1.1), with ideal supplies at the twenty M9 straps. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid up to the straps adds to it, so the top must keep its own share within the 3% of the specification less the block's.
 
 Routing layers
 --------------
@@ -269,7 +269,7 @@ The views contain no derate either. write_timing_model gave the same view with a
 Clock insertion delay
 ---------------------
 
-core_clk enters at the south edge 5.1 um from the southwest corner, where the cluster's tree taps in. In the release run (runs/signoff_3.rst) the project's clock script read an insertion delay of 321.8 ps at the slow corner to the latest register or SRAM clock pin, against the specification's limit of 350 ps, and a skew of 48.4 ps over every core_clk sink, against 80 ps. The apb_clk tree is delayed at its root to about the same mean arrival, so that the two trees meet in shift mode, where the tester drives both clocks in phase.
+core_clk enters at the south edge 5.1 um from the southwest corner, where the cluster's tree taps in. In the release run of release 1.1 (runs/signoff_6.rst) the project's clock script read an insertion delay of 340.9 ps at the slow corner to the latest register or SRAM clock pin, against the specification's limit of 350 ps, and a skew of 42.7 ps over every core_clk sink, against 80 ps. The apb_clk tree is delayed at its root to about the same mean arrival, so that the two trees meet in shift mode, where the tester drives both clocks in phase.
 
 The top need not enter these figures for balancing. Each Liberty view carries the block's own latency as min_clock_tree_path and max_clock_tree_path arcs on core_clk and apb_clk, which a top-level timer adds to the arrival at the pin. Without driving cell and derates they read lower than the clock script's figures, and they change with every build, so the views of the release build are the ones to use.
 
@@ -286,7 +286,7 @@ core_rst_n and apb_rst_n are active low and asynchronous at the pins. Each is sy
 Estimates
 ---------
 
-The fakeram_256x128 has a typical-only view, and the flow and the sign-off command use it at every corner with a derate of 10%. Three kinds of figure rest on it and are estimates: the timing of every path that starts or ends at an SRAM pin, the block's power (67.8 mW on the workload at TT in run signoff-3, of which the sign-off command counts 46.9 mW in the six SRAMs), and the static IR drop above. Timing inside the standard-cell logic rests on the kit's Liberty at each corner and on extracted parasitics.
+The fakeram_256x128 has a typical-only view, and the flow and the sign-off command use it at every corner with a derate of 10%. Three kinds of figure rest on it and are estimates: the timing of every path that starts or ends at an SRAM pin, the block's power (67.5 mW on the workload at TT in run signoff-6, of which the sign-off command counts 46.9 mW in the six SRAMs), and the static IR drop above. Timing inside the standard-cell logic rests on the kit's Liberty at each corner and on extracted parasitics.
 
 Not tried
 ---------

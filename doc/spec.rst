@@ -286,7 +286,7 @@ The outline is a 1.5:1 rectangle, long side west to east, sized so that synthesi
      - y 0 to 48, full width
      - lanes spread from x = 56 to 146 um, constant registers nearest the banks; APB block and synchronizers in the southwest
 
-The first floorplan of the full design gave a die of 213.84 by 142.56 um (30,485 um²) and a core of 209.52 by 138.24 um (28,964 um²), 2.16 um inside the die on every side, at 54.0% utilization of 7,205 um² of cells and 8,427 um² of macros. The average cell came out at 0.133 um² rather than the planned 0.11 um², which is why the core is larger than the plan's estimate. This outline is frozen with the RTL, at commit 4f95a21.
+The first floorplan of the full design gave a die of 213.84 by 142.56 um (30,485 um²) and a core of 209.52 by 138.24 um (28,964 um²), 2.16 um inside the die on every side, at 54.0% utilization of 7,205 um² of cells and 8,427 um² of macros. The average cell came out at 0.133 um² rather than the planned 0.11 um², which is why the core is larger than the plan's estimate. This outline is frozen with the RTL, at commit 4f95a21. The floorplan stage still sizes the core from the netlist, within the frozen die. Release 1.1's netlist is smaller (51,789 cells after synthesis), so the stage took 507 rows instead of 512 and raised the core's south edge by 1.35 um, to a core of 209.52 by 136.89 um (28,681 um²) and a south margin of 3.51 um. The die, the macro positions and the pin plan are unchanged. A row count fixed in the settings would keep the core as well, and was not made in release 1.1.
 
 All six macros stand upright, flush with the north edge of the core, in back-to-back pairs. Routing over them uses M5 to M7, since fakeram obstructs M1 to M4. Rows shorter than 14 um beside a macro get no tap cell, so such gaps are blocked.
 
