@@ -150,3 +150,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 54,577 cells placed, 8,271 um² of cells
+   * - signoff-6
+     - f099fe8 (clean checkout, make signoff, six threads, release 1.1)
+     - GDS, ECO with setup repair, threshold recovery, whole sign-off run with --record (SIGNOFF PASS), --release (SIGNOFF PASS), own scripts, hand-off views and their failing copy (runs/signoff_6.rst)
+     - +21.7 (SS, extracted)
+     - 0
+     - +6.7 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 54,577 cells placed, 8,271 um² of cells
