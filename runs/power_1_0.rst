@@ -6,7 +6,7 @@ Release 1.0 of Lautaret-SRU was signed off by run signoff-4 at 67.8 mW. The sign
 Breakdown
 ---------
 
-``python3 flow/power_breakdown.py build/signoff/sru/power --clock-cells FILE`` on run signoff-4 gives the table below. FILE lists the clock tree, every cell that a trace in the final database reaches from core_clk and apb_clk through buffers, inverters and clock gates (1,609 cells). The name patterns of the tree builder and of the flow's clock balancing alone find 1,608 of them, and miss one buffer (wire4449) that the tree builder's net repair put on a clock net. Registers are the 7,621 scan flops. Hold buffers are the HB cells of the flow's hold repair. The table adds up to sign-off's internal, switching and leakage figures, and its clock tree row to sign-off's clock figure (6.80 mW).
+``python3 flow/power_breakdown.py build/signoff/sru/power --clock-cells FILE`` on run signoff-4 gives the table below. FILE lists the clock tree, every cell that a trace in the final database reaches from core_clk and apb_clk through buffers, inverters and clock gates (1,609 cells). The trace was run in a session of its own and is not in the repository, so without FILE the script falls back on the name patterns. The name patterns of the tree builder and of the flow's clock balancing alone find 1,608 of them, and miss one buffer (wire4449) that the tree builder's net repair put on a clock net. Registers are the 7,621 scan flops. Hold buffers are the HB cells of the flow's hold repair. The table adds up to sign-off's internal, switching and leakage figures, and its clock tree row to sign-off's clock figure (6.80 mW).
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,7 @@ Threshold recovery by slack (flow/vt_recover.tcl, its own stage after the ECO) s
 Before and after
 ----------------
 
-Release 1.0 is run signoff-4, release 1.1 run signoff-6. Power is the sign-off command's, at TT on the bench's workload, and its breakdown by class is flow/power_breakdown.py on the command's own per-instance table (power/instances.tsv of each run), which adds up to the command's figures. The SRAMs are counted at their Liberty power in the class rows, and the command adds the specification's 5 mW to each of the six.
+Release 1.0 is run signoff-4, release 1.1 run signoff-6. Power is the sign-off command's, at TT on the bench's workload, and its breakdown by class is flow/power_breakdown.py on the command's own per-instance table (power/instances.tsv of each run), which adds up to the command's figures. The SRAMs are counted at their Liberty power in the class rows, and the command adds the specification's 5 mW to each of the six. Both columns find the clock tree by the flow's name patterns, which leave one wire buffer of release 1.0's tree in the combinational row, so its clock tree reads 6.789 mW here against 6.802 mW by the trace of runs/power_1_0.rst.
 
 .. list-table::
    :header-rows: 1
