@@ -16,6 +16,7 @@
     "rtl/sru_in_port.sv",
     "rtl/sru_out_stage.sv",
     "rtl/sru_out_port.sv",
+    "rtl/sru_revision.sv",
     "rtl/sru_apb_regs.sv",
     "rtl/sru_cdc_handshake.sv",
     "rtl/sru_const_loader.sv",

@@ -133,7 +133,7 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
      - ID
      - RO
      - see contents
-     - bits 31:16 0x5352, bits 11:8 LANES, bits 7:0 the frame length in cycles: 0x5352_0430 with four lanes, 0x5352_0340 with three
+     - bits 31:16 0x5352, bits 15:12 REVISION, bits 11:8 LANES, bits 7:0 the frame length in cycles: 0x5352_0430 with four lanes and revision 0, 0x5352_0340 with three
    * - 0x004
      - SELECT
      - RW
@@ -162,6 +162,7 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
 
 Field meanings:
 
+- ID.REVISION is the metal revision of the layout. Each of its bits is set by a tie cell that a metal-only change can move to the tie of the other value beside it, so it counts changes made after the base layers were released. Release 1.2 reads 0.
 - SELECT.VALID is cleared by a core reset and set by every SELECT write that completes without error. While VALID is 0, SELECT names no bank. A SELECT write with SET above 2, NQ of 0, or NA outside 2 to 8 ends with PSLVERR and changes nothing. A SELECT write completes only after the core side has taken it, so it applies to every tile whose first beat is accepted after the write completes. A tile whose first beat is being accepted while the write is in flight takes either the old or the new value, never a mix.
 - STATUS.BUSY is high while any input buffer is being filled or is full, any coefficient is in the pipeline, or any output buffer holds data. BANKn_IN_USE follows the in-use rule of the specification. CHANGE_PENDING is high while a tile in an input buffer or in the pipeline carries a selection other than SELECT. ACTIVE_BANK and ACTIVE_SET name the loaded reducer tables. STALL is stall_q.
 - ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it. A framing error in the same core cycle as the clear wins.

@@ -41,6 +41,11 @@ module sru_apb_regs (
   logic        ready;
   logic        slave_error;
   logic [31:0] read_data;
+  logic [3:0]  revision;
+
+  sru_revision u_revision (
+    .revision(revision)
+  );
 
   // address decode
   assign word = apb_paddr[11:2];
@@ -101,7 +106,7 @@ module sru_apb_regs (
     if (rst)
       read_data <= '0;
     else if (answer_local && !bad_access && !apb_pwrite)
-      read_data <= sru_pkg::ID_VALUE;
+      read_data <= {sru_pkg::ID_VALUE[31:16], revision, sru_pkg::ID_VALUE[11:0]};
     else if (finish_core && !xfer_error && !apb_pwrite)
       read_data <= xfer_rdata;
     else

@@ -16,6 +16,9 @@ give_up() {
   exit 1
 }
 
+# the kit's models of the tie cells in the revision field
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || give_up "no file list"
 
 # simulation copies: the broadcast, whose clock-gate ports icarus would evaluate to x, and the
@@ -25,7 +28,7 @@ python3 tests/fourstate/rtl_copy.py broadcast rtl/sru_broadcast.sv "$build/rtl/s
 files=$(echo " $files " | sed "s| rtl/sru_broadcast.sv | $build/rtl/sru_broadcast.sv |; s| rtl/sru_adder.sv | tests/fourstate/sru_adder_model.sv |")
 
 # probes for every clock gate, SRAM and listed register of the elaborated design
-if ! iverilog -g2012 -o "$build/design.vvp" -s sru $files tb/models/*.sv > "$build/design_compile.log" 2>&1; then
+if ! iverilog -g2012 -o "$build/design.vvp" -s sru $files tb/models/*.sv -l "$cells" > "$build/design_compile.log" 2>&1; then
   cat "$build/design_compile.log"
   give_up "design compile failed"
 fi
@@ -44,7 +47,7 @@ compile() {
   local name=$1
   shift
   [ $# -gt 0 ] && iverilog -g2012 -I tests/cases -I "$build" -o "$build/$name.vvp" -s sru_fourstate_tb "$@" \
-    tb/models/*.sv tests/fourstate/sru_fourstate_tb.sv > "$build/${name}_compile.log" 2>&1
+    tb/models/*.sv -l "$cells" tests/fourstate/sru_fourstate_tb.sv > "$build/${name}_compile.log" 2>&1
 }
 
 # the runs go in parallel, each writing its exit status and seconds

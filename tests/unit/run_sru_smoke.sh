@@ -12,6 +12,7 @@ sources=(
   rtl/sru_pkg.sv
   tb/models/ICGx1_ASAP7_75t_L.sv
   tb/models/fakeram_256x128.sv
+  -v "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
   rtl/sru.sv
   tests/unit/sru_smoke_tb.sv
 )
