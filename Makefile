@@ -28,8 +28,8 @@ HASHES = $(BUILD)/hashes
 export BUILD TOP SDC CLOCK_PS THREADS
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route eco vt final gds clock-check \
-  clock-check-fails picture handoff handoff-check-fails check check-fails clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
+.PHONY: all synth floorplan pdn scan gpl spares stitch place cts grt route eco vt final gds clock-check \
+  clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
 .DELETE_ON_ERROR:
 
 all: place check
@@ -39,6 +39,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 scan: $(BUILD)/3_scan.odb
 gpl: $(BUILD)/3_gpl.odb
+spares: $(BUILD)/3_spares.odb
 stitch: $(BUILD)/3_stitch.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
@@ -103,7 +104,14 @@ $(HASHES)/gpl: $(BUILD)/3_scan.odb FORCE
 $(BUILD)/3_gpl.odb: $(HASHES)/gpl
 	$(call run,gpl,$(OPENROAD) flow/gpl.tcl)
 
-$(HASHES)/stitch: $(BUILD)/3_gpl.odb FORCE
+$(HASHES)/spares: $(BUILD)/3_gpl.odb FORCE
+	$(call content,$< flow/spares.tcl $(COMMON),)
+
+$(BUILD)/3_spares.odb: $(HASHES)/spares
+	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+	@grep '^spares:' $(LOGS)/spares.log
+
+$(HASHES)/stitch: $(BUILD)/3_spares.odb FORCE
 	$(call content,$< flow/stitch.tcl $(COMMON),)
 
 $(BUILD)/3_stitch.odb: $(HASHES)/stitch
@@ -249,11 +257,16 @@ clock-check-fails: $(BUILD)/6_final.odb
 	@grep '^FAIL' $(BUILD)/reports/clock_check_fails.log
 	@echo "clock-check-fails: the 10 ps skew limit was rejected"
 
+# the committed pin plan, rewritten from the floorplan stage after a deliberate change of the plan
+pin-plan: $(BUILD)/2_floorplan.odb
+	cp $(BUILD)/pin_plan.tsv flow/pin_plan.tsv
+
 # floorplan and scan targets on the placed database
 check: $(BUILD)/3_place.odb
 	openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/scan_chains.tsv
 
-# the check must reject a database with one macro moved and flipped and one pin moved
+# the check must reject a database with one macro moved and flipped and one pin moved, and a
+# database whose core and rows moved one row north
 check-fails: $(BUILD)/3_place.odb
 	@rm -rf $(BUILD)/check-fails && mkdir -p $(BUILD)/check-fails
 	BAD=$(BUILD)/check-fails/3_place.odb $(OPENROAD) flow/spoil_floorplan.tcl > $(BUILD)/check-fails/spoil.log 2>&1
@@ -265,7 +278,15 @@ check-fails: $(BUILD)/3_place.odb
 	@grep -q 'FAIL every port at its planned position (1 moved: in_data\[5\])' $(BUILD)/check-fails/check.log || \
 	  { cat $(BUILD)/check-fails/check.log; exit 1; }
 	@grep 'FAIL' $(BUILD)/check-fails/check.log
-	@echo "check-fails: the spoiled database was rejected"
+	BAD=$(BUILD)/check-fails/3_place_core.odb $(OPENROAD) flow/spoil_core.tcl > $(BUILD)/check-fails/spoil_core.log 2>&1
+	@if openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/check-fails/3_place_core.odb \
+	    $(BUILD)/scan_chains.tsv > $(BUILD)/check-fails/check_core.log 2>&1; then \
+	  echo "check-fails: the check passed a core moved by one row"; exit 1; \
+	fi
+	@grep -q 'FAIL core .* as fixed' $(BUILD)/check-fails/check_core.log || { cat $(BUILD)/check-fails/check_core.log; exit 1; }
+	@grep -q 'FAIL .* row levels from' $(BUILD)/check-fails/check_core.log || { cat $(BUILD)/check-fails/check_core.log; exit 1; }
+	@grep 'FAIL' $(BUILD)/check-fails/check_core.log
+	@echo "check-fails: the spoiled databases were rejected"
 
 # project checks
 SIGNOFF_CONFIG = signoff/sru.toml

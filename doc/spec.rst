@@ -253,7 +253,29 @@ Full scan in 16 chains of SDFH flops, swapped in after the floorplan and stitche
 Floorplan, clock and power
 --------------------------
 
-The outline is a 1.5:1 rectangle, long side west to east, sized so that synthesized cells and macros fill 54% of the core at the first floorplan, before the scan flops are swapped in. An SDFHx1 is 0.073 um² larger than a DFFHQNx1, so the swap adds about two points of utilization. With the planned 51,000 cells at about 0.11 um² and 8,427 um² of macros (six of 16.72 by 84 um), the core is about 26,000 um², 197 by 132 um. The outline is fixed at RTL freeze.
+The outline is a 1.5:1 rectangle, long side west to east, fixed at RTL freeze. The floorplan stage takes the die, the core, the rows and each macro's position and orientation from the settings of flow/config.tcl, and the pin plan from the rules below, whose result is committed as flow/pin_plan.tsv. Halos, row cuts and blockages follow from the macro positions, and the power grid from its own settings, so nothing in the floorplan depends on the netlist's size. The floorplan check fails when the die, the core, a row level, a macro or a pin differs from these numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - (0, 0) to (213.84, 142.56) um, 30,485 um²
+   * - core
+     - (2.16, 2.16) to (211.68, 140.40) um, 209.52 by 138.24 um, 28,964 um², 2.16 um inside the die on every side
+   * - rows
+     - 512 levels of 0.27 um from y = 2.16 um, site asap7sc7p5t (0.054 um), cut round each macro and its halo
+   * - macros (lower-left corner, orientation)
+     - u_ibuf0 (25.542, 56.400) R0, u_ibuf1 (42.262, 56.400) MY, u_cbank0 (87.264, 56.400) R0, u_cbank1 (103.984, 56.400) MY, u_obuf0 (157.464, 56.400) R0, u_obuf1 (174.184, 56.400) MY, each 16.72 by 84.00 um, flush with the core's north edge
+   * - halo and blockages
+     - 4.0 um west and east of each macro, 2.0 um south of it; a row segment under 14 um between macros is blocked
+   * - tap cells
+     - TAPCELL_ASAP7_75t_L every 25 um of each row and at both row ends
+   * - pins
+     - flow/pin_plan.tsv, 384 signal ports (section Pins)
+
+The core was sized once, from the first full synthesis: 7,205 um² of cells and 8,427 um² of macros fill 54.0% of it, before the scan flops are swapped in (an SDFHx1 is 0.073 um² larger than a DFFHQNx1, so the swap adds about two points). The plan had assumed 51,000 cells at about 0.11 um², a core of about 197 by 132 um; the average cell came out at 0.133 um². This is release 1.0's core. Up to release 1.1 the floorplan stage still derived the core from the netlist within the frozen die, and release 1.1's smaller netlist gave 507 rows instead of 512, with a south margin of 3.51 um. Release 1.2 returns to release 1.0's core with the numbers fixed in the settings.
 
 .. list-table::
    :header-rows: 1
@@ -286,9 +308,55 @@ The outline is a 1.5:1 rectangle, long side west to east, sized so that synthesi
      - y 0 to 48, full width
      - lanes spread from x = 56 to 146 um, constant registers nearest the banks; APB block and synchronizers in the southwest
 
-The first floorplan of the full design gave a die of 213.84 by 142.56 um (30,485 um²) and a core of 209.52 by 138.24 um (28,964 um²), 2.16 um inside the die on every side, at 54.0% utilization of 7,205 um² of cells and 8,427 um² of macros. The average cell came out at 0.133 um² rather than the planned 0.11 um², which is why the core is larger than the plan's estimate. This outline is frozen with the RTL, at commit 4f95a21. The floorplan stage still sizes the core from the netlist, within the frozen die. Release 1.1's netlist is smaller (51,789 cells after synthesis), so the stage took 507 rows instead of 512 and raised the core's south edge by 1.35 um, to a core of 209.52 by 136.89 um (28,681 um²) and a south margin of 3.51 um. The die, the macro positions and the pin plan are unchanged. A row count fixed in the settings would keep the core as well, and was not made in release 1.1.
-
 All six macros stand upright, flush with the north edge of the core, in back-to-back pairs. Routing over them uses M5 to M7, since fakeram obstructs M1 to M4. Rows shorter than 14 um beside a macro get no tap cell, so such gaps are blocked.
+
+Spare cells
+~~~~~~~~~~~
+
+A late fix in this block is most likely a changed control decision or enable (a ready, valid or stall term, a clock-gate enable), an inverted or added term in such a decision, a status or mode bit with its register, or a changed constant such as a compare value or the revision field. Each takes a few two-input gates, an inverter, at times a mux or an XOR, one or two flops, and a buffer where the wire to the fix is long. The base layers therefore carry clusters of spare cells, each holding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - a changed decision or enable
+   * - AND2x2, OR2x2
+     - 1 each
+     - an added term without inversion
+   * - INVx1
+     - 2
+     - an inverted term, a mux select
+   * - XOR2x2
+     - 1
+     - an inverted bit under control, a compare
+   * - AO22x1
+     - 1
+     - a mux, with one inverter
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a complex term of either polarity
+   * - BUFx2, BUFx4
+     - 1 each
+     - a longer wire to the fix
+   * - SDFHx1
+     - 2
+     - a status or mode bit, a delay stage
+   * - TIELOx1
+     - 1
+     - ties every spare input of the cluster low
+
+Every spare is RVT, so its leakage is the smallest of the three flavours and the threshold stage has no slower flavour to give it. A cluster is 17 cells and 2.14 um². The clusters are shared out over the units in proportion to each unit's share of the logic area (runs/picture_units.rst): 7 in each lane, 16 in the reducer, 10 in the SK correction, 5 in the broadcast, 4 in the output staging, 2 each beside the bank loader, the sequencer and the input port, and one each beside the output port, the APB registers and the crossing. Each unit's clusters stand at the k-means centres of its registers. Clusters are then added until every cell, port and SRAM pin is within 25 um (Manhattan) of a cluster's centre, since a spare farther away than that adds more wire than a control fix at 1 GHz can take, and placement puts buffers beside the ports and SRAM pins. This gives 96 clusters, 24 of them for reach, mostly along the SRAM columns and the die edges, 1,632 cells and 205.8 um², about 2.6% of the logic area at placement, inside the 1 to 3% that production blocks carry.
+
+The clusters go in after global placement and before the scan chains are stitched (flow/spares.tcl), and are legalized where they stand, fixed, and never moved again. Spare cells are named spare_<cluster>_<kind>_<n>, and each cluster's tie is spare_<cluster>_tie, driving the net spare_<cluster>_low. Outputs are open. Each spare flop has D tied, CLK on core_clk (on apb_clk in the cluster beside the APB registers), SE on scan_en and is stitched into the scan chains like any other flop, so the chains stay balanced and shift through it. Supplies are connected before any spare is marked dont_touch, because global_connect skips dont_touch cells. The gates and ties are dont_touch from insertion, the flops from the clock tree on, because a dont_touch flop stops the tree builder. The floorplan check counts the spares by cluster and kind, checks that they are fixed and dont_touch, that each stands where placement fixed it (build/sru/spares.tsv) and that every cell lies within 25 um of a cluster.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 15:12 of ID are the metal revision. The RTL builds them from four tie-low cells behind the wrapper sru_revision (u_apb_regs.u_revision.u_bit_0 to u_bit_3), so that synthesis keeps one net for each bit into the read logic instead of folding a constant. The global placement stage marks the four ties dont_touch before its tie repair, which would otherwise replace them, and the spare stage places a tie-high (spare_revision_0 to spare_revision_3, net spare_revision_<n>_high) beside each. A metal-only change then moves a bit's load from one net to the other.
 
 Pins
 ~~~~

@@ -7,15 +7,15 @@ import sys
 import odb
 
 SETTINGS = [
-    "target_utilization", "aspect_ratio", "nominal_core_width", "macro_pairs", "macro_halo",
+    "target_utilization", "aspect_ratio", "die_area", "core_area", "row_height", "macro_places", "macro_halo",
     "min_row_width", "signal_layers", "clock_layers", "west_ports", "east_ports", "south_ports",
     "scan_chains", "core_chains", "chain_balance", "async_ports", "clock_ports",
     "pin_layer_horizontal", "pin_layer_vertical", "west_bus", "east_bus", "west_controls", "east_controls",
-    "south_pitch", "south_band",
+    "south_pitch", "south_band", "spare_mix", "spare_clusters", "spare_reach",
 ]
 
-# zone of each macro pair on the nominal 197 um core, west edge to east edge
-PAIR_ZONES = {"u_ibuf0": (22.0, 56.0), "u_cbank0": (80.0, 114.0), "u_obuf0": (146.0, 180.0)}
+PAIRS = (("u_ibuf0", "u_ibuf1"), ("u_cbank0", "u_cbank1"), ("u_obuf0", "u_obuf1"))
+PIN_PLAN = "flow/pin_plan.tsv"
 UTILIZATION = 0.54
 ASPECT = 1.5
 GAP = 14.0
@@ -63,8 +63,17 @@ def is_cell(master):
     return not master.isBlock() and master.getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
 
 
+def microns(text, dbu):
+    return [round(float(value) * dbu) for value in text.split()]
+
+
 def check_outline(block, dbu, config):
     die = block.getDieArea()
+    core = block.getCoreArea()
+    box = [die.xMin(), die.yMin(), die.xMax(), die.yMax()]
+    judge(box == microns(config["die_area"], dbu), f"die {[v / dbu for v in box]} um as fixed {config['die_area']}")
+    box = [core.xMin(), core.yMin(), core.xMax(), core.yMax()]
+    judge(box == microns(config["core_area"], dbu), f"core {[v / dbu for v in box]} um as fixed {config['core_area']}")
     width = die.dx() / dbu
     height = die.dy() / dbu
     judge(abs(float(config["aspect_ratio"]) - ASPECT) < 1e-9, f"aspect setting {config['aspect_ratio']}")
@@ -88,22 +97,49 @@ def check_utilization(path, config):
           f"utilization at floorplan {100 * utilization:.1f}% (cells and macros over the core)")
 
 
+def check_rows(block, dbu, config):
+    x1, y1, x2, y2 = microns(config["core_area"], dbu)
+    height = round(float(config["row_height"]) * dbu)
+    count = (y2 - y1) // height
+    rows = list(block.getRows())
+    levels = sorted({row.getBBox().yMin() for row in rows})
+    judge(levels == [y1 + k * height for k in range(count)],
+          f"{len(levels)} row levels from {levels[0] / dbu if levels else 0:.2f} um on a {height / dbu:.2f} um pitch, "
+          f"{count} fixed from {y1 / dbu:.2f} um")
+    outside = [row.getName() for row in rows
+               if row.getBBox().xMin() < x1 or row.getBBox().xMax() > x2 or row.getBBox().yMax() > y2]
+    judge(not outside, f"every row inside the fixed core ({len(outside)} outside)")
+    low = min((inst.getBBox().yMin() for inst in block.getInsts() if inst.getMaster().isBlock()), default=y2)
+    short = [row.getName() for row in rows if row.getBBox().yMax() <= low - round(2.0 * dbu)
+             and (row.getBBox().xMin() != x1 or row.getBBox().xMax() != x2)]
+    judge(not short, f"rows south of the macros span the core ({len(short)} do not)")
+
+
 def check_macros(block, dbu, config):
     core = block.getCoreArea()
-    scale = core.dx() / dbu / float(config["nominal_core_width"])
     macros = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
     judge(len(macros) == 6, f"{len(macros)} macros")
-    pairs = [tcl_list(item[0])[0:3] for item in tcl_list(config["macro_pairs"])]
-    pairs = [[a or b for a, b in pair] for pair in pairs]
+    places = config["macro_places"].split()
+    places = {places[i]: (round(float(places[i + 1]) * dbu), round(float(places[i + 2]) * dbu), places[i + 3])
+              for i in range(0, len(places), 4)}
+    judge(sorted(places) == sorted(name for pair in PAIRS for name in pair), f"macro places for {sorted(places)}")
     found = {}
-    for west, east, _ in pairs:
+    for west, east in PAIRS:
         for name in (west, east):
             match = [inst for full, inst in macros.items() if re.search(rf"(^|[./]){name}[./]u_ram$", full)]
             judge(len(match) == 1, f"macro {name} found once")
             if match:
                 found[name] = match[0]
+    for name, inst in found.items():
+        if name not in places:
+            continue
+        x, y, orientation = places[name]
+        box = inst.getBBox()
+        judge((box.xMin(), box.yMin(), inst.getOrient()) == (x, y, orientation),
+              f"{name} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f} {inst.getOrient()}, "
+              f"fixed at {x / dbu:.3f} {y / dbu:.3f} {orientation}")
     order = []
-    for west, east, _ in pairs:
+    for west, east in PAIRS:
         if west not in found or east not in found:
             continue
         a, b = found[west], found[east]
@@ -113,13 +149,6 @@ def check_macros(block, dbu, config):
         for name, box in ((west, box_a), (east, box_b)):
             judge(box.yMax() == core.yMax(), f"{name} flush with the north edge ({(core.yMax() - box.yMax()) / dbu:.3f} um)")
         judge(box_a.xMax() == box_b.xMin(), f"{west} and {east} back to back")
-        zone = PAIR_ZONES.get(west)
-        judge(zone is not None, f"{west} has a zone")
-        if zone:
-            start = (box_a.xMin() - core.xMin()) / dbu / scale
-            end = (box_b.xMax() - core.xMin()) / dbu / scale
-            judge(zone[0] - 2.0 <= start and end <= zone[1] + 2.0,
-                  f"{west}/{east} span {start:.1f} to {end:.1f} um of the nominal core, zone {zone[0]:.0f} to {zone[1]:.0f}")
         order.append(box_a.xMin())
         for inst in (a, b):
             judge(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{inst.getName()} fixed ({inst.getPlacementStatus()})")
@@ -194,6 +223,33 @@ def bus(block, name):
         if match:
             bits[int(match.group(1))] = bterm
     return [bits[index] for index in sorted(bits)] if bits else [block.findBTerm(name)]
+
+
+def check_pin_table(block):
+    # every port where the committed pin plan puts it
+    try:
+        with open(PIN_PLAN) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle if not line.startswith("#")]
+    except OSError as error:
+        judge(False, f"pin plan {PIN_PLAN} readable ({error})")
+        return
+    header, rows = rows[0], rows[1:]
+    plan = {}
+    for row in rows:
+        record = dict(zip(header, row))
+        plan.setdefault(record["port"], []).append(
+            (record["layer"], int(record["x1"]), int(record["y1"]), int(record["x2"]), int(record["y2"])))
+    actual = {}
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                actual.setdefault(bterm.getName(), []).append(
+                    (box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            actual.pop(bterm.getName(), None)
+    differ = sorted(name for name in set(plan) | set(actual) if sorted(plan.get(name, [])) != sorted(actual.get(name, [])))
+    judge(plan and not differ, f"{len(actual)} signal ports as in {PIN_PLAN} ({len(differ)} differ{': ' + ', '.join(differ[:5]) if differ else ''})")
 
 
 def check_pin_plan(floorplan, block, config):
@@ -359,6 +415,73 @@ def check_chains(block, path, config):
         judge(spread <= BALANCE, f"core chains {min(sizes)} to {max(sizes)} flops, spread {100 * spread:.1f}%")
 
 
+def check_spares(block, dbu, config, placed_table):
+    mix = config["spare_mix"].split()
+    mix = {mix[i]: (mix[i + 1], int(mix[i + 2])) for i in range(0, len(mix), 3)}
+    planned = sum(int(count) for count in config["spare_clusters"].split()[1::2])
+    insts = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    clusters = {}
+    for inst in insts:
+        match = re.fullmatch(r"spare_(\d+)_(tie|(\w+?)_(\d+))", inst.getName())
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append((match.group(3) or "tie", inst))
+    judge(len(clusters) >= planned, f"{len(clusters)} spare clusters, {planned} planned by unit")
+    wrong = []
+    for number, members in sorted(clusters.items()):
+        kinds = {}
+        for kind, inst in members:
+            kinds.setdefault(kind, []).append(inst.getMaster().getName())
+        want = {kind: [master] * count for kind, (master, count) in mix.items()}
+        want["tie"] = ["TIELOx1_ASAP7_75t_R"]
+        if {kind: sorted(masters) for kind, masters in kinds.items()} != want:
+            wrong.append(number)
+    judge(clusters and not wrong, f"every cluster holds the planned mix ({len(wrong)} do not{': ' + str(wrong[:5]) if wrong else ''})")
+    revision = [block.findInst(f"u_apb_regs.u_revision.u_bit_{bit}") for bit in range(4)]
+    partners = [block.findInst(f"spare_revision_{bit}") for bit in range(4)]
+    judge(all(revision) and all(partners), "four revision ties with their tie-high partners")
+    marked = [inst for inst in insts + [inst for inst in revision if inst]]
+    built = any(net.getName().startswith("clknet") for net in block.getNets())
+    loose = [inst.getName() for inst in marked
+             if (not inst.isDoNotTouch() and (built or not inst.getMaster().isSequential()))
+             or inst.getPlacementStatus() != "FIRM"]
+    judge(not loose, f"{len(marked)} spares and revision ties fixed and dont_touch"
+          f"{' (flops from the clock tree on)' if not built else ''} ({len(loose)} not{': ' + ', '.join(loose[:5]) if loose else ''})")
+    far = [f"{bit}" for bit, (a, b) in enumerate(zip(revision, partners)) if a and b and
+           abs(a.getBBox().xMin() - b.getBBox().xMin()) + abs(a.getBBox().yMin() - b.getBBox().yMin()) > 3 * dbu]
+    judge(not far, f"each revision tie beside its partner ({len(far)} not)")
+    try:
+        with open(placed_table) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        judge(False, f"spare table {placed_table} readable ({error})")
+        rows = []
+    moved = [row["name"] for row in rows if block.findInst(row["name"]) is None
+             or block.findInst(row["name"]).getMaster().getName() != row["master"]
+             or (block.findInst(row["name"]).getBBox().xMin(), block.findInst(row["name"]).getBBox().yMin())
+             != (round(float(row["x"]) * dbu), round(float(row["y"]) * dbu))]
+    judge(rows and len(rows) == len(marked) and not moved,
+          f"{len(rows)} spares and ties where placement fixed them, {len(marked)} now ({len(moved)} moved or changed"
+          f"{': ' + ', '.join(moved[:5]) if moved else ''})")
+    centres = []
+    for members in clusters.values():
+        boxes = [inst.getBBox() for _, inst in members]
+        centres.append((sum(b.xMin() + b.xMax() for b in boxes) / 2 / len(boxes),
+                        sum(b.yMin() + b.yMax() for b in boxes) / 2 / len(boxes)))
+    reach = float(config["spare_reach"])
+    worst, farthest = 0.0, ""
+    for inst in block.getInsts():
+        if not is_cell(inst.getMaster()) or inst.getName().startswith("spare_") or \
+                inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        if distance > worst:
+            worst, farthest = distance, inst.getName()
+    judge(worst / dbu <= reach, f"every cell within {worst / dbu:.1f} um of a spare cluster's centre, {reach:.0f} um allowed "
+          f"(farthest {farthest})")
+
+
 def check_slvt(block):
     cells = [inst.getMaster().getName() for inst in block.getInsts() if is_cell(inst.getMaster())]
     cells = [name for name in cells if not name.startswith(("FILLER", "DECAP", "TAPCELL"))]
@@ -376,12 +499,15 @@ def main():
     db, block = load(placed)
     dbu = block.getDefUnits()
     check_outline(block, dbu, config)
+    check_rows(block, dbu, config)
     macros = check_macros(block, dbu, config)
     check_keepouts(block, dbu, config, macros)
     check_pins(block, dbu, config)
+    check_pin_table(block)
     check_pin_plan(floorplan, block, config)
     check_layers(block, config)
     check_chains(block, chains, config)
+    check_spares(block, dbu, config, chains.replace("scan_chains.tsv", "spares.tsv"))
     check_slvt(block)
     print(f"{len(passes)} passed, {len(failures)} failed")
     sys.exit(1 if failures else 0)

@@ -17,17 +17,23 @@ set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DH* DL*}
 
 # floorplan
-set target_utilization 0.54
-set aspect_ratio 1.5
+# The outline was fixed at RTL freeze: release 1.0's die and core, 512 rows with 2.16 um margins.
+# Macro pairs stand back to back against the north edge, the west one with its pins west (R0),
+# the east one mirrored (MY) with its pins east. Lower-left corners are in um.
+set die_area {0 0 213.84 142.56}
+set core_area {2.16 2.16 211.68 140.4}
 set row_height 0.27
 set site_width 0.054
-set core_margin 2.16
-set nominal_core_width 197.0
-set macro_pairs {
-  {u_ibuf0 u_ibuf1 22.0}
-  {u_cbank0 u_cbank1 80.0}
-  {u_obuf0 u_obuf1 146.0}
+set macro_places {
+  u_ibuf0 25.542 56.4 R0
+  u_ibuf1 42.262 56.4 MY
+  u_cbank0 87.264 56.4 R0
+  u_cbank1 103.984 56.4 MY
+  u_obuf0 157.464 56.4 R0
+  u_obuf1 174.184 56.4 MY
 }
+set target_utilization 0.54
+set aspect_ratio 1.5
 # keep-out round each macro, x then y; only the pin edges face cells in x
 set macro_halo {4.0 2.0}
 set min_row_width 14.0
@@ -78,6 +84,37 @@ set chain_balance 0.05
 set scan_gate_master AND2x2_ASAP7_75t_L
 set async_ports {core_rst_n apb_rst_n}
 set clock_ports {core_clk apb_clk}
+
+# spares
+# Each cluster holds what a small late fix needs: a changed decision or enable (NAND, NOR, AND,
+# OR), an inverted or added term (INV, XOR), a mux (AO22 with an inverter), a complex gate of
+# each polarity, a register with its logic, and two buffer sizes for a longer wire. Inputs are
+# tied low through the cluster's tie, outputs are open.
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  and2 AND2x2_ASAP7_75t_R 1
+  or2 OR2x2_ASAP7_75t_R 1
+  inv INVx1_ASAP7_75t_R 2
+  xor2 XOR2x2_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  buf2 BUFx2_ASAP7_75t_R 1
+  buf4 BUFx4_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set revision_tie TIEHIx1_ASAP7_75t_R
+# Clusters by unit in proportion to the unit's share of the logic area, at least one beside each
+# unit. The APB cluster's flops are on apb_clk, all others on core_clk. Where a cell is still
+# more than spare_reach from every cluster, a cluster is added at it.
+set spare_clusters {
+  g_lane[0] 7 g_lane[1] 7 g_lane[2] 7 g_lane[3] 7 u_reducer 16 u_sk_correct 10 u_broadcast 5
+  u_out_stage 4 u_const_loader 2 u_sequencer 2 u_in_port 2 u_out_port 1 u_apb_regs 1 u_cdc 1
+}
+set spare_apb_units {u_apb_regs}
+set spare_reach 25.0
 
 # placement
 set place_density 0.62

@@ -12,7 +12,7 @@ read_flow_sdc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# core size from the netlist
+# utilization of the fixed core
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -29,68 +29,41 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 6} {
   error "expected 6 macros, found [llength $macros]"
 }
-
-# The die is 1.5:1 with an even margin, except that the bottom margin grows by up to seven rows
-# so that the north edge lands on the M4 track grid of the macro pins. Of the row counts near the
-# estimate, the one closest to the target utilization is taken.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set estimate [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set best {}
-for {set rows [expr {$estimate - 20}]} {$rows <= $estimate + 20} {incr rows} {
-  set bottom_rows [expr {round($core_margin / $row_height)}]
-  while {($bottom_rows + $rows) % 8} { incr bottom_rows }
-  set core_bottom [expr {$bottom_rows * $row_height}]
-  set core_height [expr {$rows * $row_height}]
-  set core_top [expr {$core_bottom + $core_height}]
-  set die_height [expr {$core_top + $core_margin}]
-  set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
-  set core_width [expr {$die_width - 2.0 * $core_margin}]
-  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-  set miss [expr {abs($utilization - $target_utilization)}]
-  if {$best eq "" || $miss < [lindex $best 0]} {
-    set best [list $miss $core_bottom $core_top $core_width $core_height $die_width $die_height $utilization]
-  }
-}
-lassign $best miss core_bottom core_top core_width core_height die_width die_height utilization
-set core_right [expr {$core_margin + $core_width}]
+lassign $die_area die_left die_bottom die_right die_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+lassign $core_area core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" \
-  $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
+  $die_width $die_height $core_width $core_height [expr {round($core_height / $row_height)}]]
 puts [format "floorplan: utilization %.1f%%" [expr {100.0 * $utilization}]]
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_bottom $core_right $core_top]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $kit_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # macros
-# Pairs stand back to back against the north edge. The west macro keeps its pins on the west (R0),
-# the east one is mirrored (MY) so that its pins face east. Zone positions scale with the core width.
-set scale [expr {$core_width / $nominal_core_width}]
 set placed {}
-foreach pair $macro_pairs {
-  lassign $pair west east zone_x
-  set x [expr {$core_margin + round($zone_x * $scale / $site_width) * $site_width}]
-  foreach name [list $west $east] orientation {R0 MY} {
-    set match {}
-    foreach inst $macros {
-      if {[string match "*$name?u_ram" [$inst getName]]} { lappend match $inst }
-    }
-    if {[llength $match] != 1} {
-      error "macro $name: [llength $match] instances match"
-    }
-    set inst [lindex $match 0]
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    set macro_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set macro_y [expr {$core_top - $macro_height}]
-    place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-    lappend placed [list [$inst getName] $x $macro_y [expr {$x + $width}] $core_top]
-    puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orientation $x $macro_y]
-    set x [expr {$x + $width}]
+foreach {name x y orientation} $macro_places {
+  set match {}
+  foreach inst $macros {
+    if {[string match "*$name?u_ram" [$inst getName]]} { lappend match $inst }
   }
+  if {[llength $match] != 1} {
+    error "macro $name: [llength $match] instances match"
+  }
+  set inst [lindex $match 0]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set macro_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set macro_y $y
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  lappend placed [list [$inst getName] $x $y [expr {$x + $width}] [expr {$y + $macro_height}]]
+  puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
 }
 
 # keep-outs
@@ -105,11 +78,11 @@ proc blockage {x1 y1 x2 y2} {
 lassign $macro_halo halo_x halo_y
 foreach macro $placed {
   lassign $macro name x1 y1 x2 y2
-  blockage [expr {max($core_margin, $x1 - $halo_x)}] [expr {$y1 - $halo_y}] \
+  blockage [expr {max($core_left, $x1 - $halo_x)}] [expr {$y1 - $halo_y}] \
     [expr {min($core_right, $x2 + $halo_x)}] $y2
 }
 
-set edges [list $core_margin $core_right]
+set edges [list $core_left $core_right]
 foreach macro $placed {
   lassign $macro name x1 y1 x2 y2
   lappend edges $x1 $x2
@@ -200,7 +173,7 @@ place_bus [expr {$die_width - $pin_depth / 2.0}] $east_bus $east_controls
 set track_pitch [expr {[[$tech findLayer $pin_layer_vertical] getPitchX] / double($dbu)}]
 set track_offset [lindex [[$block findTrackGrid [$tech findLayer $pin_layer_vertical]] getGridX] 0]
 set track_offset [expr {$track_offset / double($dbu)}]
-set clock_x [expr {$core_margin + $clock_pin_offset}]
+set clock_x [expr {$core_left + $clock_pin_offset}]
 set clock_x [expr {$track_offset + round(($clock_x - $track_offset) / $track_pitch) * $track_pitch}]
 fix_pin core_clk $pin_layer_vertical $clock_x 0.25 $pin_width 0.5
 
@@ -226,8 +199,8 @@ foreach slot [list [expr {[slot_of $clock_x] - 1}] [slot_of $clock_x] [expr {[sl
 }
 set strip [expr {$core_width / $core_chains}]
 for {set k 0} {$k < $core_chains} {incr k} {
-  place_south "scan_in\[$k\]" [slot_of [expr {$core_margin + ($k + 0.25) * $strip}]]
-  place_south "scan_out\[$k\]" [slot_of [expr {$core_margin + ($k + 0.75) * $strip}]]
+  place_south "scan_in\[$k\]" [slot_of [expr {$core_left + ($k + 0.25) * $strip}]]
+  place_south "scan_out\[$k\]" [slot_of [expr {$core_left + ($k + 0.75) * $strip}]]
 }
 set slot [slot_of $south_band_start]
 foreach name $south_band {
@@ -244,6 +217,19 @@ set unplaced [lmap bterm [$block getBTerms] {
 if {$unplaced ne ""} {
   error "ports without a place in the pin plan: $unplaced"
 }
+
+# pin table, compared with the committed flow/pin_plan.tsv by the floorplan check
+set table [open $build/pin_plan.tsv w]
+puts $table "# pin plan of flow/floorplan.tcl in database units; make pin-plan copies it from the build"
+puts $table "port\tlayer\tx1\ty1\tx2\ty2"
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $table "[$bterm getName]\t[[$box getTechLayer] getName]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+    }
+  }
+}
+close $table
 
 report_design_area
 write_db $build/2_floorplan.odb
