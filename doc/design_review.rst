@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, with only the requirements and the plan as input. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. Rows S1 to S5 came from a second reading of the plan. The specification that resolved them changes the architecture (the centered count and its correction product), so it was reviewed again in the same way, which gave rows T1 to T9. The reset rule of release 1.1, which removes the reset from datapath registers, was reviewed in the same way against the specification and the RTL, which gave rows U1 and U2; no case was found in which an unreset register reaches a port, a valid bit, a clock-gate enable, an SRAM control or an error flag. Rows whose cover is a bench run name the run as it stands in design.json.
+The plan was reviewed against the requirements before design work, with only the requirements and the plan as input. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. Rows S1 to S5 came from a second reading of the plan. The specification that resolved them changes the architecture (the centered count and its correction product), so it was reviewed again in the same way, which gave rows T1 to T9. The reset rule of release 1.1, which removes the reset from datapath registers, was reviewed in the same way against the specification and the RTL, which gave rows U1 and U2; no case was found in which an unreset register reaches a port, a valid bit, a clock-gate enable, an SRAM control or an error flag. The plan of release 1.2 (a fixed floorplan, spare cells, a metal-programmable revision field and a rehearsed metal-only ECO) was read against the flow and the sign-off command's documentation, for faults that would stop a stage or fail a check, which gave rows E1 to E5. Rows whose cover is a bench run name the run as it stands in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,28 @@ The plan was reviewed against the requirements before design work, with only the
      - minor
      - The specification says that every constant meeting such a w_j is zero, so the value broadcast does not matter.
      - bench on RTL from random register values; four-state run
+   * - E1
+     - A spare flop with its clock tied stops flow/stitch.tcl, which traces every scan flop's clock to a clock port. A plain DFF spare fails the floorplan and scan check (every flop a scan flop), a scan flop off the chains fails it too (each on exactly one chain), and a dont_touch flop stops the tree builder.
+     - serious
+     - Spare flops are SDFHx1 on core_clk (apb_clk beside the APB registers) with D tied, inserted after global placement and before stitching, stitched into the chains, and marked dont_touch only after the tree.
+     - floorplan and scan check, scan shift simulation and stall script of run signoff-7
+   * - E2
+     - The threshold stage picks an untimed LVT or SLVT spare in its first band, and swapMaster on a dont_touch cell stops it. The ECO cannot connect a dont_touch spare, and global_connect skips dont_touch cells, so the grid check fails.
+     - serious
+     - Spares are RVT and the threshold stage leaves every dont_touch cell out. Supplies are connected before dont_touch is set. The metal-only ECO lifts dont_touch only on the cells that its edit list names and sets it again.
+     - threshold stage and grid check of run signoff-7; rehearsal-1
+   * - E3
+     - ID is a package constant, so synthesis folds bits 15:12 into the read logic and leaves no net for a metal change, and the tie repair of global placement replaces any tie that is left.
+     - serious
+     - The field comes from four tie cells behind the wrapper sru_revision, marked dont_touch before the tie repair, each with a tie of the other value placed beside it.
+     - locked bench (ID reads revision 0) in run signoff-7; rehearsal-1 reads revision 1 in metal
+   * - E4
+     - An ECO that extracts before it writes the GDS loses the router's patches, because extraction drops them from the database in memory, and routing and DRC then fail for a reason unrelated to the edit.
+     - serious
+     - The metal-only ECO writes the database and the DEF, streams the GDS from the DEF, and extracts in a session of its own.
+     - routing, DRC and LVS of rehearsal-1
+   * - E5
+     - The locked bench checks revision 0, and four checks run it (bench, gatesim, coverage, mutants), while the rtl check compares with the RTL of the design file. A rehearsal that only leaves out bench still fails, and a change made in rtl/ breaks the release.
+     - serious
+     - The RTL change is a patch applied to a copy, and the rehearsal has its own sign-off configuration (design file and files.synth on the copy, its own [frozen]) that names its checks with --only and leaves out the four that run the bench.
+     - rehearsal-1 and its record

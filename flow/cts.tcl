@@ -97,6 +97,16 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers \
   -dont_use_dummy_load {*}$clock_tree_args
 unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 
+# spare flops are dont_touch from here, since a dont_touch flop stops the tree builder
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops set dont_touch"
+
 # The tree builder delays the ungated registers by its own estimate of the gated branches. Its
 # delay buffers come out again, since the branches are balanced on timing below.
 set estimates {}

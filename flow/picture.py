@@ -27,6 +27,7 @@ units = [
     ("other logic", "logic", 0xc8c8c8),
     ("clock tree", "clock", 0x0000ff),
     ("clock gates", "clock_gate", 0xff00ff),
+    ("spare cells", "spare", 0x000000),
 ]
 pin_groups = [
     ("input stream", ("in_",), 0x0066ff),

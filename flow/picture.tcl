@@ -85,6 +85,14 @@ foreach inst [$block getInsts] {
   set area($inst) [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
   set place($inst) "[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
 
+  # spares and the revision ties are a class of their own
+  if {[string match spare_* $name] || [string match u_apb_regs.u_revision.* $name]} {
+    set kind($inst) spare
+    set group($inst) spare
+    set unit($inst) ""
+    continue
+  }
+
   # clock tree cells are found by the clock net on their input
   set clocked 0
   foreach iterm [$inst getITerms] {

@@ -32,6 +32,23 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Spares and the revision ties are fixed where they were legalized, so that no later stage
+# moves them.
+set table [open $build/spares.tsv w]
+puts $table "name\tmaster\tx\ty"
+set spares 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] && ![string match u_apb_regs.u_revision.u_bit_* $name]} continue
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts $table [format "%s\t%s\t%.3f\t%.3f" $name [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double([$block getDefUnits])}] [expr {[$box yMin] / double([$block getDefUnits])}]]
+  incr spares
+}
+close $table
+puts "place: $spares spares and revision ties fixed"
+
 # macros inside the core, on the grid, fixed and apart
 set core [$block getCoreArea]
 set boxes {}

@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/common.tcl
 set build $::env(BUILD)
 
-read_db $build/3_gpl.odb
+read_db $build/3_spares.odb
 set block [ord::get_db_block]
 set scan_en [$block findNet scan_en]
 

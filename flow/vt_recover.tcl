@@ -81,10 +81,11 @@ foreach net [$vt_block getNets] {
   }
 }
 # Registers keep their threshold too, since a flop's clock pin load differs between flavours
-# and would move the clock arrivals that the tree was balanced to.
+# and would move the clock arrivals that the tree was balanced to. Spares and the revision ties
+# are dont_touch and keep theirs.
 foreach inst [$vt_block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential] ||
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch] ||
       [regexp {^(TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} {
     dict set vt_fixed [$inst getName] kind
   }
