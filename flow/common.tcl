@@ -102,3 +102,12 @@ proc kmeans {points count} {
   }
   return $result
 }
+
+# Spare flops are dont_touch from the clock tree on. A hold repair must still put a buffer in
+# front of a spare flop's scan input and stops on a dont_touch load, so it lifts the mark for
+# the repair alone.
+proc mark_spare_flops {value} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} { $inst setDoNotTouch $value }
+  }
+}

@@ -98,14 +98,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers \
 unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 
 # spare flops are dont_touch from here, since a dont_touch flop stops the tree builder
-set spare_flops 0
-foreach inst [$block getInsts] {
-  if {[string match spare_*_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr spare_flops
-  }
-}
-puts "cts: $spare_flops spare flops set dont_touch"
+mark_spare_flops 1
 
 # The tree builder delays the ungated registers by its own estimate of the gated branches. Its
 # delay buffers come out again, since the branches are balanced on timing below.
@@ -367,7 +360,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_buffers
+mark_spare_flops 0
 repair_timing -hold -hold_margin $hold_margin
+mark_spare_flops 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

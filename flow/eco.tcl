@@ -70,6 +70,7 @@ puts "eco: [llength [changed_cells $placed]] cells added or resized up to the se
 # pin, the smallest, in rounds. The routed wires of every net that the buffers or the
 # legalizer touch are taken out and routed again.
 unset_dont_use $hold_buffers
+mark_spare_flops 0
 set inserted 0
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set pins [hold_misses $eco_hold_margin]
@@ -88,6 +89,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
   puts "eco: round $round, [llength $pins] endpoints under $eco_hold_margin ps"
 }
+mark_spare_flops 1
 puts "eco: $inserted hold buffers"
 
 set changed [llength [changed_cells $placed]]

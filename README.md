@@ -8,7 +8,7 @@ The picture shows the routed block of run signoff-6, release 1.1. Every cell is 
 
 ## Release 1.1
 
-Release 1.1 is commit f099fe8. Its run, signoff-6 (runs/signoff_6.rst), was made from a clean checkout of that commit with the locked limits and the locked bench beside it and an empty build folder, on six threads. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS and gave SIGNOFF PASS on every check in both modes at SS, TT and FF, with the locked bench passing unchanged, every project script passed, and runs/signoff.csv was recorded. `signoff run signoff/sru.toml --release` on the same build then passed with nothing open, and `make handoff handoff-check-fails` wrote the hand-off views and checked them. Later commits change only records and documents.
+Release 1.1 is commit 6b3feb4, which holds the record of its run. The build's sources are those of commit f099fe8, from which run signoff-6 (runs/signoff_6.rst) was made, in a clean checkout with the locked limits and the locked bench beside it and an empty build folder, on six threads. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS and gave SIGNOFF PASS on every check in both modes at SS, TT and FF, with the locked bench passing unchanged, every project script passed, and runs/signoff.csv was recorded. `signoff run signoff/sru.toml --release` on the same build then passed with nothing open, and `make handoff handoff-check-fails` wrote the hand-off views and checked them. A clean checkout of f099fe8 alone fails its own `make signoff` on the record check, because it still holds release 1.0's runs/signoff.csv (51,789 cells after synthesis recorded as 53,042); commit 6b3feb4 changes only that record and the documents, and the `--release` run of signoff-6, which read the record as 6b3feb4 holds it, passed on the same build (SIGNOFF PASS, 29 passed, record 19 of 19).
 
 What changed since release 1.0:
 
