@@ -135,3 +135,5 @@ set eco_setup_margin 20
 # Recovery may only spend setup slack above the margin that the ECO repairs to, so that no
 # margin goes to power.
 set vt_margin $eco_setup_margin
+# bands of setup slack above the margin, in ps, from the cells with most slack
+set vt_bands {400 200 100 50 30 10}

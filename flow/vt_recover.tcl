@@ -87,6 +87,8 @@ foreach inst [$vt_block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential] ||
       [regexp {^(TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} {
     dict set vt_fixed [$inst getName] kind
+  } elseif {[$inst isDoNotTouch]} {
+    dict set vt_fixed [$inst getName] dont_touch
   }
 }
 
@@ -100,9 +102,21 @@ proc vt_slacks {inst} {
   list $setup $hold
 }
 
+# The worst slack is read from the worst path of each group. sta::worst_slack_scene keeps its
+# own incremental record of the worst endpoint, which held -410 ps for a scan input after a band
+# was taken back while the pin's slack and every path through it read 826 ps.
 proc vt_wns {} {
-  list [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
-    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+  set wns {}
+  foreach {check scene} {max slow min fast} {
+    set paths [sta::find_timing_paths -path_delay $check -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    if {$paths eq ""} { error "vt_recover: no $check path at the $scene corner" }
+    set worst 1e30
+    foreach path $paths {
+      set worst [expr {min($worst, 1e12 * [$path slack])}]
+    }
+    lappend wns $worst
+  }
+  return $wns
 }
 
 # endpoints under a limit, with their slack in ps
@@ -199,7 +213,7 @@ set vt_swapped [dict create]
 set vt_undone [dict create]
 set vt_tried 0
 set vt_instances [dict create]
-foreach band {400 200 100} {
+foreach band $vt_bands {
   set limit [expr {$vt_margin + $band}]
   # every slack is read before the first swap, since a read after a swap updates the timing
   set picked {}
