@@ -306,6 +306,6 @@ The tree is balanced on a placement estimate whose clock wires have the resistan
 
 Hold is repaired after the tree and again after global routing to a margin of 10 ps over the estimate at the fast corner, on top of the 8 ps hold uncertainty. In run signoff-2, of the 3,473 endpoints within 40 ps of a hold miss after the tree, the extracted slack of the routed block fell short of the placement estimate by a median of 0.1 ps, by more than 8.8 ps at 1% of them and by more than 10 ps at 21. The ECO stage on the routed database puts a hold buffer before every endpoint that extracted timing shows under 5 ps, so it takes that tail. Before that it repairs slew and capacitance on the extracted view to 10% inside the Liberty limits, because a routed net can load its driver more than the global route estimate did, and then setup to 20 ps at the slow corner, three times the slack that release 1.0 signed off with. Only the few paths under that margin are touched, mostly by a change of size or threshold. The 20 ps margin used before had put 4,698 of that run's 6,664 hold buffers on scan hops that met hold without them by 0 to 20 ps.
 
-After the ECO, cells off the critical paths move to a slower threshold of the same footprint (SLVT to LVT, LVT to RVT), so no wire changes. Cells go in bands of falling slack, from 420 ps down to 120 ps of setup slack at the slow corner on the extracted view. A cell stays at the slower threshold only while every path through it keeps the ECO's 20 ps of setup slack, no endpoint already under 20 ps loses more than 0.1 ps, hold stays met and no new slew or capacitance violation appears, and a band that leaves the block worse than that goes back whole. The margin won by the reset tree, the balancing and the setup repair is therefore not spent on power, and the 0.1 ps covers the differences that incremental delay calculation leaves on paths that no swap touches. Clock tree cells, clock gates, registers and cells on port nets keep their threshold. A register's clock pin load differs between flavours, so a swapped register moves the arrivals that the tree was balanced to. repair_timing -recover_power, tried after global routing, takes no margin and spent the global-route slack (run trial-1), so it is not used.
+After the ECO, cells off the critical paths move to a slower threshold of the same footprint (SLVT to LVT, LVT to RVT), so no wire changes. Cells go in bands of falling slack, from 420 ps down to 30 ps of setup slack at the slow corner on the extracted view. A cell stays at the slower threshold only while every path through it keeps the ECO's 20 ps of setup slack, no endpoint already under 20 ps loses more than 0.1 ps, hold stays met and no new slew or capacitance violation appears, and a band that leaves the block worse than that goes back whole. The margin won by the reset tree, the balancing and the setup repair is therefore not spent on power, and the 0.1 ps covers the differences that incremental delay calculation leaves on paths that no swap touches. Clock tree cells, clock gates, registers, dont_touch cells and cells on port nets keep their threshold. A register's clock pin load differs between flavours, so a swapped register moves the arrivals that the tree was balanced to. repair_timing -recover_power, tried after global routing, takes no margin and spent the global-route slack (run trial-1), so it is not used.
 
 apb_clk has a small tree of its own. Its root gets delay buffers until the mean arrival at its registers meets that of the core_clk registers, because in shift mode both clocks are driven in phase and every crossing path and scan_in path then has a hold check between the two trees. A leaf buffer whose clock pins are slow in the placement estimate is moved to the middle of its sinks, to keep clock-pin slew within 60 ps at the typical corner. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M8 and M9 straps and block power pins on M9, with M5 straps over each SRAM's M4 supply pins. Static IR drop must stay within 3% per rail with 5 mW per SRAM. Flops and clock buffers are LVT, and SLVT is limited to 32% of cells.

@@ -159,3 +159,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 54,577 cells placed, 8,271 um² of cells
+   * - vt-timer
+     - 65a480c, threshold recovery stage only, on release 1.1's ECO database
+     - threshold recovery down to 10 ps above its margin (run record Threshold recovery and the timer)
+     - +20.36 (SS, extracted)
+     - 0
+     - +6.72 ps FF
+     - not run
+     - not run
+     - 3,621 cells swapped, none added

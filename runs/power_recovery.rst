@@ -25,7 +25,7 @@ It also downsized placement buffers into the hold delay cells, which the stage a
 
 The run was stopped, and the command was taken out of the flow (02e6fcf).
 
-Threshold recovery by slack (flow/vt_recover.tcl, its own stage after the ECO) swaps cells to the slower flavour of the same footprint, so no wire changes. On release 1.0's ECO database, as first written, it swapped 14,660 cells and left setup at +7.16 ps and hold at +9.88 ps; sign-off's power of that database with the same activity fell from 67.80 to 67.23 mW (runs/power_1_0.rst). On the routed block of run trial-2 the same script took back every batch: an endpoint already under the margin, u_sk_correct.first_sum_q[23], lost 0.01 to 0.66 ps although no swapped cell lay on its path or loaded one of its nets. Swapped registers were the cause of the larger losses, since a flop's clock pin load differs between flavours and moves the clock arrivals of its leaf. Registers now keep their threshold, a loss of 0.1 ps or less counts as the noise of incremental delay calculation, and a band that leaves the block worse goes back whole. A band at 45 ps above the margin left the slack at -410 ps, and it stayed there after the band was taken back, so the timer's state and not the database was wrong. The cause was not found, and recovery stops at the 120 ps band. On trial-2 the script then kept 2,059 swaps (792 SLVT to LVT, 1,267 LVT to RVT) with setup 8.47 to 8.42 ps.
+Threshold recovery by slack (flow/vt_recover.tcl, its own stage after the ECO) swaps cells to the slower flavour of the same footprint, so no wire changes. On release 1.0's ECO database, as first written, it swapped 14,660 cells and left setup at +7.16 ps and hold at +9.88 ps; sign-off's power of that database with the same activity fell from 67.80 to 67.23 mW (runs/power_1_0.rst). On the routed block of run trial-2 the same script took back every batch: an endpoint already under the margin, u_sk_correct.first_sum_q[23], lost 0.01 to 0.66 ps although no swapped cell lay on its path or loaded one of its nets. Swapped registers were the cause of the larger losses, since a flop's clock pin load differs between flavours and moves the clock arrivals of its leaf. Registers now keep their threshold, a loss of 0.1 ps or less counts as the noise of incremental delay calculation, and a band that leaves the block worse goes back whole. A band at 45 ps above the margin left the slack at -410 ps, and it stayed there after the band was taken back, so the timer's state and not the database was wrong. Recovery then stopped at the 120 ps band. On trial-2 the script then kept 2,059 swaps (792 SLVT to LVT, 1,267 LVT to RVT) with setup 8.47 to 8.42 ps. The -410 ps was later traced to a stale record in the timer's worst-slack query (run record Threshold recovery and the timer).
 
 Before and after
 ----------------

@@ -37,7 +37,7 @@ Setup slack more than tripled. 1.7 ps of the gain came from the reset work and t
 Open or unchecked:
 
 - The floorplan stage sizes the core from the netlist, so release 1.1's smaller netlist gave a core five rows shorter than release 1.0's, inside the same die, with the macros and pins where they were (doc/spec.rst, section Floorplan, clock and power). A row count fixed in the settings was not made.
-- Threshold recovery stops at cells with 120 ps of setup slack, 100 ps above its margin, because a band closer to the margin left the timer's slack at -410 ps even after it was taken back, for a cause not found (runs/power_recovery.rst).
+- Release 1.1's threshold recovery stopped at cells with 120 ps of setup slack, because a band closer to the margin left the slack at -410 ps. That figure was a stale record of the timer's worst-slack query, and the flow now reads the worst paths and goes down to 10 ps above its margin (run record Threshold recovery and the timer). On release 1.1's ECO database that kept 3,621 swaps at +20.36 ps, but the changed stage has not been signed off.
 - The clock script's clock-path slew branch has never run, because neither SDC sets set_max_transition -clock_path. Clock-pin slew is judged by the sign-off command (40.2 ps at TT against 60 ps).
 - Paths through an SRAM, power and IR drop rest on the fakeram's typical-only view and on the specification's 5 mW per SRAM, so they are estimates.
 - No top level has been built, so the connection of the top grid to the block's M9 straps is untried.
