@@ -16,7 +16,7 @@ With bands {400 200 100 50 30 10}, and also with {100 50 30 10} and {50 30 10}, 
   worst_slack_vertex max: u_reducer.modulus_5[26]$_DFF_P_/SI, worst_slack max -409.96 ps, slack_max of the pin 825.63 ps
   after sta::find_timing -full_update: worst_slack max 21.54 ps
 
-The band 45 ps above the margin, which first showed the fault on the routed block of run trial-2, passed on this database: it kept 831 of 1,382 cells with setup at +20.21 ps. Bands {30 10} and {10 10} did not show the fault, and neither did the 488-cell band replayed in a fresh session on the database before it, with the same reads of every pin slack, the endpoint paths and the slew report, and the same 477 cells undone. The fault therefore depends on the timer's history over the earlier bands. The smallest reproduction found is the stage of b98ca43 with its band list changed to {50 30 10}, followed in the same session by these queries, and it gives the same lines on one thread as on four::
+The band 45 ps above the margin, which showed the fault in the trial of the record Power and area recovery (section Recovery tried), passed on this database: it kept 831 of 1,382 cells with setup at +20.21 ps. Bands {30 10} and {10 10} did not show the fault, and neither did the 488-cell band replayed in a fresh session on the database before it, with the same reads of every pin slack, the endpoint paths and the slew report, and the same 477 cells undone. The fault therefore depends on the timer's history over the earlier bands. The smallest reproduction found is the stage of b98ca43 with its band list changed to {50 30 10}, followed in the same session by these queries, and it gives the same lines on one thread as on four::
 
   set pin [get_full_name [[sta::worst_slack_vertex max] pin]]
   puts "$pin [sta::worst_slack_cmd max] [get_property [get_pins $pin] slack_max]"
