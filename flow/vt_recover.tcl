@@ -85,7 +85,7 @@ foreach net [$vt_block getNets] {
 # are dont_touch and keep theirs.
 foreach inst [$vt_block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch] ||
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential] ||
       [regexp {^(TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} {
     dict set vt_fixed [$inst getName] kind
   } elseif {[$inst isDoNotTouch]} {
