@@ -87,4 +87,4 @@ Tool lines of run signoff-6::
 
 The estimate's error now spreads over 15.9 ps instead of 34.9 ps, and the skew fell by 5.7 ps. Most of what remains is the balance's own step: every point ends within one delay buffer, about 20 ps, of the latest, and the estimate's error adds to that. The global-route estimate and the extraction also agree better in the direction that matters: the slack rose by 11.1 ps from global route to extraction, where in release 1.0 it fell by 3.6 ps.
 
-Two figures got worse. The insertion delay rose by 19.1 ps, to 9.1 ps under the specification's limit. The fitted estimate is early by 3.4 to 19.3 ps on the new tree, where the fit on release 1.0's tree was early by 4.2 ps on average, and the balance now adds 124 more delay buffers, so the chains in front of the early branches come out longer than the estimate says, and the latest sink is later. This was read from the figures above and was not traced to single chains. The hold buffers after global route rose from 99 to 243. The hold repair after the tree reads the fitted estimate of the clock wires, while the repair after global route reads the global router's own estimate, which the fit does not reach, so hold misses appear between the two; this cause was reasoned from the two estimates and was not measured. The ECO stage then needed 2 hold buffers instead of 7.
+Two figures got worse. The insertion delay rose by 19.1 ps, to 9.1 ps under the specification's limit. The fitted estimate is early by 3.4 to 19.3 ps on the new tree, where the fit on release 1.0's tree was early by 4.2 ps on average, and the balance now adds 124 more delay buffers, so the chains in front of the early branches come out longer than the estimate says, and the latest sink is later. This was read from the figures above and was not traced to single chains. The hold buffers after global route rose from 99 to 243. The hold repair after the tree reads the fitted estimate of the clock wires, while the repair after global route reads the global router's own estimate. Measured on both builds, the global-route estimate puts the SRAM clock pins 54 to 62 ps later than the fitted one and the registers 33 to 35 ps later, so 133 of the 243 buffers sit at SRAM inputs, while the extracted SRAM arrivals lie within 10.1 ps of the fitted estimate (record Hold buffers at global route). The ECO stage then needed 2 hold buffers instead of 7.

@@ -84,4 +84,4 @@ Tool lines of run signoff-6::
   vt_recover: 3448 swaps tried, 52 undone, 13632 cells left alone, 0 masters with no slower twin of the same footprint
   vt_recover: setup WNS 21.54 ps before, 21.66 ps after, hold WNS 6.72 ps before, 6.72 ps after
 
-The block's power fell by 0.29 mW, 0.4%, and the combinational logic's by 0.45 mW, of which the threshold swaps and the 924 combinational cells fewer (mostly the reset gates) share. The standard cells' leakage halved, from 0.112 to 0.051 mW, and the SLVT share fell from 11.6% to 2.2%: synthesis and placement repair needed fewer fast cells once the reset paths left the critical set (4.3% SLVT at placement against 12.2%), and recovery moved 1,007 SLVT cells to slower flavours. Three figures did not improve. The clock tree rose by 0.05 mW with 104 more cells, the balance's delay buffers (runs/clock_balance.rst). The hold buffers rose from 1,318 to 1,479, all of the rise at global route (99 to 243), where the hold repair reads the global router's estimate of the clock wires while the tree was balanced on the fitted one, so the reset rule and the balancing did not remove their cause. The registers' switching power rose from 0.661 to 0.785 mW with the same 7,621 registers, which was not traced. Power rests on the SRAMs' typical view and on the specification's 5 mW each, so these figures are estimates.
+The block's power fell by 0.29 mW, 0.4%, and the combinational logic's by 0.45 mW, of which the threshold swaps and the 924 combinational cells fewer (mostly the reset gates) share. The standard cells' leakage halved, from 0.112 to 0.051 mW, and the SLVT share fell from 11.6% to 2.2%: synthesis and placement repair needed fewer fast cells once the reset paths left the critical set (4.3% SLVT at placement against 12.2%), and recovery moved 1,007 SLVT cells to slower flavours. Three figures did not improve. The clock tree rose by 0.05 mW with 104 more cells, the balance's delay buffers (runs/clock_balance.rst). The hold buffers rose from 1,318 to 1,479, all of the rise at global route (99 to 243), where the hold repair reads the global router's estimate of the clock wires while the tree was balanced on the fitted one, so the reset rule and the balancing did not remove their cause. The registers' switching power rose from 0.661 to 0.785 mW with the same 7,621 registers and the same toggle rates, all of it from the load on their QN nets, which synthesis under the reset rule connects to more gates in the lanes (record Register switching power). Power rests on the SRAMs' typical view and on the specification's 5 mW each, so these figures are estimates.
