@@ -161,10 +161,10 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 54,577 cells placed, 8,271 um² of cells
    * - cts trials 1 to 4 (record core_clk insertion delay)
      - b98ca43 with a trial CTS stage each, on the placed database of signoff-6
-     - CTS, and global route for trials 2 and 4
-     - −12.9 (trial 2) and −13.5 (trial 4) at global route, against −2.7 for the stage of signoff-6 run again
+     - CTS, global route for trials 2 and 4, detailed route for trial 2 (extracted, before the ECO)
+     - −12.9 (trial 2) and −13.5 (trial 4) at global route, against −2.7 for the stage of signoff-6 run again, and −2.3 extracted for trial 2 against +8.4
      - −32.9 and −44.5 at global route
-     - +7.9 and +5.7 ps FF at global route
+     - +7.9 and +5.7 ps FF at global route, +6.8 ps FF extracted for trial 2
      - 0
-     - not run
+     - 0 router markers for trial 2
      - not read

@@ -8,7 +8,7 @@ What sets the latest sink
 
 The tree builder takes the 243 clock gates (103 gates and their 140 copies) as macro sinks and builds a separate tree for the 443 ungated registers. The gate tree is an H-tree of a root and three levels behind wire4226, a BUFx10 that the tree builder's net repair put on the wire from the pin, and its third level reaches every branch at 146.9 to 148.2 ps, so the trunk itself is balanced. The spread comes at the leaves. The tree builder groups the gates four to a leaf buffer over a cluster diameter of up to 168 um, and the gates are reached, ahead of any delay buffer, between 201.2 and 236.9 ps, 222 of the 243 of them by 215 ps. The eight latest hang on two leaves. clkbuf_leaf_17_core_clk drives u_reducer.g_stage_gate[1].u_stage_gate.u_icg_3 69 um away, and clkbuf_leaf_13_core_clk drives two gates near x = 68 um and two near x = 165 um, so the leaf move of the CTS stage puts it between them, 48 to 61 um from each. Below a gate, the gate, the branch's root and leaf buffers and the leaf wire add about 74 ps.
 
-The balance pads every point to the latest one, 320.8 ps at the registers of u_icg_3, and only those eight gates keep no delay buffer. It adds 425 delay buffers, one in front of the gates of 6,460 of the 7,089 gated registers and five or six in front of every ungated leaf and SRAM buffer, whose registers and SRAM pins are reached in 176 to 209 ps without them. The ungated registers (286.8 to 318.4 ps) and the SRAMs (307.3 to 317.0 ps) end below the latest gated register, so neither the SRAM feed point nor the ungated tree sets the insertion delay. The latest sink is a register of u_sequencer.u_pipe_gate.u_icg_5, whose one delay buffer overshoots the target by 2.5 ps.
+The balance pads every point to the latest one, 320.8 ps at the registers of u_icg_3, and only those eight gates keep no delay buffer. It adds 425 delay buffers, one in front of the gates of 6,460 of the 7,089 gated registers and five or six in front of every ungated leaf and SRAM buffer, whose registers and SRAM pins are reached in 176 to 209 ps without them. The ungated registers (286.8 to 318.4 ps) and the SRAMs (307.3 to 317.0 ps) end below the latest gated register, so neither the SRAM feed point nor the ungated tree sets the insertion delay. The latest sink is a register of u_sequencer.u_pipe_gate.u_icg_5 at (76, 108) um, about 180 um of Manhattan distance from the pin at (5.1, 0) um, and its one delay buffer overshoots the target by 2.5 ps.
 
 .. list-table:: Latest sink of release 1.1, u_sequencer.u_pipe_gate.u_icg_5 branch, SS
    :header-rows: 1
@@ -35,7 +35,7 @@ The balance pads every point to the latest one, 320.8 ps at the registers of u_i
      - 323.3
      - 340.9
 
-The same sink is the latest on the routed block, 17.6 ps above the estimate. Over all gated registers the extracted arrival exceeds the estimate by 4.6 to 18.8 ps (mean 11.5 ps). The trunk from the pin to the gate accounts for 9.4 ps of that mean and up to 14.9 ps, and each of the other parts for under 1 ps. At this offset, 330 ps at sign-off needs about 312 ps at the estimate, 11 ps below release 1.1's.
+The same sink is the latest on the routed block, 17.6 ps above the estimate. Over all gated registers the extracted arrival exceeds the estimate by 4.6 to 18.8 ps (mean 11.5 ps). The trunk from the pin to the gate accounts for 9.4 ps of that mean and up to 14.9 ps, and each of the other parts for under 1 ps. The ungated registers, whose chains are longer, reach 334.4 ps and the SRAMs 325.8 ps on the routed block. At this offset, 330 ps at sign-off needs about 312 ps at the estimate, 11 ps below release 1.1's.
 
 Trials
 ------
@@ -44,7 +44,7 @@ Trials 1 to 3 each change one thing in the CTS stage on release 1.1's placed dat
 
 1. Cluster diameter of 40 um for the gate tree (``-macro_clustering_max_diameter 40``). The tree builder kept groups of four and made 62 clusters instead of 61, but one leaf still drove u_icg_1 of u_sequencer.u_pipe_gate 67 um away, the sink region grew and the third level came about 11 ps later. The latest point before the balance rose from 320.8 to 332.1 ps.
 2. Gates moved to a nearer leaf. After the tree builder, a gate more than 30 um from its leaf buffer was moved to the output of the nearest leaf buffer of the gate tree. Seven gates moved, from 51.7 to 103.2 um away to 13.6 to 38.7 um. The latest point before the balance fell to 301.3 ps, and 207 of the 275 points needed no delay buffer.
-3. Branch root buffers removed. Every clock gate drove the leaf buffers of its branch directly, without the root buffer that the tree builder puts below it, which takes one BUFx16f (about 20 ps) out of every gated path. The eight late gates stayed, so the latest point fell only to 308.8 ps, and the ungated registers, now six delay buffers deep, became the latest sinks.
+3. Branch root buffers removed. Every clock gate drove the leaf buffers of its branch directly, without the root buffer that the tree builder puts below it. This takes one BUFx16f stage out of every gated path, but the gate then drives the larger load itself, and the latest point before the balance fell by 12.0 ps to 308.8 ps. The eight late gates stayed the latest points, and after the balance the ungated registers, now six delay buffers deep, were the latest sinks.
 4. Trials 2 and 3 together.
 
 The port buffer and the root were also resized on the base tree and timed again with the estimate, at the clock pin of u_sequencer.u_pipe_gate.u_icg_5, reached at 248.9 ps. A BUFx16f in place of wire4226 (BUFx10) took 2.9 ps off, a BUFx24 there added 1.5 ps, and a BUFx24 as root added another 4.9 ps, since the larger input loads the stage before. The trunk buffers are not what sets the delay.
@@ -128,5 +128,32 @@ Result
 ------
 
 Trial 2 takes 16.9 ps off the estimated insertion delay with the skew at 38.2 ps, and cuts the delay buffers from 425 to 174, but it loses 10.2 ps of setup slack at global route. Its hold buffers fall from 1,234 to 987 after the tree and rise from 243 to 383 at global route, 1,370 against 1,477 in all. After the tree its setup slack is the better one (+10.3 against +3.5 ps), so the loss shows only in the global route reading. The worst path at global route is the same in the three runs that went through it, from result_tag[2] under u_reducer.g_stage_gate[7].u_stage_gate.u_icg_1 to u_sk_correct.first_sum_q[23] under u_sk_correct.u_correct_gate.u_icg, with about 910 ps of logic. In the base both gates have one delay buffer, and at the CTS estimate the capture branch is reached 5.7 ps after the launch branch. With the lower target the capture gate needs no delay buffer, and its branch is reached 12.0 ps before the launch branch. The setup repair at global route brings the path to +0.9 ps in the base and +0.0 ps in trial 2, and the reading after the hold buffers, the legalization and the incremental route leaves it at −12.9 ps, where the base ended at −2.7 ps. Trial 4 loses the same way on the same path. The balance ends each point anywhere within one delay buffer (about 20 ps) below the target, and no buffer of the kit is much faster than the step (BUFx2 and BUFx3 start at 14 to 19 ps at SS), so a lower target moves single branches across that step and changes the skew of single paths by up to one step.
+
+Trial 2 was also routed (0 router violations) and read before the ECO stage, with the flow's extraction, on the same terms as release 1.1's routed block. The project's clock script read an insertion delay of 318.3 ps and a skew of 38.7 ps, against 341.2 and 42.8 ps on release 1.1's routed block before its ECO (340.9 and 42.7 ps at sign-off). On the routed block the gain is 22.9 ps, more than at the estimate, since the shorter delay chains carry less of the estimate's error. The extracted setup slack is −2.3 ps against +8.4 ps, and the hold slack +6.8 ps against −3.1 ps. The worst extracted path runs from result_tag[2] to u_sk_correct.first_sum_q[17], behind the same two gates, and its capture branch comes 19.2 ps earlier than in release 1.1, its launch branch 3.5 ps earlier. The ECO stage, which repairs setup to 20 ps on the extracted view, was not run on it.
+
+.. list-table:: Routed block before the ECO stage, SS, extracted
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - trial 2
+   * - core_clk insertion delay (clock script)
+     - 341.2 ps
+     - 318.3 ps
+   * - core_clk skew (clock script)
+     - 42.8 ps
+     - 38.7 ps
+   * - latest ungated register, latest SRAM
+     - 334.6 ps, 326.0 ps
+     - 313.2 ps, 303.6 ps
+   * - setup slack at SS, hold slack at FF
+     - +8.4 ps, −3.1 ps
+     - −2.3 ps, +6.8 ps
+
+Tool lines of the clock script on trial 2's routed block::
+
+  register   gated       7089    287.4    318.3
+  PASS core_clk insertion delay 318.3 ps (limit 350.0)
+  PASS core_clk skew 38.7 ps (limit 80.0)
 
 The flow is therefore left as it is. Trial 2 is the change to take up once the worst path has setup margin of its own, or together with a balance that is aware of setup slack.
