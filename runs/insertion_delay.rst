@@ -40,7 +40,7 @@ The same sink is the latest on the routed block, 17.6 ps above the estimate. Ove
 Trials
 ------
 
-Trials 1 to 3 each change one thing in the CTS stage on release 1.1's placed database. The base row is that stage run again unchanged, and its own report lines and slack match release 1.1's.
+Trials 1 to 3 each change one thing in the CTS stage on release 1.1's placed database. The base row is that stage run again unchanged, and its cts report lines and its slack match release 1.1's.
 
 1. Cluster diameter of 40 um for the gate tree (``-macro_clustering_max_diameter 40``). The tree builder kept groups of four and made 62 clusters instead of 61, but one leaf still drove u_icg_1 of u_sequencer.u_pipe_gate 67 um away, the sink region grew and the third level came about 11 ps later. The latest point before the balance rose from 320.8 to 332.1 ps.
 2. Gates moved to a nearer leaf. After the tree builder, a gate more than 30 um from its leaf buffer was moved to the output of the nearest leaf buffer of the gate tree. Seven gates moved, from 51.7 to 103.2 um away to 13.6 to 38.7 um. The latest point before the balance fell to 301.3 ps, and 207 of the 275 points needed no delay buffer.
