@@ -129,7 +129,7 @@ Result
 
 Trial 2 takes 16.9 ps off the estimated insertion delay with the skew at 38.2 ps, and cuts the delay buffers from 425 to 174, but it loses 10.2 ps of setup slack at global route. Its hold buffers fall from 1,234 to 987 after the tree and rise from 243 to 383 at global route, 1,370 against 1,477 in all. After the tree its setup slack is the better one (+10.3 against +3.5 ps), so the loss shows only in the global route reading. The worst path at global route is the same in the three runs that went through it, from result_tag[2] under u_reducer.g_stage_gate[7].u_stage_gate.u_icg_1 to u_sk_correct.first_sum_q[23] under u_sk_correct.u_correct_gate.u_icg, with about 910 ps of logic. In the base both gates have one delay buffer, and at the CTS estimate the capture branch is reached 5.7 ps after the launch branch. With the lower target the capture gate needs no delay buffer, and its branch is reached 12.0 ps before the launch branch. The setup repair at global route brings the path to +0.9 ps in the base and +0.0 ps in trial 2, and the reading after the hold buffers, the legalization and the incremental route leaves it at −12.9 ps, where the base ended at −2.7 ps. Trial 4 loses the same way on the same path. The balance ends each point anywhere within one delay buffer (about 20 ps) below the target, and no buffer of the kit is much faster than the step (BUFx2 and BUFx3 start at 14 to 19 ps at SS), so a lower target moves single branches across that step and changes the skew of single paths by up to one step.
 
-Trial 2 was also routed (0 router violations) and read before the ECO stage, with the flow's extraction, on the same terms as release 1.1's routed block. The project's clock script read an insertion delay of 318.3 ps and a skew of 38.7 ps, against 341.2 and 42.8 ps on release 1.1's routed block before its ECO (340.9 and 42.7 ps at sign-off). On the routed block the gain is 22.9 ps, more than at the estimate, because the routed latest sink lies 11.9 ps above the estimate here against 17.6 ps in release 1.1. That difference was not traced to parts of the path. The extracted setup slack is −2.3 ps against +8.4 ps, and the hold slack +6.8 ps against −3.1 ps. The worst extracted path runs from result_tag[2] to u_sk_correct.first_sum_q[17], behind the same two gates, and its capture branch comes 19.2 ps earlier than in release 1.1, its launch branch 3.5 ps earlier. The ECO stage, which repairs setup to 20 ps on the extracted view, took the block to +21.0 ps with 37 cells added or resized and placed no hold buffers, where release 1.1 needed 9 cells to reach +21.5 ps. Its reading after the routing repairs and threshold recovery were not taken, and the clock figures below are those before the ECO.
+Trial 2 was also routed (0 router violations) and read before the ECO stage, with the flow's extraction, on the same terms as release 1.1's routed block. The project's clock script read an insertion delay of 318.3 ps and a skew of 38.7 ps, against 341.2 and 42.8 ps on release 1.1's routed block before its ECO (340.9 and 42.7 ps at sign-off). On the routed block the gain is 22.9 ps, more than at the estimate, because the routed latest sink lies 11.9 ps above the estimate here against 17.6 ps in release 1.1. That difference was not traced to parts of the path. The extracted setup slack is −2.3 ps against +8.4 ps, and the hold slack +6.8 ps against −3.1 ps. The worst extracted path runs from result_tag[2] to u_sk_correct.first_sum_q[17], behind the same two gates, and its capture branch comes 19.2 ps earlier than in release 1.1, its launch branch 3.5 ps earlier. The ECO stage, which repairs setup to 20 ps on the extracted view, took the block to +21.0 ps with 37 cells added or resized and placed no hold buffers, where release 1.1 needed 9 cells to reach +21.5 ps. After its routing repairs it read +21.3 ps setup and +6.8 ps hold (release 1.1 +21.5 and +6.7 ps), and the clock script read 318.0 ps insertion and 38.7 ps skew on the ECO's database. Threshold recovery and the final stage were not run, and the table gives the figures before the ECO.
 
 .. list-table:: Routed block before the ECO stage, SS, extracted
    :header-rows: 1
@@ -158,5 +158,7 @@ Tool lines of the clock script and of the ECO stage on trial 2's routed block::
   eco: before, setup -2.3 ps at the slow corner, hold 6.8 ps at the fast corner
   eco: after setup repair, setup 21.0 ps at the slow corner, hold 6.8 ps at the fast corner
   eco: 0 hold buffers
+  eco: after, setup 21.3 ps at the slow corner, hold 6.8 ps at the fast corner
+  PASS core_clk insertion delay 318.0 ps (limit 350.0)
 
-The flow is therefore left as it is. Trial 2 is the change to take up once the worst path has setup margin of its own, or together with a balance that is aware of setup slack.
+The flow is therefore left as it is. Trial 2 meets the release's 330 ps with 12 ps to spare on the routed block, and the ECO stage recovers the setup that it costs, so it is the change to take up once the global-route reading is no longer the gate for it, or together with a balance that is aware of setup slack.
