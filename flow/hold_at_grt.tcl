@@ -94,4 +94,5 @@ report_sinks grt_repaired
 close $report
 
 # The stage's hold repair is run once more, so that its count can be held against the stage's log.
+mark_spare_flops 0
 repair_timing -hold -hold_margin $hold_margin

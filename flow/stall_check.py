@@ -88,9 +88,11 @@ def load_netlist(netlist, design, work):
 def rtl_owners(design, work):
     files = " ".join(str(ROOT / name) for name in design["files"])
     kit = kit_libraries()
+    # kit cells that the RTL instantiates, such as the revision field's ties, come in as boxes
     lines = [f"read_verilog -lib {work / 'clock_gates.v'}"]
+    lines += [f"read_liberty -lib -ignore_redef {path}" for path in liberty_files(kit)]
     for macro in design.get("macros", []):
-        lines.append(f"read_liberty -lib {kit / (macro + '.lib')}")
+        lines.append(f"read_liberty -lib -ignore_redef {kit / (macro + '.lib')}")
     lines += [
         f"read_slang --top {design['top']} -D SYNTHESIS --compat=vcs --ignore-assertions {files}",
         f"hierarchy -top {design['top']}",
