@@ -353,6 +353,63 @@ own-checks: $(BUILD)/6_final.gds
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
+# metal-only ECO
+# The edit list is applied to a copy of the release build's final database, and the result gets
+# its own folder with the same views as a release.
+ECO_START ?= build/sru
+ECO_EDITS ?= eco/rev1.edits
+ECO ?= build/eco
+ECO_BUILD = $(ECO)/sru
+ECO_LOGS = $(ECO_BUILD)/logs
+.PHONY: metal-eco metal-eco-refuses
+
+$(ECO)/start/6_final.odb: $(ECO_START)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO)/hashes/metal_eco: $(ECO)/start/6_final.odb FORCE
+	$(call content,$< $(ECO_EDITS) flow/metal_eco.tcl $(COMMON),)
+
+$(ECO_BUILD)/6_final.odb: LOGS = $(ECO_LOGS)
+$(ECO_BUILD)/6_final.odb: $(ECO)/hashes/metal_eco
+	@mkdir -p $(ECO_BUILD)
+	$(call run,metal_eco,env BUILD=$(ECO_BUILD) ECO_START=$(ECO)/start/6_final.odb ECO_EDITS=$(ECO_EDITS) \
+	  $(OPENROAD) flow/metal_eco.tcl)
+	@grep '^metal_eco:' $(ECO_LOGS)/metal_eco.log
+
+$(ECO_BUILD)/6_final.gds: LOGS = $(ECO_LOGS)
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
+	$(call run,metal_eco_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(ECO_BUILD)/6_final.def -rd in_files="$$(cat $(ECO_BUILD)/6_final.streams)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/6_final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E 'ERROR|All LEF cells|orphan' $(ECO_LOGS)/metal_eco_gds.log || true
+
+$(ECO_BUILD)/6_final.spef: LOGS = $(ECO_LOGS)
+$(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
+	$(call run,metal_eco_extract,env BUILD=$(ECO_BUILD) $(OPENROAD) flow/metal_eco_extract.tcl)
+	@cat $(ECO_BUILD)/6_final.metrics
+
+metal-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef
+
+# The stage must refuse each list in eco/refused and write no database. The first line of a list
+# gives the message that the refusal must print.
+metal-eco-refuses: $(ECO)/start/6_final.odb
+	@rm -rf $(ECO)/refused && mkdir -p $(ECO)/refused
+	@for edits in eco/refused/*.edits; do \
+	  log=$(ECO)/refused/$$(basename $$edits .edits).log; \
+	  if env BUILD=$(ECO)/refused ECO_START=$< ECO_EDITS=$$edits $(OPENROAD) flow/metal_eco.tcl > $$log 2>&1; then \
+	    echo "metal-eco-refuses: the stage accepted $$edits"; exit 1; \
+	  fi; \
+	  expected=$$(sed -n 's/^# refused: //p' $$edits); \
+	  grep -qF "$$expected" $$log || { echo "metal-eco-refuses: $$edits was not refused for: $$expected"; tail -n 5 $$log; exit 1; }; \
+	  if ls $(ECO)/refused/*.odb $(ECO)/refused/*.def > /dev/null 2>&1; then \
+	    echo "metal-eco-refuses: the stage wrote a database for $$edits"; exit 1; \
+	  fi; \
+	  echo "$$edits: $$(grep -o 'metal_eco: .*' $$log | tail -n 1)"; \
+	done
+	@echo "metal-eco-refuses: every list was refused and no database was written"
+
 clean:
 	rm -rf $(BUILD)
 
