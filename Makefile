@@ -361,7 +361,7 @@ ECO_EDITS ?= eco/rev1.edits
 ECO ?= build/eco
 ECO_BUILD = $(ECO)/sru
 ECO_LOGS = $(ECO_BUILD)/logs
-.PHONY: metal-eco metal-eco-refuses
+.PHONY: metal-eco metal-eco-refuses rehearsal-synth rehearsal rehearsal-frozen-fails
 
 $(ECO)/start/6_final.odb: $(ECO_START)/6_final.odb
 	@mkdir -p $(@D)
@@ -409,6 +409,42 @@ metal-eco-refuses: $(ECO)/start/6_final.odb
 	  echo "$$edits: $$(grep -o 'metal_eco: .*' $$log | tail -n 1)"; \
 	done
 	@echo "metal-eco-refuses: every list was refused and no database was written"
+
+# rehearsal of revision 1
+# The patched RTL is a copy in the ECO's folder with its own design file, so that release 1.2's
+# sources, bench and build stay as they are.
+$(ECO)/design.json: eco/rev1.patch design.json $(wildcard rtl/*.sv)
+	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
+	cp rtl/*.sv $(ECO)/rtl/
+	patch -s -d $(ECO) -p1 --no-backup-if-mismatch < eco/rev1.patch
+	$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
+	  design["files"] = [name.replace("rtl/", "$(ECO)/rtl/", 1) for name in design["files"]]; \
+	  json.dump(design, open("$@", "w"), indent=2)'
+
+rehearsal-synth: $(ECO)/design.json
+	$(MAKE) synth DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
+
+# The locked bench expects revision 0, so the four checks that run it are left out.
+REHEARSAL_CHECKS = lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+
+rehearsal: rehearsal-synth metal-eco
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run eco/sru_rev1.toml --only $(REHEARSAL_CHECKS) -j 4 --out $(SIGNOFF_OUT)/rev1 > $(SIGNOFF_OUT)/rev1.log 2>&1; \
+	status=$$?; tail -n 60 $(SIGNOFF_OUT)/rev1.log; exit $$status
+
+# [frozen] must fail on a copy of the rehearsal's database with one logic cell moved by three sites
+rehearsal-frozen-fails: metal-eco
+	@rm -rf $(ECO)/moved && mkdir -p $(ECO)/moved
+	env IN=$(ECO_BUILD)/6_final.odb OUT=$(ECO)/moved/6_final.odb $(OPENROAD) flow/spoil_base_layers.tcl \
+	  > $(ECO)/moved/spoil.log 2>&1 || { tail -n 20 $(ECO)/moved/spoil.log; exit 1; }
+	@grep '^spoil:' $(ECO)/moved/spoil.log
+	@if signoff run eco/sru_rev1.toml -D eco=$(ECO)/moved/6_final --only frozen -j 4 --out $(SIGNOFF_OUT)/rev1-moved \
+	    > $(ECO)/moved/frozen.log 2>&1; then \
+	  echo "rehearsal-frozen-fails: [frozen] passed a moved cell"; exit 1; \
+	fi
+	@grep -q '^FAIL  *frozen' $(ECO)/moved/frozen.log || { tail -n 20 $(ECO)/moved/frozen.log; exit 1; }
+	@grep -A1 '^FAIL  *frozen' $(ECO)/moved/frozen.log
+	@echo "rehearsal-frozen-fails: the moved cell was rejected"
 
 clean:
 	rm -rf $(BUILD)
