@@ -363,9 +363,10 @@ ECO_BUILD = $(ECO)/sru
 ECO_LOGS = $(ECO_BUILD)/logs
 .PHONY: metal-eco metal-eco-refuses rehearsal-synth rehearsal rehearsal-frozen-fails
 
-$(ECO)/start/6_final.odb: $(ECO_START)/6_final.odb
+# copied only when the release's database differs, and never built from here
+$(ECO)/start/6_final.odb: FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $(ECO_START)/6_final.odb $@ || cp $(ECO_START)/6_final.odb $@
 
 $(ECO)/hashes/metal_eco: $(ECO)/start/6_final.odb FORCE
 	$(call content,$< $(ECO_EDITS) flow/metal_eco.tcl $(COMMON),)
@@ -429,7 +430,7 @@ REHEARSAL_CHECKS = lock,design,size,equiv,rtl,structure,crossings,frozen,placeme
 
 rehearsal: rehearsal-synth metal-eco
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run eco/sru_rev1.toml --only $(REHEARSAL_CHECKS) -j 4 --out $(SIGNOFF_OUT)/rev1 > $(SIGNOFF_OUT)/rev1.log 2>&1; \
+	signoff run eco/sru_rev1.toml --only $(REHEARSAL_CHECKS) -j 4 -v --out $(SIGNOFF_OUT)/rev1 > $(SIGNOFF_OUT)/rev1.log 2>&1; \
 	status=$$?; tail -n 60 $(SIGNOFF_OUT)/rev1.log; exit $$status
 
 # [frozen] must fail on a copy of the rehearsal's database with one logic cell moved by three sites

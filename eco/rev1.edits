@@ -12,6 +12,8 @@ net eco_last_beat
 net eco_ready_now_n
 net eco_last_input_n
 net eco_last_beat_next
+net eco_last_beat_delay
+net eco_last_beat_d
 
 disconnect spare_73_inv_0 A
 connect spare_73_inv_0 A scan_chain_0_444
@@ -41,5 +43,14 @@ connect spare_73_nor2_0 A eco_last_input_n
 connect spare_73_nor2_0 B eco_ready_now_n
 connect spare_73_nor2_0 Y eco_last_beat_next
 
+# Two buffers delay the flop's input for hold at FF, since from the in_valid and in_last pins
+# the path has only the input buffer, the NAND and the NOR.
+disconnect spare_73_buf2_0 A
+connect spare_73_buf2_0 A eco_last_beat_next
+connect spare_73_buf2_0 Y eco_last_beat_delay
+disconnect spare_73_buf4_0 A
+connect spare_73_buf4_0 A eco_last_beat_delay
+connect spare_73_buf4_0 Y eco_last_beat_d
+
 disconnect spare_73_flop_0 D
-connect spare_73_flop_0 D eco_last_beat_next
+connect spare_73_flop_0 D eco_last_beat_d
