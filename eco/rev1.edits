@@ -16,7 +16,7 @@ net eco_last_beat_delay
 net eco_last_beat_d
 
 disconnect spare_73_inv_0 A
-connect spare_73_inv_0 A scan_chain_0_444
+connect spare_73_inv_0 A scan_chain_0_442
 connect spare_73_inv_0 Y eco_last_beat
 
 disconnect spare_73_or2_0 A
