@@ -277,6 +277,8 @@ The outline is a 1.5:1 rectangle, long side west to east, fixed at RTL freeze. T
 
 The core was sized once, from the first full synthesis: 7,205 um² of cells and 8,427 um² of macros fill 54.0% of it, before the scan flops are swapped in (an SDFHx1 is 0.073 um² larger than a DFFHQNx1, so the swap adds about two points). The plan had assumed 51,000 cells at about 0.11 um², a core of about 197 by 132 um; the average cell came out at 0.133 um². This is release 1.0's core. Up to release 1.1 the floorplan stage still derived the core from the netlist within the frozen die, and release 1.1's smaller netlist gave 507 rows instead of 512, with a south margin of 3.51 um. Release 1.2 returns to release 1.0's core with the numbers fixed in the settings.
 
+In release 1.2 (run signoff-7) the cells and macros fill 53.5% of the core at the floorplan, 56.5% after placement with the spare cells, 58.3% after the clock tree and 58.5% after global routing and at sign-off, with 8,513.9 um² of cells, of which 206.1 um² are spares and revision ties.
+
 .. list-table::
    :header-rows: 1
 
@@ -368,7 +370,7 @@ Every port is placed once, in the floorplan stage, and fixed there, so the pin p
 
 The south pins are on M5, each on a slot of 0.576 um (12 tracks) from the first M5 track at x = 0.012 um, so that eleven free tracks separate two pins. core_clk is at x = 5.148 um, the M5 track nearest 3 um inside the core's west edge. Chain k of the core_clk registers (k = 0 to 14) covers the k-th of 15 strips of the core, 13.968 um wide, running north in the strip's west half and back south in its east half, so scan_in[k] is on the slot nearest the middle of the west half, x = 2.16 + 13.968·(k + 0.25) um, and scan_out[k] on the slot nearest the middle of the east half. The APB registers and the bank loader sit between their pins and the constant banks that they load (x = 87.3 to 120.7 um), so the remaining south pins form one band centred under the banks. From the first slot at or after x = 75.0 um and west to east, they are scan_in[15], core_rst_n, scan_en, apb_clk, apb_rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr[0] to [11], apb_pstrb[0] to [3], apb_pwdata[0] to [31], apb_prdata[0] to [31], apb_pready, apb_pslverr and scan_out[15], each on the next free slot, so the band steps over the scan pins of chains 5 to 9 and ends at x = 131.916 um. Chain 15 holds the apb_clk registers, which gather along the band, and its pins close the band at both ends.
 
-core_clk enters at the southwest corner, and its tree is built by the tree builder from the pin, with LVT BUFx12f and BUFx16f buffers. A placed trunk to the south strip near x = 98 um, y = 44 um was tried and made every branch about 38 ps later, so it was dropped (run first-full-pass). Every clock gate with more than 32 registers is cloned by position, so that no branch below a gate is deep. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner: each ungated leaf and each gate gets delay buffers in front of it until it meets the latest branch. Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner. Every clock net that feeds another buffer or a clock gate, from the pin down to the input of each leaf buffer, routes at double spacing on M4 to M7 under the rule clock_trunk, which keeps most of its neighbours' coupling off those long nets. The width stays at the default, because M4 and M5 take only rectangles and a wider wire leaves a step where it meets a pin, and M2 and M3 keep the default rule for pin access. Leaf nets, which reach only register and SRAM clock pins over a few microns, keep the default rule, so that the rule costs no tracks among the registers. The rule is set as soon as the tree is built, before the balancing.
+core_clk enters at the southwest corner, and its tree is built by the tree builder from the pin, with LVT BUFx12f and BUFx16f buffers. A placed trunk to the south strip near x = 98 um, y = 44 um was tried and made every branch about 38 ps later, so it was dropped (run first-full-pass). Every clock gate with more than 32 registers is cloned by position, so that no branch below a gate is deep. The tree is balanced across clock gates, since an ICG adds 46 to 75 ps at the slow corner: each ungated leaf and each gate gets delay buffers in front of it until it meets the latest branch. Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner. Release 1.2 measures 309.5 ps and 35.3 ps (run signoff-7), 40.5 ps under the cap. That margin is not a setting: the balancing pads every branch to the latest clock gate, so the tree builder's grouping of the gates on each placement sets it (runs/insertion_delay.rst). At least 20 ps is kept under the cap, because release 1.1's extracted arrival at its latest sink exceeded the tree's estimate by 17.6 ps. Every clock net that feeds another buffer or a clock gate, from the pin down to the input of each leaf buffer, routes at double spacing on M4 to M7 under the rule clock_trunk, which keeps most of its neighbours' coupling off those long nets. The width stays at the default, because M4 and M5 take only rectangles and a wider wire leaves a step where it meets a pin, and M2 and M3 keep the default rule for pin access. Leaf nets, which reach only register and SRAM clock pins over a few microns, keep the default rule, so that the rule costs no tracks among the registers. The rule is set as soon as the tree is built, before the balancing.
 
 The tree is balanced on a placement estimate whose clock wires have the resistance of M5 and 0.6 of its capacitance. That is the fit of the estimate to the extracted arrivals at the 7,532 core_clk register clock pins of release 1.0, whose trunk routes under the rule: with M5's own capacitance the estimate missed the extracted arrival by 22 to 57 ps from pin to pin (standard deviation 4.1 ps), and with the fit by a spread of 19.7 ps (standard deviation 2.9 ps).
 

@@ -177,3 +177,21 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 router markers for trial 2
      - not read
+   * - trial-4
+     - f37a669 with the threshold stage of 94677b7, in the working build, six threads
+     - place with the floorplan and scan check and its failing copies, GDS, whole sign-off run without --record (every check passed but the record of release 1.1, as expected), floorplan and clock scripts (runs/floorplan_fixed.rst, runs/spares.rst); its tree stage first stopped on a dont_touch spare flop (RSZ-3009), fixed in f37a669
+     - +20.2 (SS, extracted)
+     - 0
+     - +5.6 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 56,488 cells at sign-off with 1,640 spares, 8,513.9 um² of cells
+   * - signoff-7
+     - c260a50 (clean checkout, make signoff RECORD=--record, six threads)
+     - GDS, whole sign-off run with --record (SIGNOFF PASS), own scripts: the stall script failed on the revision ties, fixed in cb5063d (runs/signoff_7.rst)
+     - +20.2 (SS, extracted)
+     - 0
+     - +5.6 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 56,488 cells at sign-off with 1,640 spares, 8,513.9 um² of cells

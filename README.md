@@ -1,10 +1,51 @@
 # Lautaret-SRU
 
-Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 times in the cluster. Each tensor-product coefficient arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, four residues per 128-bit beat, and leaves in Q scaled by t/Q, computed with the fast base conversion of BEHZ and a centered Shenoy-Kumaresan correction. Four multiply-accumulate lanes and a pipelined Montgomery reducer complete one coefficient every 48 cycles. The block is one flat ASAP7 macro at 1.0 GHz with about 54,600 placed cells and six fakeram_256x128 SRAMs (input buffers, constant banks and output buffers), configured over APB.
+Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 times in the cluster. Each tensor-product coefficient arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, four residues per 128-bit beat, and leaves in Q scaled by t/Q, computed with the fast base conversion of BEHZ and a centered Shenoy-Kumaresan correction. Four multiply-accumulate lanes and a pipelined Montgomery reducer complete one coefficient every 48 cycles. The block is one flat ASAP7 macro at 1.0 GHz with about 54,850 placed cells and 1,640 spare cells, and six fakeram_256x128 SRAMs (input buffers, constant banks and output buffers), configured over APB.
 
-![routed layout of release 1.1, cells coloured by the unit that they serve, SRAMs named, pins marked on the die edge](runs/signoff_6_final.png)
+![routed layout of release 1.2, cells coloured by the unit that they serve, spare cells in black, SRAMs named, pins marked on the die edge](runs/signoff_7_final.png)
 
-The picture shows the routed block of run signoff-6, release 1.1. Every cell is coloured by the unit that it serves, found from its hierarchy or from the registers that its logic feeds (runs/picture_units.rst), and 0.1% of the cells belong to no unit. The six SRAMs stand against the north edge with their pin edges marked dark. The lanes fill the south, the reducer the south-east and the SK correction lies between them. The input stream pins are high on the west edge, the output stream pins in the middle of the east edge, and the APB, reset and scan pins and core_clk along the south edge.
+The picture shows the routed block of run signoff-7, release 1.2. Every cell is coloured by the unit that it serves, found from its hierarchy or from the registers that its logic feeds (runs/picture_units.rst), and 0.2% of the cells belong to no unit. The spare clusters are the short black rows spread over the core. The six SRAMs stand against the north edge with their pin edges marked dark. The lanes fill the south, the reducer the south-east and the SK correction lies between them. The input stream pins are high on the west edge, the output stream pins in the middle of the east edge, and the APB, reset and scan pins and core_clk along the south edge.
+
+## Release 1.2
+
+Release 1.2's sources were built in run signoff-7 (runs/signoff_7.rst), from a clean checkout of commit c260a50 with the locked limits and the locked bench beside it and an empty build folder, on six threads. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS, the sign-off command gave SIGNOFF PASS (28 passed) on every check in both modes at SS, TT and FF with the locked bench passing unchanged, and runs/signoff.csv was recorded. Of the project's scripts the stall script failed, because its read of the RTL did not know the revision field's tie cells. The commit that records signoff-7 fixes that script and changes no input of any stage. Its own clean run, signoff-8, is the release run of release 1.2.
+
+What changed since release 1.1:
+
+- The floorplan comes from committed numbers: release 1.0's core (512 rows, 2.16 um margins), each macro's corner and orientation, and the pin plan in flow/pin_plan.tsv. The floorplan check compares them with the layout and fails on a copy with the core moved by one row (runs/floorplan_fixed.rst).
+- The base layers carry 96 spare clusters of 17 RVT cells each (gates, two flops and a tie), placed by unit and by distance so that every cell lies within 25 um of one, stitched into the scan chains, fixed and dont_touch (doc/spec.rst, section Spare cells, and runs/spares.rst).
+- ID bits 15:12 are a metal-programmable revision field, four tie cells each with a tie of the other value beside it. Release 1.2 reads revision 0 (doc/interface.rst).
+- A metal-only ECO stage (flow/metal_eco.tcl) applies an edit list of connections to the routed database and refuses any that places, moves, adds or removes a cell. It was rehearsed on a copy of release 1.2's database with revision 1 and a one-cycle gap in in_ready after each last beat, made from spares (eco/, runs/metal_eco.rst, doc/integration.rst).
+- Threshold recovery reads the worst paths instead of the timer's stale worst-slack record and goes down to 10 ps above its margin (runs/vt_timer.rst).
+- The rise of register switching power and the hold buffers at global route of release 1.1 are traced (runs/register_power.rst, runs/hold_at_grt.rst), and the insertion delay is broken down (runs/insertion_delay.rst).
+
+| figure | release 1.1 (signoff-6) | release 1.2 (signoff-7) |
+| --- | --- | --- |
+| setup WNS, SS, func | +21.7 ps | +20.2 ps |
+| hold WNS, FF, func and shift | +6.7 ps | +5.6 ps |
+| power, TT, workload (estimate) | 67.51 mW | 68.06 mW |
+| leakage, TT (standard cells) | 0.824 mW (0.050 mW) | 0.820 mW (0.046 mW) |
+| cells after synthesis, at sign-off | 51,789, 54,577 | 51,720, 56,488 |
+| spare cells and revision ties | none | 1,640 (96 clusters of 17, 4 tie-high and 4 tie-low cells of the revision field) |
+| cell area (spares) | 8,271.0 um² | 8,513.9 um² (206.1 um²) |
+| core area, utilization at sign-off | 209.52 x 136.89 um, 28,681 um², 58.6% | 209.52 x 138.24 um, 28,964 um², 58.9% |
+| hold buffers (tree, global route, ECO) | 1,479 (1,234, 243, 2) | 1,445 (1,064, 377, 4) |
+| SLVT, LVT, RVT share | 2.2%, 19.5%, 78.2% | 1.5%, 18.7%, 79.8% |
+| core_clk insertion delay (clock script) | 340.9 ps | 309.5 ps |
+| core_clk skew (clock script) | 42.7 ps | 35.3 ps |
+| static IR drop, VDD and VSS | 1.67%, 1.53% | 2.50%, 1.55% |
+
+Insertion delay fell by 31.4 ps and keeps 40.5 ps under the 350 ps cap. The balancing pads every branch to the latest clock gate, and in release 1.2's placement the latest gates sit 19.3 ps earlier at the tree's estimate than release 1.1's (303.7 against 323.0 ps), so the margin is the tree builder's grouping of gates on this placement and not a setting. runs/insertion_delay.rst shows how eight far gates set release 1.1's target. Setup fell by 1.5 ps because threshold recovery now spends slack down to 20.2 ps, 0.2 ps over its 20 ps margin, which is what the margin allows. Four figures got worse, each for a cause that the records give. Power rose 0.55 mW, of which 0.23 mW is the clock pins of the 192 spare flops on the ungated clock and most of the rest the clock tree that reaches them. The VDD drop rose to 2.50%, at a point at the top of the channel west of u_obuf0 where a leaf clock buffer that drives six spare flops of the reach clusters sits beside the SRAM's clock buffer. Hold at FF fell 1.1 ps, and the hold buffers of global routing rose to 377, mostly at SRAM inputs, where the global-route estimate puts the SRAM clock pins late (runs/hold_at_grt.rst).
+
+Open or unchecked:
+
+- The spare flops are not clock-gated, and the reach clusters' flops brought the leaf buffer that sets the VDD drop. Spare flops only in the clusters by unit, or a spare clock gate for them, was not tried.
+- The global-route estimate of the SRAM clock pins is 45 to 52 ps later than extraction, so global routing adds hold buffers that the routed block may not need. Their extracted need was not read.
+- The clock script's clock-path slew branch has never run, because neither SDC sets set_max_transition -clock_path. Clock-pin slew is judged by the sign-off command (39.6 ps at TT against 60 ps).
+- Paths through an SRAM, power and IR drop rest on the fakeram's typical-only view and on the specification's 5 mW per SRAM, so they are estimates.
+- No top level has been built, so the connection of the top grid to the block's M9 straps is untried.
+- The locked limits plan 102,000 cells, looser than the specification's estimate of about 51,000.
+- Four mutants survive the bench, listed in doc/verification.rst.
 
 ## Release 1.1
 
@@ -34,15 +75,7 @@ What changed since release 1.0:
 
 Setup slack more than tripled. 1.7 ps of the gain came from the reset work and the balancing together, which took every reset path out of the 50 worst endpoints, and the rest from the ECO's setup repair, which resized six cells. Power, leakage, cells and area fell a little. Three figures got worse, each with its cause in the run records: the insertion delay rose by 19.1 ps to 9.1 ps under the limit, and the hold buffers by 161, both from the fitted clock estimate (runs/clock_balance.rst), and the clock tree took 104 more cells.
 
-Open or unchecked:
-
-- The floorplan stage sizes the core from the netlist, so release 1.1's smaller netlist gave a core five rows shorter than release 1.0's, inside the same die, with the macros and pins where they were (doc/spec.rst, section Floorplan, clock and power). A row count fixed in the settings was not made.
-- Release 1.1's threshold recovery stopped at cells with 120 ps of setup slack, because a band closer to the margin left the slack at -410 ps. That figure was a stale record of the timer's worst-slack query, and the flow now reads the worst paths and goes down to 10 ps above its margin (run record Threshold recovery and the timer). On release 1.1's ECO database that kept 3,621 swaps at +20.36 ps, but the changed stage has not been signed off.
-- The clock script's clock-path slew branch has never run, because neither SDC sets set_max_transition -clock_path. Clock-pin slew is judged by the sign-off command (40.2 ps at TT against 60 ps).
-- Paths through an SRAM, power and IR drop rest on the fakeram's typical-only view and on the specification's 5 mW per SRAM, so they are estimates.
-- No top level has been built, so the connection of the top grid to the block's M9 straps is untried.
-- The locked limits plan 102,000 cells, looser than the specification's estimate of about 51,000.
-- Four mutants survive the bench, listed in doc/verification.rst.
+Release 1.1 left open the floorplan's sizing from the netlist and the threshold recovery that stopped at the 120 ps band, both closed in release 1.2, and the items that release 1.2 still lists.
 
 ## Release 1.0
 
@@ -50,33 +83,33 @@ Release 1.0 is commit 250ebc6, built and signed off in run signoff-4 (runs/signo
 
 ## Targets
 
-Figures come from run signoff-6, the release run of release 1.1, unless stated. Each names its run in runs/.
+Figures come from run signoff-7, the build of release 1.2's sources, unless stated. Each names its run in runs/.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +21.7 ps (extracted) | signoff-6 |
-| hold at FF, 8 ps uncertainty | slack >= 0 in both modes | +6.7 ps at FF (func and shift), +22.7 ps at SS | signoff-6 |
-| apb_clk, asynchronous to core_clk | 200 MHz | met, crossings check passed, worst APB input path +1,523.8 ps | signoff-6 |
-| scan shift mode | 100 MHz on both clocks | setup +635.0 ps at SS, hold +6.7 ps at FF | signoff-6 |
-| full scan | 16 chains | 15 x 502-503 flops on core_clk, 89 on apb_clk, every chain shifts on the routed netlist | signoff-6 (scan shift simulation) |
-| clock gating, synchronous resets | | 103 clock gates and 140 copies, no flop with an asynchronous reset | signoff-6 |
-| core_clk insertion delay | 350 ps at most | 340.9 ps (clock script, SS, extracted) | signoff-6 |
-| core_clk skew | 80 ps at most | 42.7 ps over every core_clk sink (clock script) | signoff-6 |
-| input stream, west edge | 400 ps input and output delay | in_* to registers +167.1 ps, in_ready +126.2 ps (SS) | signoff-6 (port paths script) |
-| output stream, east edge | 500 ps input and output delay | out_ready +189.0 ps, out_* +73.1 ps (SS) | signoff-6 (port paths script) |
-| APB and scan, south edge | 2.5 ns input and output delay on apb_clk | APB inputs +1,523.8 ps, outputs +2,037.1 ps (SS) | signoff-6 (port paths script) |
-| clock pin | southwest corner | core_clk on M5 at x = 5.148 um of the south edge | signoff-6 (floorplan check) |
-| outline | 1.5:1, long side west to east, 54% at first floorplan | 213.84 x 142.56 um, 30,485 um², locked goal met | first-placement, signoff-6 |
-| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, clock on M4 to M7, grid to M9 | signoff-6 |
-| static IR drop | 3% per rail, 5 mW per SRAM | 1.67% VDD, 1.53% VSS (estimate: SRAM power from the limits) | signoff-6 |
-| SLVT share | 32% of cells at most | 2.2% of 54,577 cells | signoff-6 |
-| cells | about 51,000 | 51,789 after synthesis at LANES 4, 54,577 placed | signoff-6 |
-| results bit-exact to the model | every beat | 11 of 11 bench runs pass on RTL and both netlists | signoff-6 (bench, gatesim) |
-| throughput | one coefficient per 48 cycles with 4 lanes | 48 cycles x 4 lanes = 192 lane-cycles | signoff-6 (workload run) |
-| stop after out_ready falls | three beats at most | at most three, checked after every fall | signoff-6 (backpressure and workload runs) |
-| stall | only APB, synchronizer, port and skid registers run | 636 flops not held, all of those kinds | signoff-6 (stall script) |
-| DRC, LVS | no class of marker beyond a stock block's | 0 markers outside the stock classes, LVS clean | signoff-6 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked from the release build | signoff-6 (make handoff) |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +20.2 ps (extracted) | signoff-7 |
+| hold at FF, 8 ps uncertainty | slack >= 0 in both modes | +5.6 ps at FF (func and shift), +20.3 ps at SS | signoff-7 |
+| apb_clk, asynchronous to core_clk | 200 MHz | met, crossings check passed, worst APB input path +1,626.7 ps | signoff-7 |
+| scan shift mode | 100 MHz on both clocks | setup +643.8 ps at SS, hold +5.6 ps at FF | signoff-7 |
+| full scan | 16 chains | 15 x 514-515 flops on core_clk, 91 on apb_clk, spare flops included, every chain shifts on the routed netlist | signoff-7 (scan shift simulation) |
+| clock gating, synchronous resets | | 103 clock gates and 140 copies, no flop with an asynchronous reset | signoff-7 |
+| core_clk insertion delay | 350 ps at most | 309.5 ps (clock script, SS, extracted) | signoff-7 |
+| core_clk skew | 80 ps at most | 35.3 ps over every core_clk sink (clock script) | signoff-7 |
+| input stream, west edge | 400 ps input and output delay | in_* to registers +208.4 ps, in_ready +152.2 ps (SS) | signoff-7 (port paths script) |
+| output stream, east edge | 500 ps input and output delay | out_ready +210.1 ps, out_* +53.6 ps (SS) | signoff-7 (port paths script) |
+| APB and scan, south edge | 2.5 ns input and output delay on apb_clk | APB inputs +1,626.7 ps, outputs +2,070.8 ps (SS) | signoff-7 (port paths script) |
+| clock pin | southwest corner | core_clk on M5 at x = 5.148 um of the south edge | signoff-7 (floorplan check) |
+| outline | 1.5:1, long side west to east, 54% at first floorplan, fixed at RTL freeze | 213.84 x 142.56 um, 30,485 um², core 209.52 x 138.24 um from committed numbers, 53.5% at the floorplan, locked goal met | signoff-7 (floorplan check) |
+| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, clock on M4 to M7, grid to M9 | signoff-7 |
+| static IR drop | 3% per rail, 5 mW per SRAM | 2.50% VDD, 1.55% VSS (estimate: SRAM power from the limits) | signoff-7 |
+| SLVT share | 32% of cells at most | 1.5% of 56,488 cells | signoff-7 |
+| cells | about 51,000 | 51,720 after synthesis at LANES 4, 56,488 at sign-off with 1,640 spares and revision ties | signoff-7 |
+| results bit-exact to the model | every beat | 11 of 11 bench runs pass on RTL and both netlists | signoff-7 (bench, gatesim) |
+| throughput | one coefficient per 48 cycles with 4 lanes | 48 cycles x 4 lanes = 192 lane-cycles | signoff-7 (workload run) |
+| stop after out_ready falls | three beats at most | at most three, checked after every fall | signoff-7 (backpressure and workload runs) |
+| stall | only APB, synchronizer, port and skid registers run | 636 flops not held, all of those kinds | stall script on the netlist of signoff-7, after its fix (runs/signoff_7.rst) |
+| DRC, LVS | no class of marker beyond a stock block's | 0 markers outside the stock classes, LVS clean | signoff-7 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked from the release build | signoff-6 (make handoff); signoff-7's are in its record |
 
 ## Layout of the repository
 
