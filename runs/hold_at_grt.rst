@@ -251,6 +251,72 @@ In release 1.1 the clock arrivals of the global-route estimate are later than th
 
 The extracted arrivals at the SRAM clock pins lie 8.6 to 10.1 ps after the tree's estimate and 45 to 52 ps before the global-route estimate. At the SRAM inputs, the hold repair at global route therefore answers an estimate that the extraction does not confirm, and the tree's fitted estimate is the nearer one.
 
+Release 1.2
+-----------
+
+The same scripts on the build of release 1.2's sources (the working build of run trial-4, whose stages equal those of run signoff-7; the trace lifts dont_touch on the spare flops for its repeated repair, as the stages do)::
+
+  hold_at_grt: 377 hold buffers added at global route, 391 pins behind them
+  hold_at_grt: cts, hold WNS 5.13 ps at the fast corner, endpoints under 10 ps: 24 SRAM inputs, 0 between core_clk and apb_clk, 134 others
+  hold_at_grt: grt, hold WNS -9.86 ps at the fast corner, endpoints under 10 ps: 222 SRAM inputs, 10 between core_clk and apb_clk, 245 others
+  [INFO RSZ-0046] Found 477 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 377 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch and capture
+     - buffers
+     - slack after the tree
+     - slack at global route
+     - capture clock
+     - launch clock
+     - data delay
+   * - from an input port
+     - 136
+     - 8.89
+     - -1.91
+     - +41.80
+     - +30.46
+     - +1.16
+   * - SRAM capture
+     - 124
+     - 12.88
+     - 3.77
+     - +44.99
+     - +31.73
+     - +3.12
+   * - different clock gates
+     - 95
+     - 13.09
+     - 7.54
+     - +39.59
+     - +31.37
+     - +0.96
+   * - ungated, different leaves
+     - 13
+     - 11.59
+     - 6.84
+     - +46.30
+     - +38.69
+     - +0.60
+   * - same clock gate, different leaves
+     - 5
+     - 11.36
+     - 8.31
+     - +37.62
+     - +31.19
+     - +0.83
+   * - across core_clk and apb_clk
+     - 4
+     - 33.55
+     - 6.87
+     - +44.05
+     - +16.71
+     - +1.07
+
+The cause is the one of release 1.1: from the tree to global route every clock arrival grows, by 31 ps at the launching side and by 40 to 46 ps at the capturing side, and the SRAM clock pins by 38 to 46 ps (u_obuf0 184.9 to 230.6 ps, its first delay buffer 32.5 to 51.9 ps). Release 1.2 adds 136 buffers on paths from input ports, whose launch term grows by 30.5 ps and capture by 41.8 ps as for the registers. After the tree 134 endpoints other than SRAM inputs were under 10 ps (31 in release 1.1), so more of them fall under the margin at global route. Which ports these are, and why the tree left them closer than in release 1.1, was not read.
+
 Not checked
 -----------
 
