@@ -28,4 +28,4 @@ Sign-off figures: setup +20.2 ps at SS and hold +5.6 ps at FF in both modes (+20
 
 The comparison with release 1.1 and the causes of the figures that got worse are in the README. The spares are recorded in runs/spares.rst and the floorplan in runs/floorplan_fixed.rst.
 
-Not run in this record: ``signoff run --release`` and ``make handoff`` ran on this build after ``make signoff`` (their lines are in the release run's record). A rebuild from a clean checkout of the commit with the fixed stall script is the release run of release 1.2.
+Not run: ``signoff run --release`` was started on this build after ``make signoff`` and stopped after three minutes, before its verdict, together with the hand-off step after it, to free the cores for the release run of the commit with the fixed stall script (run signoff-8), which repeats every step from a clean checkout.
