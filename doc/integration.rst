@@ -283,6 +283,67 @@ Resets
 
 core_rst_n and apb_rst_n are active low and asynchronous at the pins. Each is synchronized by two flops of its own domain, so the top can assert and release it at any time, but it must stay low for the minimum length given in section Resets of the interface manual, with both clocks running. The SDCs bound each reset pin to its first synchronizer stage at 1000 ps, without a hold check. What a reset of one domain alone does is specified in section Clocks and resets of the specification.
 
+Metal-only changes
+------------------
+
+From release 1.2 the base layers carry spare cells and the ID revision field, described in section Floorplan, clock and power of the specification, so that a late fix can be made in the metal and via masks alone. Such a fix is made on the release's routed database by ``make metal-eco``, which applies an edit list to a copy of build/sru/6_final.odb and writes the new database, DEF, netlist, GDS and SPEF into build/eco/sru. The release's RTL, scripts and build stay as they are, so that make still rebuilds the release.
+
+The edit list is a text file with one edit a line. Text after # is a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - edit
+   * - net NAME
+     - creates an empty net
+   * - disconnect INST PIN
+     - takes a signal pin off its net
+   * - connect INST PIN NET
+     - puts a free signal pin on a net, which may be one created above
+
+The whole list is checked against the database before anything changes. Each instance, pin and net must exist, a pin must be free before it is connected, and supply pins and nets are refused, since constants come from tie cells. Any other word, such as move, add, remove or resize, is refused, because it would change the base layers. After the edits every touched net must have at most one driver, and a net with loads must have one. The stage then compares each cell's master, place, orientation and status with the start and stops without writing anything if one differs. ``make metal-eco-refuses`` runs the lists in eco/refused (a move, an added cell, a second driver and a connection to a pin in use) and fails unless each is refused with the message given in its first line and no database is written.
+
+From fix to edit list
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is kept as a patch in eco/, which make applies to a copy of rtl/ in build/eco/rtl with a design file of its own, and the copy is synthesized by flow/synth.tcl into build/eco/synth. The cone of each changed register in that netlist is compared with the routed database and written again in the gates of a spare cluster. Registers are SDFH cells with QN only, so a register's value is on its QN net inverted, and that net also feeds the next flop's SI, which must stay on it. Every spare input is tied to its cluster's net spare_<k>_low and is disconnected before use. A spare flop's QN already drives the next spare flop's SI, so its value is taken from that net as an added load. A revision bit is set by moving the load of u_apb_regs.u_revision.u_bit_<k>'s net to spare_revision_<k>_high.
+
+Spares are taken from the cluster nearest to the logic that the fix changes, by the Manhattan distance of the cluster's centre (the mean of its cells' placed centres). flow/nearest_spares.tcl lists the clusters by distance from the centre of the named ports::
+
+  SPARE_ODB=build/sru/6_final.odb SPARE_TSV=build/sru/spares.tsv SPARE_PORTS="in_valid in_last in_ready" \
+    openroad -exit -no_init flow/nearest_spares.tcl
+
+Every placed cell lies within 25 um of a cluster. A fix that needs more cells of a kind than the nearest cluster holds takes them from the next cluster in the list.
+
+Routing and views
+~~~~~~~~~~~~~~~~~
+
+dont_touch is lifted only on the cells and nets that the edits reach and is set again before routing. The fill stays in place, since it has no signal pins and taking it out would change the base layers. The touched nets lose their wires and are routed again by incremental global routing and the detailed router with the settings of flow/drt.tcl. The detailed router passes over the whole block, which took 27 minutes on four threads in the rehearsal, but wires only the nets that changed and a few neighbours. The GDS is streamed from the DEF with a layout tech file whose LEF paths count from the DEF's folder, since KLayout otherwise drops the vias with only a warning. Extraction runs in a session of its own, because it drops the router's patches from the database in memory.
+
+Checks
+~~~~~~
+
+Each metal revision has its own sign-off configuration in eco/ with the locked limits of signoff/sru.toml, the patched copy's design file and synthesized netlist, the ECO's database and GDS, the modes, macros, scan, crossings and allowances of signoff/sru.toml, and a [frozen] table. Its start is the copy of the release's database, and base layers, pins and outline must be unchanged. The locked bench reads revision 0, so the checks that run it (bench, gatesim, coverage and mutants) are left out, and the function of the change rests on equiv against the synthesized copy and rtl against the patched RTL. power and ir run the bench's workload too, goals needs the bench's figures and record has no row for a metal revision, so these four fail for that reason alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - action
+   * - metal-eco
+     - applies ECO_EDITS (eco/rev1.edits) to a copy of ECO_START/6_final.odb (build/sru) and writes the views into build/eco/sru
+   * - metal-eco-refuses
+     - runs the stage on each list in eco/refused and fails unless every one is refused
+   * - rehearsal-synth
+     - patches the copy of rtl/ with eco/rev1.patch and synthesizes it into build/eco/synth
+   * - rehearsal
+     - runs the sign-off command on eco/sru_rev1.toml with every check but the four that run the bench
+   * - rehearsal-frozen-fails
+     - moves one logic cell of the ECO's database by three sites in a copy and fails unless [frozen] rejects it
+
+Revision 1 of release 1.2 was rehearsed in this way, and runs/metal_eco.rst records it. It is not a release.
+
 Estimates
 ---------
 

@@ -168,3 +168,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - not run
      - not run
      - 3,621 cells swapped, none added
+   * - rehearsal-1
+     - 898f532, metal-only ECO of revision 1 on a copy of release 1.2's final database (c260a50), four threads, not a release
+     - ECO, GDS, extraction, sign-off run of every check but the four that run the bench (runs/metal_eco.rst)
+     - +20.2 (SS, extracted)
+     - 0
+     - +5.6 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 7 spares of cluster 73 and the tie spare_revision_0 used, no cell added or moved, 15 nets rerouted
