@@ -1,12 +1,10 @@
-# revision 1 of release 1.2, in metal and via masks only
-
 # ID bit 12 from the tie high beside u_bit_0
 disconnect _57910_ A
 connect _57910_ A spare_revision_0_high
 
 # one idle cycle after each last beat, with spares of cluster 73 beside the input port
 # Flops have only QN, so in_ready_q arrives inverted on _02372_ and the spare flop gives
-# last_beat_q through an inverter. ready_now is built inverted, ready_now_n = in_ready_q_n | last_beat_q,
+# last_beat_q through an inverter. ready_now is built inverted (in_ready_q_n | last_beat_q)
 # and takes over the two logic loads of _02372_. The scan chain stays on _02372_.
 net eco_last_beat
 net eco_ready_now_n
