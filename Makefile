@@ -387,7 +387,7 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	@grep -E 'ERROR|All LEF cells|orphan' $(ECO_LOGS)/metal_eco_gds.log || true
 
 $(ECO_BUILD)/6_final.spef: LOGS = $(ECO_LOGS)
-$(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
+$(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb flow/metal_eco_extract.tcl
 	$(call run,metal_eco_extract,env BUILD=$(ECO_BUILD) $(OPENROAD) flow/metal_eco_extract.tcl)
 	@cat $(ECO_BUILD)/6_final.metrics
 
