@@ -154,7 +154,7 @@ Each figure is the sign-off command's slack figure of the mode and corner, the w
 Checks that failed
 ~~~~~~~~~~~~~~~~~~
 
-- power and ir run the bench's workload on the final netlist, and the locked bench reads ID first and stops when it is not revision 0 (BENCH FAIL at 135.3 ns, ID read 0x53521430, expected 0x53520430). They fail for the same reason as the four bench checks, which the rehearsal's plan had not counted.
+- power and ir run the bench's workload on the final netlist, and the locked bench reads ID first and stops when it is not revision 0 (BENCH FAIL at 135.3 ns, ID read 0x53521430, expected 0x53520430). They fail for the same reason as the four bench checks, which row E5 of the design review did not count.
 - goals needs bench_lanes and bench_cycles_per_coefficient, which only the bench check measures.
 - record finds no row for sru_rev1 in runs/signoff.csv. The rehearsal is not a release, so it was not run with --record.
 
