@@ -180,9 +180,6 @@ Each run that decided something has a record beside this table. Slack is at the 
    * - trial-4
      - f37a669 with the threshold stage of 94677b7, in the working build, six threads
      - place with the floorplan and scan check and its failing copies, GDS, whole sign-off run without --record (every check passed but the record of release 1.1, as expected), floorplan and clock scripts (runs/floorplan_fixed.rst, runs/spares.rst); its tree stage first stopped on a dont_touch spare flop (RSZ-3009), fixed in f37a669
-   * - rehearsal-1
-     - 898f532, metal-only ECO of revision 1 on a copy of release 1.2's final database (c260a50), four threads, not a release
-     - ECO, GDS, extraction, sign-off run of every check but the four that run the bench (runs/metal_eco.rst)
      - +20.2 (SS, extracted)
      - 0
      - +5.6 ps func and shift FF
@@ -198,4 +195,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 56,488 cells at sign-off with 1,640 spares, 8,513.9 um² of cells
+   * - rehearsal-1
+     - 898f532, metal-only ECO of revision 1 on a copy of release 1.2's final database (c260a50), four threads, not a release
+     - ECO, GDS, extraction, sign-off run of every check but the four that run the bench (runs/metal_eco.rst)
+     - +20.2 (SS, extracted)
+     - 0
+     - +5.6 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
      - 7 spares of cluster 73 and the tie spare_revision_0 used, no cell added or moved, 15 nets rerouted
