@@ -425,8 +425,10 @@ $(ECO)/design.json: eco/rev1.patch design.json $(wildcard rtl/*.sv)
 rehearsal-synth: $(ECO)/design.json
 	$(MAKE) synth DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
 
-# The locked bench expects revision 0, so the four checks that run it are left out.
-REHEARSAL_CHECKS = lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+# The locked bench expects revision 0, so the four checks that run it are left out, and so are
+# power and ir, which take their activity from its workload run, goals, whose figures come from
+# the bench, and record, which holds the release's figures.
+REHEARSAL_CHECKS = lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,faults
 
 rehearsal: rehearsal-synth metal-eco
 	@mkdir -p $(SIGNOFF_OUT)

@@ -170,5 +170,5 @@ The plan was reviewed against the requirements before design work, with only the
    * - E5
      - The locked bench checks revision 0, and four checks run it (bench, gatesim, coverage, mutants), while the rtl check compares with the RTL of the design file. A rehearsal that only leaves out bench still fails, and a change made in rtl/ breaks the release.
      - serious
-     - The RTL change is a patch applied to a copy, and the rehearsal has its own sign-off configuration (design file and files.synth on the copy, its own [frozen]) that names its checks with --only and leaves out the four that run the bench.
-     - rehearsal-1 and its record
+     - The RTL change is a patch applied to a copy, and the rehearsal has its own sign-off configuration (design file and files.synth on the copy, its own [frozen]) that names its checks with --only and leaves out the four that run the bench. The rehearsal showed that power and ir run the bench's workload too, and goals reads the bench's figures, so they are left out as well, with record, which holds the release's figures.
+     - rehearsal-1 (power, ir, goals and record failed there, as the row now says) and its rerun rehearsal-2; their record

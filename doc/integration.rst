@@ -324,7 +324,7 @@ dont_touch is lifted only on the cells and nets that the edits reach and is set 
 Checks
 ~~~~~~
 
-Each metal revision has its own sign-off configuration in eco/ with the locked limits of signoff/sru.toml, the patched copy's design file and synthesized netlist, the ECO's database and GDS, the modes, macros, scan, crossings and allowances of signoff/sru.toml, and a [frozen] table. Its start is the copy of the release's database, and base layers, pins and outline must be unchanged. The locked bench reads revision 0, so the checks that run it (bench, gatesim, coverage and mutants) are left out, and the function of the change rests on equiv against the synthesized copy and rtl against the patched RTL. power and ir run the bench's workload too, goals needs the bench's figures and record has no row for a metal revision, so these four fail for that reason alone.
+Each metal revision has its own sign-off configuration in eco/ with the locked limits of signoff/sru.toml, the patched copy's design file and synthesized netlist, the ECO's database and GDS, the modes, macros, scan, crossings and allowances of signoff/sru.toml, and a [frozen] table. Its start is the copy of the release's database, and base layers, pins and outline must be unchanged. The locked bench reads revision 0, so the checks that run it (bench, gatesim, coverage and mutants) are left out, and the function of the change rests on equiv against the synthesized copy and rtl against the patched RTL. power and ir run the bench's workload too, goals needs the bench's figures and record holds only the release's figures, so these four are left out as well. Power and IR drop of a metal revision are therefore not judged, and a revision that moves more than a few nets needs its own activity for them.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ Each metal revision has its own sign-off configuration in eco/ with the locked l
    * - rehearsal-synth
      - patches the copy of rtl/ with eco/rev1.patch and synthesizes it into build/eco/synth
    * - rehearsal
-     - runs the sign-off command on eco/sru_rev1.toml with every check but the four that run the bench
+     - runs the sign-off command on eco/sru_rev1.toml with every check but the four that run the bench and power, ir, goals and record
    * - rehearsal-frozen-fails
      - moves one logic cell of the ECO's database by three sites in a copy and fails unless [frozen] rejects it
 
