@@ -204,3 +204,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 7 spares of cluster 73 and the tie spare_revision_0 used, no cell added or moved, 15 nets rerouted
+   * - rehearsal-2
+     - 9e1e557's check list, on the ECO database of rehearsal-1, four cores, not a release
+     - sign-off run of every check but the bench checks, power, ir, goals and record: SIGNOFF PARTIAL, 22 passed, none failed (runs/metal_eco.rst)
+     - +20.2 (SS, extracted)
+     - 0
+     - +5.6 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - no cell added, removed, resized or moved, 15 nets rerouted

@@ -160,6 +160,25 @@ Checks that failed
 
 The same reading of ID stops every run of the bench on the patched RTL: ``signoff run eco/sru_rev1.toml --only bench -j 4 -v --out build/signoff/rev1-bench`` gave 0 of 11 runs passed, each with "BENCH FAIL at 135.3 ns (core cycle 135): ID read 53521430 (PSLVERR 0), expected 53520430". The function of the idle cycle therefore rests on equiv and rtl, and no simulation of revision 1 has been run.
 
+Rerun without the workload checks
+---------------------------------
+
+Run rehearsal-2 ran the sign-off command again on the same ECO database, GDS and extraction, with power, ir, goals and record left out as well as the four bench checks (the check list of ``make rehearsal`` from commit 9e1e557 on)::
+
+  signoff run eco/sru_rev1.toml --only lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,faults -j 4 -v --out build/signoff/rev1b
+
+  PASS  frozen       3 of 3 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  slack        36 of 36 items passed
+  figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=15 ... setup_slack_ns=0.0202 hold_slack_ns=0.005604 ...
+  SIGNOFF PARTIAL sru_rev1 (not signed off): 22 passed; not applicable: antenna, rebuilt, levels, faults; not run: bench, coverage, mutants, gatesim, power, ir, goals, record
+
+Every named check passed (lock, design, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions), in about 15 minutes on four cores. The verdict is PARTIAL because checks were left out, and power and IR drop of revision 1 are not judged.
+
 Refusals and the frozen failure
 -------------------------------
 
