@@ -15,7 +15,7 @@ What changed since release 1.1:
 - The floorplan comes from committed numbers: release 1.0's core (512 rows, 2.16 um margins), each macro's corner and orientation, and the pin plan in flow/pin_plan.tsv. The floorplan check compares them with the layout and fails on a copy with the core moved by one row (runs/floorplan_fixed.rst).
 - The base layers carry 96 spare clusters of 17 RVT cells each (gates, two flops and a tie), placed by unit and by distance so that every cell lies within 25 um of one, stitched into the scan chains, fixed and dont_touch (doc/spec.rst, section Spare cells, and runs/spares.rst).
 - ID bits 15:12 are a metal-programmable revision field, four tie cells each with a tie of the other value beside it. Release 1.2 reads revision 0 (doc/interface.rst).
-- A metal-only ECO stage (flow/metal_eco.tcl) applies an edit list of connections to the routed database and refuses any that places, moves, adds or removes a cell. It was rehearsed on a copy of release 1.2's database with revision 1 and a one-cycle gap in in_ready after each last beat, made from spares (eco/, runs/metal_eco.rst, doc/integration.rst).
+- A metal-only ECO stage (flow/metal_eco.tcl) applies an edit list of connections to the routed database and refuses any that places, moves, adds or removes a cell. It was rehearsed on a copy of release 1.2's database with revision 1 and a one-cycle gap in in_ready after each last beat, made from seven spares of the cluster beside the input port and the revision tie (eco/, runs/metal_eco.rst, doc/integration.rst). In runs rehearsal-1 and rehearsal-2, [frozen] found the base layers, pins and outline unchanged (0 cells added, removed, resized or moved, 15 nets rerouted), the netlist was equivalent to the resynthesized patched RTL and to that RTL, routing, DRC and LVS passed, and setup and hold stayed at +20.2 and +5.6 ps in both modes, in 44 minutes for the ECO and 15 for its checks. [frozen] failed on a copy with one cell moved by three sites, and the stage refused edit lists that move or add a cell. The rehearsal leaves out the checks that run the locked bench, which reads revision 0, and so power and IR drop of the revision were not judged.
 - Threshold recovery reads the worst paths instead of the timer's stale worst-slack record and goes down to 10 ps above its margin (runs/vt_timer.rst).
 - The rise of register switching power and the hold buffers at global route of release 1.1 are traced (runs/register_power.rst, runs/hold_at_grt.rst), and the insertion delay is broken down (runs/insertion_delay.rst).
 
