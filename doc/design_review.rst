@@ -151,17 +151,17 @@ The plan was reviewed against the requirements before design work, with only the
      - A spare flop with its clock tied stops flow/stitch.tcl, which traces every scan flop's clock to a clock port. A plain DFF spare fails the floorplan and scan check (every flop a scan flop), a scan flop off the chains fails it too (each on exactly one chain), and a dont_touch flop stops the tree builder.
      - serious
      - Spare flops are SDFHx1 on core_clk (apb_clk beside the APB registers) with D tied, inserted after global placement and before stitching, stitched into the chains, and marked dont_touch only after the tree.
-     - floorplan and scan check, scan shift simulation and stall script of run signoff-7
+     - floorplan and scan check, scan shift simulation and stall script of run signoff-8
    * - E2
      - The threshold stage picks an untimed LVT or SLVT spare in its first band, and swapMaster on a dont_touch cell stops it. The ECO cannot connect a dont_touch spare, and global_connect skips dont_touch cells, so the grid check fails.
      - serious
      - Spares are RVT and the threshold stage leaves every dont_touch cell out. Supplies are connected before dont_touch is set. The metal-only ECO lifts dont_touch only on the cells that its edit list names and sets it again.
-     - threshold stage and grid check of run signoff-7; rehearsal-1
+     - threshold stage and grid check of run signoff-8; rehearsal-1
    * - E3
      - ID is a package constant, so synthesis folds bits 15:12 into the read logic and leaves no net for a metal change, and the tie repair of global placement replaces any tie that is left.
      - serious
      - The field comes from four tie cells behind the wrapper sru_revision, marked dont_touch before the tie repair, each with a tie of the other value placed beside it.
-     - locked bench (ID reads revision 0) in run signoff-7; rehearsal-1 reads revision 1 in metal
+     - locked bench (ID reads revision 0) in run signoff-8; rehearsal-1 sets revision 1 in metal (equiv and rtl against the patched RTL)
    * - E4
      - An ECO that extracts before it writes the GDS loses the router's patches, because extraction drops them from the database in memory, and routing and DRC then fail for a reason unrelated to the edit.
      - serious

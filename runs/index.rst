@@ -213,3 +213,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - no cell added, removed, resized or moved, 15 nets rerouted
+   * - signoff-8
+     - 0ba2f28 (clean checkout, make signoff RECORD=--record, six threads, release 1.2)
+     - GDS, whole sign-off run with --record (SIGNOFF PASS, record equal to the committed one), own scripts, --release (SIGNOFF PASS, record 19 of 19), hand-off views and their failing copy (runs/signoff_8.rst)
+     - +20.2 (SS, extracted)
+     - 0
+     - +5.6 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - 56,488 cells at sign-off with 1,640 spares, 8,513.9 um² of cells

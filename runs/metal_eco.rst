@@ -1,7 +1,7 @@
 Rehearsal of a metal-only change on release 1.2
 ===============================================
 
-Run rehearsal-1 (commit 898f532) made revision 1 of release 1.2 in the metal and via masks alone, on a copy of the final database of release 1.2's release run (signoff-7, commit c260a50). The copy has the release's SHA-256 (98e876a6...). The rehearsal is not a release, and the release's RTL, scripts, bench and build were left as they are.
+Run rehearsal-1 (commit 898f532) made revision 1 of release 1.2 in the metal and via masks alone, on a copy of the final database of release 1.2's release run (signoff-7, commit c260a50). The copy has the SHA-256 of that database (98e876a6...), and the final database of the release run signoff-8, rebuilt from a clean checkout of commit 0ba2f28, has the same SHA-256, so the rehearsal started from release 1.2's database itself. The rehearsal is not a release, and the release's RTL, scripts, bench and build were left as they are.
 
 The change
 ----------

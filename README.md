@@ -4,11 +4,11 @@ Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 t
 
 ![routed layout of release 1.2, cells coloured by the unit that they serve, spare cells in black, SRAMs named, pins marked on the die edge](runs/signoff_7_final.png)
 
-The picture shows the routed block of run signoff-7, release 1.2. Every cell is coloured by the unit that it serves, found from its hierarchy or from the registers that its logic feeds (runs/picture_units.rst), and 0.2% of the cells belong to no unit. The spare clusters are the short black rows spread over the core. The six SRAMs stand against the north edge with their pin edges marked dark. The lanes fill the south, the reducer the south-east and the SK correction lies between them. The input stream pins are high on the west edge, the output stream pins in the middle of the east edge, and the APB, reset and scan pins and core_clk along the south edge.
+The picture shows the routed block of run signoff-7, whose final database is that of the release run signoff-8 of release 1.2. Every cell is coloured by the unit that it serves, found from its hierarchy or from the registers that its logic feeds (runs/picture_units.rst), and 0.2% of the cells belong to no unit. The spare clusters are the short black rows spread over the core. The six SRAMs stand against the north edge with their pin edges marked dark. The lanes fill the south, the reducer the south-east and the SK correction lies between them. The input stream pins are high on the west edge, the output stream pins in the middle of the east edge, and the APB, reset and scan pins and core_clk along the south edge.
 
 ## Release 1.2
 
-Release 1.2's sources were built in run signoff-7 (runs/signoff_7.rst), from a clean checkout of commit c260a50 with the locked limits and the locked bench beside it and an empty build folder, on six threads. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS, the sign-off command gave SIGNOFF PASS (28 passed) on every check in both modes at SS, TT and FF with the locked bench passing unchanged, and runs/signoff.csv was recorded. Of the project's scripts the stall script failed, because its read of the RTL did not know the revision field's tie cells. The commit that records signoff-7 fixes that script and changes no input of any stage. Its own clean run, signoff-8, is the release run of release 1.2.
+Release 1.2 is commit 0ba2f28, which holds its record. Its release run, signoff-8 (runs/signoff_8.rst), was made from a clean checkout of that commit with the locked limits and the locked bench beside it and an empty build folder, on six threads. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS and gave SIGNOFF PASS on every check in both modes at SS, TT and FF, with the locked bench passing unchanged, every project script passed, and the record it wrote equals the one that the commit holds. `signoff run signoff/sru.toml --release` on the same build then passed with nothing open, and `make handoff handoff-check-fails` wrote the hand-off views and checked them. The build's sources are those of commit c260a50, built in run signoff-7 (runs/signoff_7.rst) with the same stage lines and the same final database. Its stall script failed on the revision field's tie cells, and 0ba2f28 fixes that script and changes no input of any stage. Later commits change only records, documents and the rehearsal's check list.
 
 What changed since release 1.1:
 
@@ -19,7 +19,7 @@ What changed since release 1.1:
 - Threshold recovery reads the worst paths instead of the timer's stale worst-slack record and goes down to 10 ps above its margin (runs/vt_timer.rst).
 - The rise of register switching power and the hold buffers at global route of release 1.1 are traced (runs/register_power.rst, runs/hold_at_grt.rst), and the insertion delay is broken down (runs/insertion_delay.rst).
 
-| figure | release 1.1 (signoff-6) | release 1.2 (signoff-7) |
+| figure | release 1.1 (signoff-6) | release 1.2 (signoff-8) |
 | --- | --- | --- |
 | setup WNS, SS, func | +21.7 ps | +20.2 ps |
 | hold WNS, FF, func and shift | +6.7 ps | +5.6 ps |
@@ -83,33 +83,33 @@ Release 1.0 is commit 250ebc6, built and signed off in run signoff-4 (runs/signo
 
 ## Targets
 
-Figures come from run signoff-7, the build of release 1.2's sources, unless stated. Each names its run in runs/.
+Figures come from run signoff-8, the release run of release 1.2, which repeated run signoff-7 figure for figure, unless stated. The port paths were read on signoff-7's final database, which is identical to signoff-8's. Each names its run in runs/.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +20.2 ps (extracted) | signoff-7 |
-| hold at FF, 8 ps uncertainty | slack >= 0 in both modes | +5.6 ps at FF (func and shift), +20.3 ps at SS | signoff-7 |
-| apb_clk, asynchronous to core_clk | 200 MHz | met, crossings check passed, worst APB input path +1,626.7 ps | signoff-7 |
-| scan shift mode | 100 MHz on both clocks | setup +643.8 ps at SS, hold +5.6 ps at FF | signoff-7 |
-| full scan | 16 chains | 15 x 514-515 flops on core_clk, 91 on apb_clk, spare flops included, every chain shifts on the routed netlist | signoff-7 (scan shift simulation) |
-| clock gating, synchronous resets | | 103 clock gates and 140 copies, no flop with an asynchronous reset | signoff-7 |
-| core_clk insertion delay | 350 ps at most | 309.5 ps (clock script, SS, extracted) | signoff-7 |
-| core_clk skew | 80 ps at most | 35.3 ps over every core_clk sink (clock script) | signoff-7 |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +20.2 ps (extracted) | signoff-8 |
+| hold at FF, 8 ps uncertainty | slack >= 0 in both modes | +5.6 ps at FF (func and shift), +20.3 ps at SS | signoff-8 |
+| apb_clk, asynchronous to core_clk | 200 MHz | met, crossings check passed, worst APB input path +1,626.7 ps | signoff-8 |
+| scan shift mode | 100 MHz on both clocks | setup +643.8 ps at SS, hold +5.6 ps at FF | signoff-8 |
+| full scan | 16 chains | 15 x 514-515 flops on core_clk, 91 on apb_clk, spare flops included, every chain shifts on the routed netlist | signoff-8 (scan shift simulation) |
+| clock gating, synchronous resets | | 103 clock gates and 140 copies, no flop with an asynchronous reset | signoff-8 |
+| core_clk insertion delay | 350 ps at most | 309.5 ps (clock script, SS, extracted) | signoff-8 |
+| core_clk skew | 80 ps at most | 35.3 ps over every core_clk sink (clock script) | signoff-8 |
 | input stream, west edge | 400 ps input and output delay | in_* to registers +208.4 ps, in_ready +152.2 ps (SS) | signoff-7 (port paths script) |
 | output stream, east edge | 500 ps input and output delay | out_ready +210.1 ps, out_* +53.6 ps (SS) | signoff-7 (port paths script) |
 | APB and scan, south edge | 2.5 ns input and output delay on apb_clk | APB inputs +1,626.7 ps, outputs +2,070.8 ps (SS) | signoff-7 (port paths script) |
-| clock pin | southwest corner | core_clk on M5 at x = 5.148 um of the south edge | signoff-7 (floorplan check) |
-| outline | 1.5:1, long side west to east, 54% at first floorplan, fixed at RTL freeze | 213.84 x 142.56 um, 30,485 um², core 209.52 x 138.24 um from committed numbers, 53.5% at the floorplan, locked goal met | signoff-7 (floorplan check) |
-| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, clock on M4 to M7, grid to M9 | signoff-7 |
-| static IR drop | 3% per rail, 5 mW per SRAM | 2.50% VDD, 1.55% VSS (estimate: SRAM power from the limits) | signoff-7 |
-| SLVT share | 32% of cells at most | 1.5% of 56,488 cells | signoff-7 |
-| cells | about 51,000 | 51,720 after synthesis at LANES 4, 56,488 at sign-off with 1,640 spares and revision ties | signoff-7 |
-| results bit-exact to the model | every beat | 11 of 11 bench runs pass on RTL and both netlists | signoff-7 (bench, gatesim) |
-| throughput | one coefficient per 48 cycles with 4 lanes | 48 cycles x 4 lanes = 192 lane-cycles | signoff-7 (workload run) |
-| stop after out_ready falls | three beats at most | at most three, checked after every fall | signoff-7 (backpressure and workload runs) |
-| stall | only APB, synchronizer, port and skid registers run | 636 flops not held, all of those kinds | stall script on the netlist of signoff-7, after its fix (runs/signoff_7.rst) |
-| DRC, LVS | no class of marker beyond a stock block's | 0 markers outside the stock classes, LVS clean | signoff-7 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked from the release build | signoff-6 (make handoff); signoff-7's are in its record |
+| clock pin | southwest corner | core_clk on M5 at x = 5.148 um of the south edge | signoff-8 (floorplan check) |
+| outline | 1.5:1, long side west to east, 54% at first floorplan, fixed at RTL freeze | 213.84 x 142.56 um, 30,485 um², core 209.52 x 138.24 um from committed numbers, 53.5% at the floorplan, locked goal met | signoff-8 (floorplan check) |
+| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, clock on M4 to M7, grid to M9 | signoff-8 |
+| static IR drop | 3% per rail, 5 mW per SRAM | 2.50% VDD, 1.55% VSS (estimate: SRAM power from the limits) | signoff-8 |
+| SLVT share | 32% of cells at most | 1.5% of 56,488 cells | signoff-8 |
+| cells | about 51,000 | 51,720 after synthesis at LANES 4, 56,488 at sign-off with 1,640 spares and revision ties | signoff-8 |
+| results bit-exact to the model | every beat | 11 of 11 bench runs pass on RTL and both netlists | signoff-8 (bench, gatesim) |
+| throughput | one coefficient per 48 cycles with 4 lanes | 48 cycles x 4 lanes = 192 lane-cycles | signoff-8 (workload run) |
+| stop after out_ready falls | three beats at most | at most three, checked after every fall | signoff-8 (backpressure and workload runs) |
+| stall | only APB, synchronizer, port and skid registers run | 636 flops not held, all of those kinds | signoff-8 (stall script) |
+| DRC, LVS | no class of marker beyond a stock block's | 0 markers outside the stock classes, LVS clean | signoff-8 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked from the release build | signoff-8 (make handoff) |
 
 ## Layout of the repository
 
