@@ -8,7 +8,7 @@ The picture shows the routed block of run signoff-7, whose final database is tha
 
 ## Release 1.2
 
-Release 1.2 is commit 0ba2f28, which holds its record. Its release run, signoff-8 (runs/signoff_8.rst), was made from a clean checkout of that commit with the locked limits and the locked bench beside it and an empty build folder, on six threads. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS and gave SIGNOFF PASS on every check in both modes at SS, TT and FF, with the locked bench passing unchanged, every project script passed, and the record it wrote equals the one that the commit holds. `signoff run signoff/sru.toml --release` on the same build then passed with nothing open, and `make handoff handoff-check-fails` wrote the hand-off views and checked them. The build's sources are those of commit c260a50, built in run signoff-7 (runs/signoff_7.rst) with the same stage lines and the same final database. Its stall script failed on the revision field's tie cells, and 0ba2f28 fixes that script and changes no input of any stage. Later commits change only records, documents and the rehearsal's check list.
+Release 1.2 is commit 0ba2f28, which holds its record. Its release run, signoff-8 (runs/signoff_8.rst), was made from a clean checkout of that commit with the locked limits and the locked bench beside it and an empty build folder, on six threads. `make signoff RECORD=--record` rebuilt the block from synthesis to GDS and gave SIGNOFF PASS on every check in both modes at SS, TT and FF, with the locked bench passing unchanged, every project script passed, and the record it wrote equals the one that the commit holds. `signoff run signoff/sru.toml --release` on the same build then passed with nothing open, and `make handoff handoff-check-fails` wrote the hand-off views and checked them. The build's sources are those of commit c260a50, built in run signoff-7 (runs/signoff_7.rst) with the same stage lines and the same final database. Its stall script failed on the revision field's tie cells, and 0ba2f28 fixes that script and changes no input of any stage. Later commits change only records, documents, the rehearsal's check list and the hold trace script.
 
 What changed since release 1.1:
 
