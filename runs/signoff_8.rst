@@ -31,4 +31,4 @@ Tool lines::
 
 The figures are those of signoff-7 (runs/signoff_7.rst): setup +20.2 ps at SS, hold +5.6 ps at FF in both modes, 68.06 mW on the workload at TT (an estimate on the SRAMs' typical view), IR drop 2.50% on VDD and 1.55% on VSS, 56,488 cells at sign-off with 1,640 spares and revision ties, 8,513.9 um² of cells, 0 DRC markers outside the stock classes, a clean LVS, and the mutant draw at 29 of 30 with the same four survivors. The stall script found 636 flops not held, all of the allowed kinds.
 
-``make signoff`` took 105 minutes on six threads (66 minutes of stages in signoff-7; this run shared the cores with the CI run and the rehearsal), the release check 22 and the hand-off views 4. The clean checkout's CI (``.ci/run``) passed on commit 0ba2f28 in 869 s.
+``make signoff`` took 105 minutes on six threads (66 minutes of stages in signoff-7; this run shared the cores with the CI run and the rehearsal), the release check 22 and the hand-off views 4. The clean checkout's CI (``.ci/run``) passed on commit 0ba2f28 in 869 s and on 301e710, the last commit before this line, in 857 s.
