@@ -414,12 +414,15 @@ metal-eco-refuses: $(ECO)/start/6_final.odb
 # rehearsal of revision 1
 # The patched RTL is a copy in the ECO's folder with its own design file, so that release 1.2's
 # sources, bench and build stay as they are.
-$(ECO)/design.json: eco/rev1.patch design.json $(wildcard rtl/*.sv)
-	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
+$(ECO)/design.json: eco/rev1.patch eco/tb.patch design.json $(wildcard rtl/*.sv) tb/sru_tb.sv
+	rm -rf $(ECO)/rtl $(ECO)/tb && mkdir -p $(ECO)/rtl $(ECO)/tb
 	cp rtl/*.sv $(ECO)/rtl/
+	cp tb/sru_tb.sv $(ECO)/tb/
 	patch -s -d $(ECO) -p1 --no-backup-if-mismatch < eco/rev1.patch
+	patch -s -d $(ECO) -p1 --no-backup-if-mismatch < eco/tb.patch
 	$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
 	  design["files"] = [name.replace("rtl/", "$(ECO)/rtl/", 1) for name in design["files"]]; \
+	  design["bench"]["files"] = [name.replace("tb/", "$(ECO)/tb/", 1) for name in design["bench"]["files"]]; \
 	  json.dump(design, open("$@", "w"), indent=2)'
 
 rehearsal-synth: $(ECO)/design.json

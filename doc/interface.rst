@@ -133,7 +133,7 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
      - ID
      - RO
      - see contents
-     - bits 31:16 0x5352, bits 15:12 REVISION, bits 11:8 LANES, bits 7:0 the frame length in cycles: 0x5352_0430 with four lanes and revision 0, 0x5352_0340 with three
+     - bits 31:16 0x5352, bits 15:12 REVISION, bits 11:8 LANES, bits 7:0 the frame length in cycles: 0x5352_1430 with four lanes and revision 1, 0x5352_0430 with four lanes and revision 0, 0x5352_0340 with three lanes and revision 0
    * - 0x004
      - SELECT
      - RW
@@ -148,7 +148,7 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
      - ERROR
      - W1C
      - 0x0000_0000
-     - bit 0 FRAME
+     - bit 0 FRAME, bit 1 NO_SELECTION (revision 1)
    * - 0x010
      - BANK_CMD
      - RW
@@ -162,10 +162,11 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
 
 Field meanings:
 
-- ID.REVISION is the metal revision of the layout. Each of its bits is set by a tie cell that a metal-only change can move to the tie of the other value beside it, so it counts changes made after the base layers were released. Release 1.2 reads 0.
+- ID.REVISION is the metal revision of the layout. Each of its bits is set by a tie cell that a metal-only change can move to the tie of the other value beside it, so it counts changes made after the base layers were released. Release 1.2 reads 0, and revision 1, the metal-only change of release 1.3 on release 1.2's base layers, reads 1.
 - SELECT.VALID is cleared by a core reset and set by every SELECT write that completes without error. While VALID is 0, SELECT names no bank. A SELECT write with SET above 2, NQ of 0, or NA outside 2 to 8 ends with PSLVERR and changes nothing. A SELECT write completes only after the core side has taken it, so it applies to every tile whose first beat is accepted after the write completes. A tile whose first beat is being accepted while the write is in flight takes either the old or the new value, never a mix.
 - STATUS.BUSY is high while any input buffer is being filled or is full, any coefficient is in the pipeline, or any output buffer holds data. BANKn_IN_USE follows the in-use rule of the specification. CHANGE_PENDING is high while a tile in an input buffer or in the pipeline carries a selection other than SELECT. ACTIVE_BANK and ACTIVE_SET name the loaded reducer tables. STALL is stall_q.
 - ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it. A framing error in the same core cycle as the clear wins.
+- ERROR.NO_SELECTION (revision 1) is set at the end of every core cycle in which in_valid is high, SELECT.VALID is 0 and the core is out of reset, so it tells firmware why a tensor unit that offers beats sees in_ready low. It is cleared by a write of ERROR with apb_pstrb[0] high and bit 1 of the write data high, and a set in the same core cycle as the clear wins, as for FRAME. Each bit of ERROR is cleared alone: a write with only bit 0 high leaves NO_SELECTION as it is, and a write with only bit 1 high leaves FRAME as it is. A core reset clears both bits. ERROR reads {30'b0, NO_SELECTION, FRAME}. In revision 0, bit 1 reads 0 and writes to it are ignored.
 - BANK_CMD: writing it starts one access to word WORD of bank BANK. With WRITE = 1 the four BANK_DATA registers are written to that word; with WRITE = 0 the word is read into BANK_DATA. If the bank is in use the write ends with PSLVERR, the SRAM and BANK_DATA are unchanged, and BANK_CMD keeps the new value. Reading BANK_CMD returns the last value written, with undefined bits zero. SELECT reads back its fields and VALID, other bits zero; VALID is ignored on write.
 
 Write rules: the byte strobes select the bytes written in BANK_DATA0 to BANK_DATA3 and in ERROR. apb_pstrb is ignored on reads. A read with strobes other than 0000 returns the register and changes nothing. A write to SELECT or BANK_CMD with apb_pstrb other than 1111 ends with PSLVERR and has no effect. A write to ID or STATUS, and any access to an offset not in the table, ends with PSLVERR. Any access to a core-side register while the core is in reset ends with PSLVERR. A read that ends with PSLVERR returns zero.
