@@ -21,6 +21,12 @@ RTL_FILES := $(RTL)
 endif
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
+# Release 1.2's database was built at six threads, and the detailed router's result follows the
+# thread count, so its stages keep that count whatever THREADS says. The metal-only ECO stage has
+# a fixed count of its own for the same reason.
+RELEASE_THREADS = 6
+ECO_THREADS = 4
+STAGE = openroad -exit -no_init -threads $(RELEASE_THREADS)
 COMMON = flow/config.tcl flow/common.tcl
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
@@ -82,54 +88,54 @@ $(HASHES)/floorplan: $(BUILD)/1_synth.v FORCE
 	$(call content,$< flow/floorplan.tcl $(COMMON) $(SDC),$(TOP))
 
 $(BUILD)/2_floorplan.odb: $(HASHES)/floorplan
-	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run,floorplan,$(STAGE) flow/floorplan.tcl)
 	@grep '^floorplan:' $(LOGS)/floorplan.log
 
 $(HASHES)/pdn: $(BUILD)/2_floorplan.odb FORCE
 	$(call content,$< flow/pdn.tcl $(COMMON),)
 
 $(BUILD)/2_pdn.odb: $(HASHES)/pdn
-	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run,pdn,$(STAGE) flow/pdn.tcl)
 
 $(HASHES)/scan: $(BUILD)/2_pdn.odb FORCE
 	$(call content,$< flow/scan.tcl $(COMMON),)
 
 $(BUILD)/3_scan.odb: $(HASHES)/scan
-	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+	$(call run,scan,$(STAGE) flow/scan.tcl)
 	@grep '^scan:' $(LOGS)/scan.log
 
 $(HASHES)/gpl: $(BUILD)/3_scan.odb FORCE
 	$(call content,$< flow/gpl.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/3_gpl.odb: $(HASHES)/gpl
-	$(call run,gpl,$(OPENROAD) flow/gpl.tcl)
+	$(call run,gpl,$(STAGE) flow/gpl.tcl)
 
 $(HASHES)/spares: $(BUILD)/3_gpl.odb FORCE
 	$(call content,$< flow/spares.tcl $(COMMON),)
 
 $(BUILD)/3_spares.odb: $(HASHES)/spares
-	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+	$(call run,spares,$(STAGE) flow/spares.tcl)
 	@grep '^spares:' $(LOGS)/spares.log
 
 $(HASHES)/stitch: $(BUILD)/3_spares.odb FORCE
 	$(call content,$< flow/stitch.tcl $(COMMON),)
 
 $(BUILD)/3_stitch.odb: $(HASHES)/stitch
-	$(call run,stitch,$(OPENROAD) flow/stitch.tcl)
+	$(call run,stitch,$(STAGE) flow/stitch.tcl)
 	@grep '^stitch: core' $(LOGS)/stitch.log
 
 $(HASHES)/place: $(BUILD)/3_stitch.odb FORCE
 	$(call content,$< flow/place.tcl flow/reset_tree.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/3_place.odb: $(HASHES)/place
-	$(call run,place,$(OPENROAD) flow/place.tcl)
+	$(call run,place,$(STAGE) flow/place.tcl)
 	@cat $(BUILD)/3_place.metrics
 
 $(HASHES)/cts: $(BUILD)/3_place.odb FORCE
 	$(call content,$< flow/cts.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/4_cts.odb: $(HASHES)/cts
-	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,cts,$(STAGE) flow/cts.tcl)
 	@grep '^cts: balance' $(LOGS)/cts.log
 	@cat $(BUILD)/4_cts.metrics
 
@@ -137,7 +143,7 @@ $(HASHES)/grt: $(BUILD)/4_cts.odb FORCE
 	$(call content,$< flow/grt.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/5_grt.odb: $(HASHES)/grt
-	$(call run,grt,$(OPENROAD) flow/grt.tcl)
+	$(call run,grt,$(STAGE) flow/grt.tcl)
 	@grep -A12 'GRT-0096' $(LOGS)/grt.log | tail -n 12
 	@cat $(BUILD)/5_grt.metrics
 
@@ -145,29 +151,29 @@ $(HASHES)/route: $(BUILD)/5_grt.odb FORCE
 	$(call content,$< flow/drt.tcl $(COMMON),)
 
 $(BUILD)/5_route.odb: $(HASHES)/route
-	$(call run,route,$(OPENROAD) flow/drt.tcl)
+	$(call run,route,$(STAGE) flow/drt.tcl)
 	@cat $(BUILD)/5_route.metrics
 
 $(HASHES)/eco: $(BUILD)/5_route.odb FORCE
 	$(call content,$< flow/eco_extract.tcl flow/eco.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/5_eco.odb: $(HASHES)/eco
-	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco_extract,$(STAGE) flow/eco_extract.tcl)
+	$(call run,eco,$(STAGE) flow/eco.tcl)
 	@grep '^eco:' $(LOGS)/eco.log
 
 $(HASHES)/vt: $(BUILD)/5_eco.odb FORCE
 	$(call content,$< flow/vt.tcl flow/vt_recover.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/5_vt.odb: $(HASHES)/vt
-	$(call run,vt,$(OPENROAD) flow/vt.tcl)
+	$(call run,vt,$(STAGE) flow/vt.tcl)
 	@grep '^vt_recover:' $(LOGS)/vt.log
 
 $(HASHES)/final: $(BUILD)/5_vt.odb FORCE
 	$(call content,$< flow/final.tcl $(COMMON) $(SDC),)
 
 $(BUILD)/6_final.odb: $(HASHES)/final
-	$(call run,final,$(OPENROAD) flow/final.tcl)
+	$(call run,final,$(STAGE) flow/final.tcl)
 	@cat $(BUILD)/6_final.metrics
 
 # the GDS is streamed from the DEF with the kit's layer map, the cell layouts merged in
@@ -333,14 +339,25 @@ ci:
 	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
 	echo "ci: passed"
 
-# sign-off: the routed block and GDS, the sign-off command in both modes at every corner, then the
-# project's own scripts; each one runs even when an earlier one fails, and the summary says which failed
+# sign-off: release 1.2's routed block and GDS, then revision 1 from it, each with the sign-off
+# command in both modes at every corner and the project's own scripts. Every part runs even when
+# an earlier one fails, and the summary says which failed. The ECO stage runs beside release 1.2's
+# sign-off, while the two sign-off runs follow each other, since each writes the record.
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru.log 2>&1; status=$$?; \
+	@$(MAKE) eco-synth metal-eco > $(SIGNOFF_OUT)/eco_build.log 2>&1 & eco_job=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru.log 2>&1 || failed="$$failed sru"; \
 	tail -n 60 $(SIGNOFF_OUT)/sru.log; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	$(MAKE) own-checks > $(SIGNOFF_OUT)/own_checks_sru.log 2>&1 & own_job=$$!; \
+	wait $$eco_job || failed="$$failed eco-build"; \
+	tail -n 20 $(SIGNOFF_OUT)/eco_build.log; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru_rev1.log 2>&1 || failed="$$failed sru_rev1"; \
+	tail -n 60 $(SIGNOFF_OUT)/sru_rev1.log; \
+	$(MAKE) own-checks-rev1 || failed="$$failed own-checks-rev1"; \
+	wait $$own_job || failed="$$failed own-checks"; \
+	cat $(SIGNOFF_OUT)/own_checks_sru.log; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sru and sru_rev1 signed off, every own check passed"
 
 own-checks: $(BUILD)/6_final.gds
 	@failed=""; \
@@ -354,28 +371,37 @@ own-checks: $(BUILD)/6_final.gds
 	echo "own checks passed"
 
 # metal-only ECO
-# The edit list is applied to a copy of the release build's final database, and the result gets
-# its own folder with the same views as a release.
+# Revision 1 is an edit list applied to release 1.2's final database, rebuilt by the stages above,
+# and its result gets its own folder with the same views as a release.
 ECO_START ?= build/sru
 ECO_EDITS ?= eco/rev1.edits
 ECO ?= build/eco
 ECO_BUILD = $(ECO)/sru
 ECO_LOGS = $(ECO_BUILD)/logs
-.PHONY: metal-eco metal-eco-refuses rehearsal-synth rehearsal rehearsal-frozen-fails
+ECO_SIGNOFF_CONFIG = eco/sru_rev1.toml
+.PHONY: metal-eco metal-eco-estimate metal-eco-refuses metal-eco-start-fails metal-eco-frozen-fails eco-synth \
+  signoff-sru signoff-rev1 own-checks-rev1
 
-# copied only when the release's database differs, and never built from here
+# The edit list names cells and nets that the flow generated, so the start must be release 1.2's
+# database bit for bit. It is copied only after that check.
 $(ECO)/start/6_final.odb: FORCE
 	@mkdir -p $(@D)
+	@expected=$$(cut -d' ' -f1 eco/start.sha256); \
+	actual=$$(sha256sum $(ECO_START)/6_final.odb | cut -d' ' -f1); \
+	if [ "$$actual" != "$$expected" ]; then \
+	  echo "metal-eco: $(ECO_START)/6_final.odb has SHA-256 $$actual, release 1.2's database $$expected"; \
+	  exit 1; \
+	fi
 	@cmp -s $(ECO_START)/6_final.odb $@ || cp $(ECO_START)/6_final.odb $@
 
 $(ECO)/hashes/metal_eco: $(ECO)/start/6_final.odb FORCE
-	$(call content,$< $(ECO_EDITS) flow/metal_eco.tcl $(COMMON),)
+	$(call content,$< $(ECO_EDITS) flow/metal_eco.tcl flow/metal_eco_edits.tcl $(COMMON),)
 
 $(ECO_BUILD)/6_final.odb: LOGS = $(ECO_LOGS)
 $(ECO_BUILD)/6_final.odb: $(ECO)/hashes/metal_eco
 	@mkdir -p $(ECO_BUILD)
 	$(call run,metal_eco,env BUILD=$(ECO_BUILD) ECO_START=$(ECO)/start/6_final.odb ECO_EDITS=$(ECO_EDITS) \
-	  $(OPENROAD) flow/metal_eco.tcl)
+	  openroad -exit -no_init -threads $(ECO_THREADS) flow/metal_eco.tcl)
 	@grep '^metal_eco:' $(ECO_LOGS)/metal_eco.log
 
 $(ECO_BUILD)/6_final.gds: LOGS = $(ECO_LOGS)
@@ -392,6 +418,13 @@ $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb flow/metal_eco_extract.tcl
 	@cat $(ECO_BUILD)/6_final.metrics
 
 metal-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef
+
+# slack of the new paths on the start database's placement, before the list is applied
+metal-eco-estimate: $(ECO)/start/6_final.odb
+	@mkdir -p $(ECO)/reports
+	env ECO_START=$< ECO_EDITS=$(ECO_EDITS) $(OPENROAD) flow/metal_eco_estimate.tcl > $(ECO)/reports/estimate.log 2>&1 \
+	  || { tail -n 20 $(ECO)/reports/estimate.log; exit 1; }
+	@grep '^metal_eco_estimate:' $(ECO)/reports/estimate.log
 
 # The stage must refuse each list in eco/refused and write no database. The first line of a list
 # gives the message that the refusal must print.
@@ -411,9 +444,37 @@ metal-eco-refuses: $(ECO)/start/6_final.odb
 	done
 	@echo "metal-eco-refuses: every list was refused and no database was written"
 
-# rehearsal of revision 1
-# The patched RTL is a copy in the ECO's folder with its own design file, so that release 1.2's
-# sources, bench and build stay as they are.
+# the start check must stop on a copy of release 1.2's database with one logic cell moved
+metal-eco-start-fails:
+	@rm -rf $(ECO)/start-moved && mkdir -p $(ECO)/start-moved
+	env IN=$(ECO_START)/6_final.odb OUT=$(ECO)/start-moved/6_final.odb $(OPENROAD) flow/spoil_base_layers.tcl \
+	  > $(ECO)/start-moved/spoil.log 2>&1 || { tail -n 20 $(ECO)/start-moved/spoil.log; exit 1; }
+	@grep '^spoil:' $(ECO)/start-moved/spoil.log
+	@if $(MAKE) --no-print-directory $(ECO)/start-moved/copy/start/6_final.odb ECO=$(ECO)/start-moved/copy \
+	    ECO_START=$(ECO)/start-moved > $(ECO)/start-moved/check.log 2>&1; then \
+	  echo "metal-eco-start-fails: the start check passed a moved cell"; exit 1; \
+	fi
+	@grep '^metal-eco:' $(ECO)/start-moved/check.log
+	@test ! -e $(ECO)/start-moved/copy/start/6_final.odb || { echo "metal-eco-start-fails: the moved database was copied"; exit 1; }
+	@echo "metal-eco-start-fails: the moved database was stopped before the ECO stage"
+
+# [frozen] must fail on a copy of revision 1's database with one logic cell moved by three sites
+metal-eco-frozen-fails: metal-eco
+	@rm -rf $(ECO)/moved && mkdir -p $(ECO)/moved
+	env IN=$(ECO_BUILD)/6_final.odb OUT=$(ECO)/moved/6_final.odb $(OPENROAD) flow/spoil_base_layers.tcl \
+	  > $(ECO)/moved/spoil.log 2>&1 || { tail -n 20 $(ECO)/moved/spoil.log; exit 1; }
+	@grep '^spoil:' $(ECO)/moved/spoil.log
+	@if signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO)/moved/6_final --only frozen -j 4 --out $(SIGNOFF_OUT)/rev1-moved \
+	    > $(ECO)/moved/frozen.log 2>&1; then \
+	  echo "metal-eco-frozen-fails: [frozen] passed a moved cell"; exit 1; \
+	fi
+	@grep -q '^FAIL  *frozen' $(ECO)/moved/frozen.log || { tail -n 20 $(ECO)/moved/frozen.log; exit 1; }
+	@grep -A1 '^FAIL  *frozen' $(ECO)/moved/frozen.log
+	@echo "metal-eco-frozen-fails: the moved cell was rejected"
+
+# revision 1's RTL and bench
+# The patched RTL and bench are copies in the ECO's folder with their own design file, so that
+# release 1.2's sources, bench and build stay as they are.
 $(ECO)/design.json: eco/rev1.patch eco/tb.patch design.json $(wildcard rtl/*.sv) tb/sru_tb.sv
 	rm -rf $(ECO)/rtl $(ECO)/tb && mkdir -p $(ECO)/rtl $(ECO)/tb
 	cp rtl/*.sv $(ECO)/rtl/
@@ -423,34 +484,26 @@ $(ECO)/design.json: eco/rev1.patch eco/tb.patch design.json $(wildcard rtl/*.sv)
 	$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
 	  design["files"] = [name.replace("rtl/", "$(ECO)/rtl/", 1) for name in design["files"]]; \
 	  design["bench"]["files"] = [name.replace("tb/", "$(ECO)/tb/", 1) for name in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"].append("+test=no_selection"); \
 	  json.dump(design, open("$@", "w"), indent=2)'
 
-rehearsal-synth: $(ECO)/design.json
+eco-synth: $(ECO)/design.json
 	$(MAKE) synth DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
 
-# The locked bench expects revision 0, so the four checks that run it are left out, and so are
-# power and ir, which take their activity from its workload run, goals, whose figures come from
-# the bench, and record, which holds the release's figures.
-REHEARSAL_CHECKS = lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,faults
-
-rehearsal: rehearsal-synth metal-eco
+# sign-off of both revisions
+signoff-sru: $(BUILD)/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run eco/sru_rev1.toml --only $(REHEARSAL_CHECKS) -j 4 -v --out $(SIGNOFF_OUT)/rev1 > $(SIGNOFF_OUT)/rev1.log 2>&1; \
-	status=$$?; tail -n 60 $(SIGNOFF_OUT)/rev1.log; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru.log 2>&1; status=$$?; \
+	tail -n 60 $(SIGNOFF_OUT)/sru.log; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
-# [frozen] must fail on a copy of the rehearsal's database with one logic cell moved by three sites
-rehearsal-frozen-fails: metal-eco
-	@rm -rf $(ECO)/moved && mkdir -p $(ECO)/moved
-	env IN=$(ECO_BUILD)/6_final.odb OUT=$(ECO)/moved/6_final.odb $(OPENROAD) flow/spoil_base_layers.tcl \
-	  > $(ECO)/moved/spoil.log 2>&1 || { tail -n 20 $(ECO)/moved/spoil.log; exit 1; }
-	@grep '^spoil:' $(ECO)/moved/spoil.log
-	@if signoff run eco/sru_rev1.toml -D eco=$(ECO)/moved/6_final --only frozen -j 4 --out $(SIGNOFF_OUT)/rev1-moved \
-	    > $(ECO)/moved/frozen.log 2>&1; then \
-	  echo "rehearsal-frozen-fails: [frozen] passed a moved cell"; exit 1; \
-	fi
-	@grep -q '^FAIL  *frozen' $(ECO)/moved/frozen.log || { tail -n 20 $(ECO)/moved/frozen.log; exit 1; }
-	@grep -A1 '^FAIL  *frozen' $(ECO)/moved/frozen.log
-	@echo "rehearsal-frozen-fails: the moved cell was rejected"
+signoff-rev1: eco-synth metal-eco
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru_rev1.log 2>&1; status=$$?; \
+	tail -n 60 $(SIGNOFF_OUT)/sru_rev1.log; \
+	$(MAKE) own-checks-rev1 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -1,54 +1,103 @@
+# revision 1: ERROR.NO_SELECTION and ID revision 1, with the spares of cluster 63 beside the
+# register interface and spare_revision_0
+
 # ID bit 12 from the tie high beside u_bit_0
 disconnect _57910_ A
 connect _57910_ A spare_revision_0_high
 
-# one idle cycle after each last beat, with spares of cluster 73 beside the input port
-# Flops have only QN, so in_ready_q arrives inverted on _02372_ and the spare flop gives
-# last_beat_q through an inverter. ready_now is built inverted (in_ready_q_n | last_beat_q)
-# and takes over the two logic loads of _02372_. The scan chain stays on _02372_.
-net eco_last_beat
-net eco_ready_now_n
-net eco_last_input_n
-net eco_last_beat_next
-net eco_last_beat_delay
-net eco_last_beat_d
+net eco_low_address
+net eco_error_address_n
+net eco_error_address
+net eco_write
+net eco_clear_data
+net eco_clear_n
+net eco_hold_n
+net eco_no_selection_d
+net eco_error_read
+net eco_read_data_1
 
-disconnect spare_73_inv_0 A
-connect spare_73_inv_0 A scan_chain_0_442
-connect spare_73_inv_0 Y eco_last_beat
+# hit_error = req_addr 3: bits 1:0 from the inverted address flops, bits 9:2 from _17259_
+disconnect spare_63_nor2_0 A
+disconnect spare_63_nor2_0 B
+connect spare_63_nor2_0 A net4139
+connect spare_63_nor2_0 B net4135
+connect spare_63_nor2_0 Y eco_low_address
 
-disconnect spare_73_or2_0 A
-disconnect spare_73_or2_0 B
-connect spare_73_or2_0 A _02372_
-connect spare_73_or2_0 B eco_last_beat
-connect spare_73_or2_0 Y eco_ready_now_n
+disconnect spare_63_nand2_0 A
+disconnect spare_63_nand2_0 B
+connect spare_63_nand2_0 A eco_low_address
+connect spare_63_nand2_0 B _17259_
+connect spare_63_nand2_0 Y eco_error_address_n
 
-disconnect _91691_ B
-connect _91691_ B eco_ready_now_n
-disconnect _59231_ A
-connect _59231_ A eco_ready_now_n
+# selection_clear = request & write & strobe 0 & wdata 1 & hit_error, out of reset
+# _17272_ is rst | !req_write | !request_pulse, _00095_ is !req_strb[0], _03031_ is !req_wdata[1].
+# The OAI22 with both pairs equal serves as a NOR2.
+disconnect spare_63_nor2_1 A
+disconnect spare_63_nor2_1 B
+connect spare_63_nor2_1 A _17272_
+connect spare_63_nor2_1 B _00095_
+connect spare_63_nor2_1 Y eco_write
 
-# last_beat_next = in_valid & in_last & ready_now = !(nand(in_valid, in_last) | ready_now_n)
-disconnect spare_73_nand2_0 A
-disconnect spare_73_nand2_0 B
-connect spare_73_nand2_0 A net4347
-connect spare_73_nand2_0 B net4346
-connect spare_73_nand2_0 Y eco_last_input_n
+disconnect spare_63_oai22_0 A1
+disconnect spare_63_oai22_0 A2
+disconnect spare_63_oai22_0 B1
+disconnect spare_63_oai22_0 B2
+connect spare_63_oai22_0 A1 _03031_
+connect spare_63_oai22_0 A2 eco_error_address_n
+connect spare_63_oai22_0 B1 _03031_
+connect spare_63_oai22_0 B2 eco_error_address_n
+connect spare_63_oai22_0 Y eco_clear_data
 
-disconnect spare_73_nor2_0 A
-disconnect spare_73_nor2_0 B
-connect spare_73_nor2_0 A eco_last_input_n
-connect spare_73_nor2_0 B eco_ready_now_n
-connect spare_73_nor2_0 Y eco_last_beat_next
+disconnect spare_63_nand2_1 A
+disconnect spare_63_nand2_1 B
+connect spare_63_nand2_1 A eco_write
+connect spare_63_nand2_1 B eco_clear_data
+connect spare_63_nand2_1 Y eco_clear_n
 
-# Two buffers delay the flop's input for hold at FF, since from the in_valid and in_last pins
-# the path has only the input buffer, the NAND and the NOR.
-disconnect spare_73_buf2_0 A
-connect spare_73_buf2_0 A eco_last_beat_next
-connect spare_73_buf2_0 Y eco_last_beat_delay
-disconnect spare_73_buf4_0 A
-connect spare_73_buf4_0 A eco_last_beat_delay
-connect spare_73_buf4_0 Y eco_last_beat_d
+# The flop keeps the inverse, so that its QN gives NO_SELECTION:
+# D = rst | !((in_valid & !select_valid) | (no_selection & !selection_clear)).
+# net4347 is in_valid after its input buffer, _02351_ is !select_valid.
+disconnect spare_63_aoi22_0 A1
+disconnect spare_63_aoi22_0 A2
+disconnect spare_63_aoi22_0 B1
+disconnect spare_63_aoi22_0 B2
+connect spare_63_aoi22_0 A1 net4347
+connect spare_63_aoi22_0 A2 _02351_
+connect spare_63_aoi22_0 B1 scan_chain_3_401
+connect spare_63_aoi22_0 B2 eco_clear_n
+connect spare_63_aoi22_0 Y eco_hold_n
 
-disconnect spare_73_flop_0 D
-connect spare_73_flop_0 D eco_last_beat_d
+disconnect spare_63_or2_0 A
+disconnect spare_63_or2_0 B
+connect spare_63_or2_0 A reset_net_level04532
+connect spare_63_or2_0 B eco_hold_n
+connect spare_63_or2_0 Y eco_no_selection_d
+
+# the scan chain stays on the flop's QN
+disconnect spare_63_flop_0 D
+connect spare_63_flop_0 D eco_no_selection_d
+
+# read term into rsp_rdata[1]: _43621_ is a read of a mapped core register out of reset, and
+# the AO22 with both B inputs on the old data term serves as an AO21
+disconnect spare_63_inv_0 A
+connect spare_63_inv_0 A eco_error_address_n
+connect spare_63_inv_0 Y eco_error_address
+
+disconnect spare_63_and2_0 A
+disconnect spare_63_and2_0 B
+connect spare_63_and2_0 A _43621_
+connect spare_63_and2_0 B scan_chain_3_401
+connect spare_63_and2_0 Y eco_error_read
+
+disconnect spare_63_ao22_0 A1
+disconnect spare_63_ao22_0 A2
+disconnect spare_63_ao22_0 B1
+disconnect spare_63_ao22_0 B2
+connect spare_63_ao22_0 A1 eco_error_read
+connect spare_63_ao22_0 A2 eco_error_address
+connect spare_63_ao22_0 B1 _43755_
+connect spare_63_ao22_0 B2 _43755_
+connect spare_63_ao22_0 Y eco_read_data_1
+
+disconnect rsp_rdata\[1\]$_SDFF_PN0_ D
+connect rsp_rdata\[1\]$_SDFF_PN0_ D eco_read_data_1

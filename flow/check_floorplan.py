@@ -415,7 +415,18 @@ def check_chains(block, path, config):
         judge(spread <= BALANCE, f"core chains {min(sizes)} to {max(sizes)} flops, spread {100 * spread:.1f}%")
 
 
-def check_spares(block, dbu, config, placed_table):
+def edited_spares(edits):
+    used = set()
+    if edits:
+        with open(edits) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if len(words) >= 3 and words[0] in ("connect", "disconnect") and words[1].startswith("spare_"):
+                    used.add(words[1])
+    return used
+
+
+def check_spares(block, dbu, config, placed_table, edits=None):
     mix = config["spare_mix"].split()
     mix = {mix[i]: (mix[i + 1], int(mix[i + 2])) for i in range(0, len(mix), 3)}
     planned = sum(int(count) for count in config["spare_clusters"].split()[1::2])
@@ -436,6 +447,28 @@ def check_spares(block, dbu, config, placed_table):
         if {kind: sorted(masters) for kind, masters in kinds.items()} != want:
             wrong.append(number)
     judge(clusters and not wrong, f"every cluster holds the planned mix ({len(wrong)} do not{': ' + str(wrong[:5]) if wrong else ''})")
+    # A spare that the edit list names is used and has no input left on its cluster's tie; every
+    # other spare keeps all of its logic inputs there.
+    used = edited_spares(edits)
+    missing = sorted(name for name in used if block.findInst(name) is None)
+    judge(not missing, f"{len(used)} spares used by the edit list, all present ({len(missing)} not: {', '.join(missing[:5])})")
+    tied_used, untied = [], []
+    for number, members in clusters.items():
+        for kind, inst in members:
+            if kind == "tie":
+                continue
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()
+                      and iterm.getMTerm().getName() not in ("CLK", "SE", "SI")]
+            on_tie = [iterm for iterm in inputs if iterm.getNet() and iterm.getNet().getName() == f"spare_{number}_low"]
+            if inst.getName() in used:
+                if on_tie:
+                    tied_used.append(inst.getName())
+            elif len(on_tie) != len(inputs):
+                untied.append(inst.getName())
+    unused = sum(1 for members in clusters.values() for kind, inst in members if kind != "tie") - len(used)
+    judge(not tied_used, f"every used spare off its tie ({len(tied_used)} not{': ' + ', '.join(tied_used[:5]) if tied_used else ''})")
+    judge(not untied, f"{unused} unused spares with every input on their cluster's tie ({len(untied)} not"
+          f"{': ' + ', '.join(untied[:5]) if untied else ''})")
     revision = [block.findInst(f"u_apb_regs.u_revision.u_bit_{bit}") for bit in range(4)]
     partners = [block.findInst(f"spare_revision_{bit}") for bit in range(4)]
     judge(all(revision) and all(partners), "four revision ties with their tie-high partners")
@@ -491,9 +524,10 @@ def check_slvt(block):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb CHAINS.tsv")
-    floorplan, placed, chains = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb CHAINS.tsv [EDITS]")
+    floorplan, placed, chains = sys.argv[1:4]
+    edits = sys.argv[4] if len(sys.argv) == 5 else None
     config = settings()
     check_utilization(floorplan, config)
     db, block = load(placed)
@@ -507,7 +541,7 @@ def main():
     check_pin_plan(floorplan, block, config)
     check_layers(block, config)
     check_chains(block, chains, config)
-    check_spares(block, dbu, config, chains.replace("scan_chains.tsv", "spares.tsv"))
+    check_spares(block, dbu, config, chains.replace("scan_chains.tsv", "spares.tsv"), edits)
     check_slvt(block)
     print(f"{len(passes)} passed, {len(failures)} failed")
     sys.exit(1 if failures else 0)

@@ -5,20 +5,52 @@ read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# centre of the named ports' pins
+# centre of the named objects
+# A name is a port, a pin written INST/PIN, or a net, whose pins and ports all count.
+proc object_points {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [list [bterm_center $bterm]]
+  }
+  set slash [string last / $name]
+  if {$slash > 0} {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL" && [$inst findITerm [string range $name [expr {$slash + 1}] end]] ne "NULL"} {
+      return [list [placed_center $inst]]
+    }
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "nearest_spares: $name is no port, pin or net" }
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [placed_center [$iterm getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [bterm_center $bterm]
+  }
+  return $points
+}
+
+proc bterm_center {bterm} {
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
 set sum_x 0.0
 set sum_y 0.0
-set ports $::env(SPARE_PORTS)
-foreach name $ports {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { error "nearest_spares: no port $name" }
-  set box [$bterm getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+set count 0
+set names $::env(SPARE_FROM)
+foreach name $names {
+  foreach point [object_points $block $name] {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+    incr count
+  }
 }
-set origin_x [expr {$sum_x / [llength $ports]}]
-set origin_y [expr {$sum_y / [llength $ports]}]
-puts [format "nearest_spares: ports %s at %.2f %.2f um" $ports $origin_x $origin_y]
+set origin_x [expr {$sum_x / $count}]
+set origin_y [expr {$sum_y / $count}]
+puts [format "nearest_spares: %s at %.2f %.2f um" $names $origin_x $origin_y]
 
 # clusters by Manhattan distance of their centre, from the positions in the database
 set clusters [dict create]
