@@ -185,58 +185,80 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	@grep -E 'ERROR|All LEF cells|orphan' $(LOGS)/gds.log || true
 
 # hand-off views for the top level, one session per SDC mode and per Liberty corner
-HANDOFF = $(BUILD)/handoff
+# HANDOFF_BUILD is the routed build whose views are written: release 1.2's by default, or
+# revision 1's, which `make handoff` writes as well. Both are checked against release 1.2's
+# floorplan, whose outline and pins a metal revision keeps.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF = $(HANDOFF_BUILD)/handoff
+HANDOFF_HASHES = $(HANDOFF_BUILD)/hashes
 HANDOFF_LIBS = $(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
   $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF_LIBS)
-.PRECIOUS: $(HASHES)/handoff_sdc_% $(HASHES)/handoff_lib_%
+HANDOFF_CHECK = env BUILD=$(HANDOFF_BUILD) FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb
+.PRECIOUS: $(HANDOFF_HASHES)/handoff_sdc_% $(HANDOFF_HASHES)/handoff_lib_%
+.PHONY: handoff-views handoff-views-check-fails
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
+$(HANDOFF_VIEWS) handoff-views handoff-views-check-fails: LOGS = $(HANDOFF_BUILD)/logs
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HASHES)/handoff: $(BUILD)/6_final.odb FORCE
+$(HANDOFF_HASHES)/handoff: $(HANDOFF_BUILD)/6_final.odb FORCE
 	$(call content,$< flow/handoff_views.tcl $(COMMON),$(TOP))
 
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef &: $(HASHES)/handoff
-	$(call run,handoff_views,$(OPENROAD) flow/handoff_views.tcl)
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef &: $(HANDOFF_HASHES)/handoff
+	$(call run,handoff_views,env BUILD=$(HANDOFF_BUILD) $(OPENROAD) flow/handoff_views.tcl)
 
 # The SPEF carries the time at which it was written, so the later sessions hash the views'
 # inputs in its place.
-$(HASHES)/handoff_sdc_%: $(HANDOFF)/$(TOP).spef FORCE
-	$(call content,$(HASHES)/handoff flow/handoff_sdc.tcl $(COMMON) constraints/$*.sdc,$*)
+$(HANDOFF_HASHES)/handoff_sdc_%: $(HANDOFF)/$(TOP).spef FORCE
+	$(call content,$(HANDOFF_HASHES)/handoff flow/handoff_sdc.tcl $(COMMON) constraints/$*.sdc,$*)
 
-$(HANDOFF)/%.sdc: $(HASHES)/handoff_sdc_%
-	$(call run,handoff_$*,env HANDOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl)
+$(HANDOFF)/%.sdc: $(HANDOFF_HASHES)/handoff_sdc_%
+	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl)
 
-$(HASHES)/handoff_lib_%: $(HANDOFF)/$(TOP).spef FORCE
-	$(call content,$(HASHES)/handoff flow/handoff.tcl $(COMMON) constraints/func.sdc,$*)
+$(HANDOFF_HASHES)/handoff_lib_%: $(HANDOFF)/$(TOP).spef FORCE
+	$(call content,$(HANDOFF_HASHES)/handoff flow/handoff.tcl $(COMMON) constraints/func.sdc,$*)
 
-$(HANDOFF)/$(TOP)_%.lib: $(HASHES)/handoff_lib_%
-	$(call run,handoff_$*,env HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl)
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_HASHES)/handoff_lib_%
+	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl)
 
-handoff: $(HANDOFF_VIEWS)
-	$(call run,handoff_check,env HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl)
+handoff-views: $(HANDOFF_VIEWS)
+	$(call run,handoff_check,$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl)
 	@grep '^handoff:' $(LOGS)/handoff_check.log
 
-# the check must reject a copy of the views whose LEF has lost the pin out_ready and moved in_data[0]
-handoff-check-fails: handoff
-	@rm -rf $(BUILD)/handoff-fails && mkdir -p $(BUILD)/handoff-fails $(BUILD)/reports
-	@for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(BUILD)/handoff-fails/; done
-	@rm $(BUILD)/handoff-fails/$(TOP).lef
+# the check must reject a copy of the views whose LEF has lost the pin out_ready, moved in_data[0]
+# and lost one row of height
+handoff-views-check-fails: handoff-views
+	@rm -rf $(HANDOFF_BUILD)/handoff-fails && mkdir -p $(HANDOFF_BUILD)/handoff-fails $(HANDOFF_BUILD)/reports
+	@for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(HANDOFF_BUILD)/handoff-fails/; done
+	@rm $(HANDOFF_BUILD)/handoff-fails/$(TOP).lef
 	sed -e '/^  PIN out_ready$$/,/^  END out_ready$$/d' \
 	  -e '/^  PIN in_data\[0\]$$/,/^  END in_data\[0\]$$/s/RECT  0 /RECT  0.5 /' \
-	  $(HANDOFF)/$(TOP).lef > $(BUILD)/handoff-fails/$(TOP).lef
-	@if env HANDOFF_DIR=$(BUILD)/handoff-fails $(OPENROAD) flow/handoff_check.tcl \
-	    > $(BUILD)/reports/handoff_check_fails.log 2>&1; then \
+	  -e 's/^  SIZE \([0-9.]*\) BY .* ;$$/  SIZE \1 BY 141.12 ;/' \
+	  $(HANDOFF)/$(TOP).lef > $(HANDOFF_BUILD)/handoff-fails/$(TOP).lef
+	@if $(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BUILD)/handoff-fails $(OPENROAD) flow/handoff_check.tcl \
+	    > $(HANDOFF_BUILD)/reports/handoff_check_fails.log 2>&1; then \
 	  echo "handoff-check-fails: the check passed a LEF without out_ready"; exit 1; \
 	fi
-	@grep -q '^FAIL $(TOP).lef .*missing {out_ready}' $(BUILD)/reports/handoff_check_fails.log || \
-	  { tail -n 20 $(BUILD)/reports/handoff_check_fails.log; exit 1; }
-	@grep -q '^FAIL $(TOP).lef pins off the pin plan: {in_data\[0\]}' $(BUILD)/reports/handoff_check_fails.log || \
-	  { tail -n 20 $(BUILD)/reports/handoff_check_fails.log; exit 1; }
-	@grep '^FAIL' $(BUILD)/reports/handoff_check_fails.log
-	@echo "handoff-check-fails: the LEF without out_ready and with in_data[0] moved was rejected"
+	@grep -q '^FAIL $(TOP).lef .*missing {out_ready}' $(HANDOFF_BUILD)/reports/handoff_check_fails.log || \
+	  { tail -n 20 $(HANDOFF_BUILD)/reports/handoff_check_fails.log; exit 1; }
+	@grep -q '^FAIL $(TOP).lef pins off the pin plan: {in_data\[0\]}' $(HANDOFF_BUILD)/reports/handoff_check_fails.log || \
+	  { tail -n 20 $(HANDOFF_BUILD)/reports/handoff_check_fails.log; exit 1; }
+	@grep -q '^FAIL $(TOP).lef outline' $(HANDOFF_BUILD)/reports/handoff_check_fails.log || \
+	  { tail -n 20 $(HANDOFF_BUILD)/reports/handoff_check_fails.log; exit 1; }
+	@grep '^FAIL' $(HANDOFF_BUILD)/reports/handoff_check_fails.log
+	@echo "handoff-check-fails: the LEF without out_ready, with in_data[0] moved and one row lower was rejected"
+
+# both revisions, each in its own folder
+handoff:
+	$(MAKE) handoff-views
+	$(MAKE) handoff-views HANDOFF_BUILD=$(ECO_BUILD)
+
+handoff-check-fails:
+	$(MAKE) handoff-views-check-fails
+	$(MAKE) handoff-views-check-fails HANDOFF_BUILD=$(ECO_BUILD)
 
 # layout picture of the routed block, cells coloured by unit
 PICTURE ?= $(BUILD)/6_final.png
@@ -325,17 +347,23 @@ scan-check: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb -j $(THREADS)
 
+# Release 1.2's RTL and bench are frozen, so coverage and mutants run on revision 1's, which change.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function
+
+function-rev1: $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function_rev1
 
 # CI: the function checks of the sign-off command beside the flow through placement
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) model-test unit-test fourstate
-	$(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1 & function_job=$$!; \
+	{ $(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1; status=$$?; \
+	  $(MAKE) function-rev1 > $(SIGNOFF_OUT)/function_rev1.log 2>&1 && exit $$status; } & function_job=$$!; \
 	$(MAKE) place check check-fails early stall-check stall-check-fails scan-check THREADS=8 || flow_failed=1; \
 	wait $$function_job || function_failed=1; \
 	tail -n 12 $(SIGNOFF_OUT)/function.log; \
+	tail -n 16 $(SIGNOFF_OUT)/function_rev1.log; \
 	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
 	echo "ci: passed"
 
@@ -379,7 +407,7 @@ ECO ?= build/eco
 ECO_BUILD = $(ECO)/sru
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_SIGNOFF_CONFIG = eco/sru_rev1.toml
-.PHONY: metal-eco metal-eco-estimate metal-eco-refuses metal-eco-start-fails metal-eco-frozen-fails eco-synth \
+.PHONY: function-rev1 metal-eco metal-eco-estimate metal-eco-refuses metal-eco-start-fails metal-eco-frozen-fails eco-synth \
   signoff-sru signoff-rev1 own-checks-rev1
 
 # The edit list names cells and nets that the flow generated, so the start must be release 1.2's

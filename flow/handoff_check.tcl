@@ -62,9 +62,23 @@ if {[file exists $handoff/$top.lef]} {
 
 # abstract pins at the positions of the pin plan, which the floorplan fixed
 set plan [odb::dbDatabase_create]
-odb::read_db $plan $build/2_floorplan.odb
+set plan_file [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$build/2_floorplan.odb"}]
+odb::read_db $plan $plan_file
 set plan_block [[$plan getChip] getBlock]
 set plan_dbu [$plan_block getDefUnits]
+
+# abstract outline, the die of the floorplan
+if {[file exists $handoff/$top.lef]} {
+  set die [$plan_block getDieArea]
+  set want [list [expr {[$die dx] / double($plan_dbu)}] [expr {[$die dy] / double($plan_dbu)}]]
+  if {![regexp -line {^  SIZE ([0-9.]+) BY ([0-9.]+) ;} [read_view $top.lef] -> width height]
+      || abs($width - [lindex $want 0]) > 0.0005 || abs($height - [lindex $want 1]) > 0.0005} {
+    puts "FAIL $top.lef outline [expr {[info exists width] ? "$width x $height" : "not found"}], floorplan die [join $want { x }]"
+    set failed 1
+  } else {
+    puts "handoff: $top.lef outline $width x $height um, the die of [file tail $plan_file]"
+  }
+}
 if {[file exists $handoff/$top.lef]} {
   # first layer and rectangle of each pin, read line by line
   set pin_shapes [dict create]

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # gate-level scan shift of the sru netlist; usage: run.sh [odb]
-# SCAN_CHAINS names another chain table than build/sru/scan_chains.tsv
+# SCAN_CHAINS names another chain table than build/sru/scan_chains.tsv, SCAN_WORK another work folder
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/scan
+build=${SCAN_WORK:-build/scan}
 mkdir -p "$build"
 chains=${SCAN_CHAINS:-build/sru/scan_chains.tsv}
 broken_chain=3
