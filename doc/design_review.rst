@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, with only the requirements and the plan as input. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. Rows S1 to S5 came from a second reading of the plan. The specification that resolved them changes the architecture (the centered count and its correction product), so it was reviewed again in the same way, which gave rows T1 to T9. The reset rule of release 1.1, which removes the reset from datapath registers, was reviewed in the same way against the specification and the RTL, which gave rows U1 and U2; no case was found in which an unreset register reaches a port, a valid bit, a clock-gate enable, an SRAM control or an error flag. The plan of release 1.2 (a fixed floorplan, spare cells, a metal-programmable revision field and a rehearsed metal-only ECO) was read against the flow and the sign-off command's documentation, for faults that would stop a stage or fail a check, which gave rows E1 to E5. Rows whose cover is a bench run name the run as it stands in design.json.
+The plan was reviewed against the requirements before design work, with only the requirements and the plan as input. Each row gives the case that failed, its severity, the change to the plan and the test or run that covers it. Rows S1 to S5 came from a second reading of the plan. The specification that resolved them changes the architecture (the centered count and its correction product), so it was reviewed again in the same way, which gave rows T1 to T9. The reset rule of release 1.1, which removes the reset from datapath registers, was reviewed in the same way against the specification and the RTL, which gave rows U1 and U2; no case was found in which an unreset register reaches a port, a valid bit, a clock-gate enable, an SRAM control or an error flag. The plan of release 1.2 (a fixed floorplan, spare cells, a metal-programmable revision field and a rehearsed metal-only ECO) was read against the flow and the sign-off command's documentation, for faults that would stop a stage or fail a check, which gave rows E1 to E5. The plan of release 1.3 (revision 1, a functional metal-only change on release 1.2's base layers, signed off in full with its own configuration) was read once in the same way against the flow, the project's scripts and the sign-off command's documentation, for faults that would fail a check or sign off the wrong layout, which gave rows F1 to F5. Rows whose cover is a bench run name the run as it stands in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,28 @@ The plan was reviewed against the requirements before design work, with only the
      - serious
      - The RTL change is a patch applied to a copy, and the rehearsal has its own sign-off configuration (design file and files.synth on the copy, its own [frozen]) that names its checks with --only and leaves out the four that run the bench. The rehearsal showed that power and ir run the bench's workload too, and goals reads the bench's figures, so they are left out as well, with record, which holds the release's figures.
      - rehearsal-1 (power, ir, goals and record failed there, as the row now says) and its rerun rehearsal-2; their record
+   * - F1
+     - The four-state run, the stall script and the unit benches read design.json and rtl/ by path, so they pass on release 1.2's RTL and never see revision 1. Pointed at the patched copy, the four-state and APB benches fail the ID read (they expect the package's ID_VALUE with revision 0) and the stall script files the new register under a unit name that it does not allow.
+     - serious
+     - The scripts take the design file (release 1.2's by default) and run on the patched copy too. The RTL patch also sets ID_VALUE's revision bits to 1, which the register logic does not read, and the stall script maps the new register to its RTL name.
+     - project scripts on revision 1 in make signoff of run signoff-9
+   * - F2
+     - Editing flow/final.tcl (to share its view writing) or building at the Makefile's default of eight threads rebuilds a start database that is not release 1.2's. A check of only the cells that the edit list names passes, and [frozen] then compares revision 1 with that rebuild, so metal would be signed off on base layers that differ from the released ones.
+     - serious
+     - Release 1.2's scripts stay as they are, its stages run at six threads whatever THREADS says, and eco/start.sha256 holds the release database's SHA-256, on which make stops before the ECO stage, shown once on a copy with one cell moved.
+     - start database check of run signoff-9 and make metal-eco-start-fails (runs/rev1.rst)
+   * - F3
+     - A bound on nets_rerouted equal to the edit list's nets fails goals, since the detailed router also moves neighbours (rehearsal-1 touched 13 nets and counted 15), and the count moves with the ECO stage's thread count.
+     - serious
+     - The bound is the list's 25 nets plus 10 for neighbours, and the ECO stage runs at four threads whatever THREADS says.
+     - goals of sru_rev1 in run signoff-9
+   * - F4
+     - Every run of the patched bench reads ID first, so on release 1.2's RTL it fails at the ID read before any ERROR check, which proves nothing about NO_SELECTION, and the mutant draw seldom falls on a few new lines.
+     - minor
+     - A [[fault]] in eco/sru_rev1.toml removes the set of NO_SELECTION from the patched RTL and must fail bench at every sign-off.
+     - faults of sru_rev1 in run signoff-9
+   * - F5
+     - Moving the mutants and coverage of revision 1 out of CI leaves the newest bench without them on every landing.
+     - minor
+     - CI runs lock, design and bench on release 1.2's configuration and lock, design, bench, coverage and mutants on revision 1's.
+     - CI

@@ -360,6 +360,17 @@ Revision field
 
 Bits 15:12 of ID are the metal revision. The RTL builds them from four tie-low cells behind the wrapper sru_revision (u_apb_regs.u_revision.u_bit_0 to u_bit_3), so that synthesis keeps one net for each bit into the read logic instead of folding a constant. The global placement stage marks the four ties dont_touch before its tie repair, which would otherwise replace them, and the spare stage places a tie-high (spare_revision_0 to spare_revision_3, net spare_revision_<n>_high) beside each. A metal-only change then moves a bit's load from one net to the other.
 
+Revision 1
+~~~~~~~~~~
+
+Revision 1 is a metal-only change of release 1.2 that adds ERROR.NO_SELECTION and reads 1 in ID.REVISION (interface manual, section Registers). The flag is a core_clk register of the bank loader beside the framing flag, with in_valid brought to the loader from the input port. Its next value, with rst the synchronized core reset and the request terms those of the crossing's core side, is::
+
+  set   = in_valid & !select_valid
+  clear = req_valid & req_write & (req_addr == 3) & req_strb[0] & req_wdata[1]
+  next  = !rst & (set | (no_selection & !clear))
+
+and a read of ERROR returns {30'b0, no_selection, frame_flag}. Nothing else changes: no port, port timing, other register, frame schedule or result. The flag is not held by the stall, as an APB register. Integration notes, section Metal-only changes, give the gates and spares that build it on release 1.2's base layers.
+
 Pins
 ~~~~
 
