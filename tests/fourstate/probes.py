@@ -47,9 +47,12 @@ def read_registers(list_path):
 
 
 def main():
-    vvp_path, list_path = sys.argv[1:3]
+    vvp_path, *list_paths = sys.argv[1:]
+    if not list_paths:
+        sys.exit("usage: probes.py VVP REGISTER_LIST ...")
     instances = read_hierarchy(vvp_path)
-    entries = read_registers(list_path)
+    entries = [entry for list_path in list_paths for entry in read_registers(list_path)]
+    list_path = " and ".join(list_paths)
 
     gates = instances.get("sru_clock_gate", [])
     srams = instances.get("sru_sram", [])

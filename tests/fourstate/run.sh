@@ -5,9 +5,6 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/checks/fourstate
-rm -rf "$build"
-mkdir -p "$build/rtl" "$build/unreset"
 
 # a step that every run needs fails all four
 give_up() {
@@ -16,29 +13,37 @@ give_up() {
   exit 1
 }
 
+# sources from the design file, DESIGN_JSON or design.json
+build=$(python3 tests/design.py work checks fourstate) || give_up "no work folder"
+files=$(python3 tests/design.py files) || give_up "no file list"
+broadcast=$(python3 tests/design.py file sru_broadcast) || give_up "no sru_broadcast in the file list"
+adder=$(python3 tests/design.py file sru_adder) || give_up "no sru_adder in the file list"
+in_port=$(python3 tests/design.py file sru_in_port) || give_up "no sru_in_port in the file list"
+rm -rf "$build"
+mkdir -p "$build/rtl" "$build/unreset"
+
 # the kit's models of the tie cells in the revision field
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || give_up "no file list"
-
 # simulation copies: the broadcast, whose clock-gate ports icarus would evaluate to x, and the
 # procedural adder, without which a traffic cycle takes about 20 ms
-python3 tests/fourstate/rtl_copy.py broadcast rtl/sru_broadcast.sv "$build/rtl/sru_broadcast.sv" \
+python3 tests/fourstate/rtl_copy.py broadcast "$broadcast" "$build/rtl/sru_broadcast.sv" \
   || give_up "simulation copy of sru_broadcast.sv not made"
-files=$(echo " $files " | sed "s| rtl/sru_broadcast.sv | $build/rtl/sru_broadcast.sv |; s| rtl/sru_adder.sv | tests/fourstate/sru_adder_model.sv |")
+files=$(echo " $files " | sed "s| $broadcast | $build/rtl/sru_broadcast.sv |; s| $adder | tests/fourstate/sru_adder_model.sv |")
 
 # probes for every clock gate, SRAM and listed register of the elaborated design
 if ! iverilog -g2012 -o "$build/design.vvp" -s sru $files tb/models/*.sv -l "$cells" > "$build/design_compile.log" 2>&1; then
   cat "$build/design_compile.log"
   give_up "design compile failed"
 fi
-python3 tests/fourstate/probes.py "$build/design.vvp" tests/fourstate/registers.list > "$build/probes.svh" \
+python3 tests/fourstate/probes.py "$build/design.vvp" ${FOURSTATE_REGISTERS:-tests/fourstate/registers.list} \
+  > "$build/probes.svh" \
   || give_up "probe list failed"
 
 # copy of the input port whose tile_full flags keep no reset
 unreset_files=""
-if python3 tests/fourstate/rtl_copy.py unreset rtl/sru_in_port.sv "$build/unreset/sru_in_port.sv"; then
-  unreset_files=$(echo "$files" | sed "s| rtl/sru_in_port.sv | $build/unreset/sru_in_port.sv |")
+if python3 tests/fourstate/rtl_copy.py unreset "$in_port" "$build/unreset/sru_in_port.sv"; then
+  unreset_files=$(echo "$files" | sed "s| $in_port | $build/unreset/sru_in_port.sv |")
 else
   echo "fourstate: unreset copy of sru_in_port.sv not made"
 fi
@@ -95,7 +100,7 @@ judge() {
 # build
 compile sim $files
 compile unreset $unreset_files
-iverilog -g2012 -o "$build/adder_rtl.vvp" -s sru_adder_check rtl/sru_adder.sv tests/fourstate/sru_adder_check.sv \
+iverilog -g2012 -o "$build/adder_rtl.vvp" -s sru_adder_check "$adder" tests/fourstate/sru_adder_check.sv \
   > "$build/adder_rtl_compile.log" 2>&1
 iverilog -g2012 -o "$build/adder_model.vvp" -s sru_adder_check tests/fourstate/sru_adder_model.sv \
   tests/fourstate/sru_adder_check.sv > "$build/adder_model_compile.log" 2>&1
@@ -119,10 +124,10 @@ vectors=$(grep -cE '^[01xz ]+$' "$build/adder_model.log" 2>/dev/null)
 if [ -f "$build/adder_rtl.status" ] && [ -f "$build/adder_model.status" ] \
     && [ "$(cut -d' ' -f1 "$build/adder_rtl.status") $(cut -d' ' -f1 "$build/adder_model.status")" = "0 0" ] \
     && [ "${vectors:-0}" -gt 0 ] && cmp -s "$build/adder_rtl.log" "$build/adder_model.log"; then
-  echo "adder model: $vectors vectors agree with rtl/sru_adder.sv ($(cut -d' ' -f2 "$build/adder_rtl.status") s)"
+  echo "adder model: $vectors vectors agree with $adder ($(cut -d' ' -f2 "$build/adder_rtl.status") s)"
   passed=$((passed + 1))
 else
-  echo "adder model: FAIL, sums differ from rtl/sru_adder.sv or a run failed, logs in $build/adder_*.log"
+  echo "adder model: FAIL, sums differ from $adder or a run failed, logs in $build/adder_*.log"
   failed=$((failed + 1))
 fi
 
