@@ -3,6 +3,7 @@
 # sru_reducer_lanes3 runs the reducer bench against a three-lane copy of the package
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
 seed_arg=""
 benches=""
 for arg in "$@"; do
@@ -13,23 +14,36 @@ for arg in "$@"; do
 done
 [ -n "$benches" ] || benches="sru_lane sru_reducer sru_reducer_lanes3 sru_sk_correct"
 
+# sources from the design file, DESIGN_JSON or design.json
+design() {
+  python3 "$root/tests/design.py" "$@"
+}
+units=$(design work unit .)
+mkdir -p "$units"
+units=$(cd "$units" && pwd)
+sources=$(design file sru_pkg sru_clock_gate sru_csa sru_csa_tree sru_adder)
+set -- $sources
+package_source=$1
+shift
+datapath="$*"
+
 status=0
 for bench in $benches; do
-  build=$root/build/unit/$bench
+  build=$units/$bench
   mkdir -p "$build"
-  package=$root/rtl/sru_pkg.sv
   module=$bench
+  [ "$bench" = sru_reducer_lanes3 ] && module=sru_reducer
+  source=$(design file $module) || { echo "$bench: no $module in the design file"; status=1; continue; }
+  package=$package_source
   if [ "$bench" = sru_reducer_lanes3 ]; then
-    module=sru_reducer
     package=$build/sru_pkg.sv
-    sed 's/localparam int LANES = [0-9]*;/localparam int LANES = 3;/' "$root/rtl/sru_pkg.sv" > "$package"
+    sed 's/localparam int LANES = [0-9]*;/localparam int LANES = 3;/' "$package_source" > "$package"
     grep -q 'LANES = 3;' "$package" || { echo "$bench: cannot set LANES"; status=1; continue; }
   fi
   verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM -j 2 \
     --Mdir "$build" -o "${module}_tb" --top-module "${module}_tb" \
-    "$package" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/rtl/sru_clock_gate.sv" \
-    "$root/rtl/sru_csa.sv" "$root/rtl/sru_csa_tree.sv" "$root/rtl/sru_adder.sv" \
-    "$root/rtl/$module.sv" "$root/tests/unit/${module}_tb.sv" > "$build/build.log" 2>&1 || {
+    "$package" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" $datapath \
+    "$source" "$root/tests/unit/${module}_tb.sv" > "$build/build.log" 2>&1 || {
     echo "$bench: build failed, see $build/build.log"
     status=1
     continue

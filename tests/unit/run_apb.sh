@@ -2,16 +2,20 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit/apb"
+cd "$root"
+
+# sources from the design file, DESIGN_JSON or design.json
+build=$(python3 tests/design.py work unit apb)
+sources=$(python3 tests/design.py file sru_pkg sru_sync sru_sram sru_revision sru_apb_regs sru_cdc_handshake \
+  sru_const_loader)
+
 # the kit's models of the tie cells in the revision field
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 mkdir -p "$build"
-cd "$root"
 
 verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN -CFLAGS -O1 \
   --top-module sru_apb_tb --Mdir "$build/obj" -o sru_apb_tb \
-  rtl/sru_pkg.sv rtl/sru_sync.sv rtl/sru_sram.sv tb/models/fakeram_256x128.sv \
-  rtl/sru_revision.sv rtl/sru_apb_regs.sv rtl/sru_cdc_handshake.sv -v "$cells" rtl/sru_const_loader.sv \
+  $sources tb/models/fakeram_256x128.sv -v "$cells" \
   tests/unit/sru_apb_tb.sv > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
 
 status=0

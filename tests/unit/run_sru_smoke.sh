@@ -3,22 +3,25 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit/smoke
-mkdir -p "$build"
 cd "$root"
 
-# modules are found by file name in rtl/
+# sources from the design file, DESIGN_JSON or design.json
+build=$(python3 tests/design.py work unit smoke)
+file_list=$(python3 tests/design.py files)
+read -ra files <<< "$file_list"
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+
 sources=(
-  rtl/sru_pkg.sv
+  "${files[@]}"
   tb/models/ICGx1_ASAP7_75t_L.sv
   tb/models/fakeram_256x128.sv
   -v "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-  rtl/sru.sv
   tests/unit/sru_smoke_tb.sv
 )
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  -Itests/cases -y rtl --top-module sru_smoke_tb \
+  -Itests/cases --top-module sru_smoke_tb \
   --Mdir "$build/obj" -o sru_smoke_tb "${sources[@]}" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; exit 1; }
 
