@@ -11,6 +11,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+RELEASE_DESIGN = "design.json"
 ALLOWED_INSTANCES = ["u_in_port", "u_out_port", "u_apb_regs", "u_cdc", "u_const_loader"]
 SYNC_MODULE = "sru_sync"
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
@@ -203,11 +204,28 @@ class Aig:
                 handle.write(encoded(2 * index[var] - a) + encoded(a - b))
 
 
+def is_release(design_name):
+    return (ROOT / design_name).resolve() == (ROOT / RELEASE_DESIGN).resolve()
+
+
+# A design file other than the release's takes its netlist from the synth folder beside it, where
+# the rehearsal builds it, and has its work folder beside it too, so that the release's stay apart.
+def design_defaults(design_name):
+    if is_release(design_name):
+        return "build/sru/1_synth.v", "build/checks/stall"
+    folder = Path(os.path.abspath(ROOT / design_name)).parent
+    if folder.is_relative_to(ROOT):
+        folder = folder.relative_to(ROOT)
+    return str(folder / "synth/1_synth.v"), str(folder / "checks/stall")
+
+
 def main():
+    design_name = os.environ.get("DESIGN_JSON") or RELEASE_DESIGN
+    default_netlist, default_work = design_defaults(design_name)
     parser = argparse.ArgumentParser(description="Lists the flops that stall_q does not hold.")
-    parser.add_argument("--netlist", default="build/sru/1_synth.v")
-    parser.add_argument("--report", default="build/sru/stall_report.txt")
-    parser.add_argument("--work", default="build/checks/stall")
+    parser.add_argument("--netlist", default=default_netlist)
+    parser.add_argument("--report", help="default stall_report.txt beside the netlist")
+    parser.add_argument("--work", default=default_work)
     parser.add_argument("--allow", nargs="*", default=ALLOWED_INSTANCES,
                         help="instances whose registers may run during a stall")
     parser.add_argument("--cut-gate", metavar="INSTANCE",
@@ -215,10 +233,17 @@ def main():
     args = parser.parse_args()
 
     start = time.time()
-    design = json.loads((ROOT / "design.json").read_text())
+    if args.report is None:
+        args.report = str(Path(args.netlist).parent / "stall_report.txt")
+    design_file = ROOT / design_name
+    if not design_file.exists():
+        raise CheckError(f"design file {design_name} not found")
+    design = json.loads(design_file.read_text())
     netlist = ROOT / args.netlist
     work = ROOT / args.work
     report = ROOT / args.report
+    if not is_release(design_name) and report.resolve() == (ROOT / "build/sru/stall_report.txt").resolve():
+        raise CheckError(f"the report of {design_name} would replace the release's {args.report}")
     work.mkdir(parents=True, exist_ok=True)
     report.parent.mkdir(parents=True, exist_ok=True)
     for tool in ("yosys", "yosys-abc"):
@@ -227,10 +252,13 @@ def main():
 
     if not netlist.exists() and args.netlist == parser.get_default("netlist"):
         print(f"stall: {args.netlist} missing, running make synth")
-        run(["make", "synth"], work / "synth.out", 1800)
+        run(["make", "synth", f"DESIGN_JSON={design_name}", f"BUILD={Path(args.netlist).parent}"],
+            work / "synth.out", 1800)
     if not netlist.exists():
         raise CheckError(f"{args.netlist} not found")
     notes = []
+    if not is_release(design_name):
+        notes.append(f"design file {design_name}")
     newer = [name for name in design["files"] if (ROOT / name).stat().st_mtime > netlist.stat().st_mtime]
     if newer:
         notes.append(f"netlist is older than {', '.join(newer)}")
