@@ -25,11 +25,12 @@ COMMON = flow/config.tcl flow/common.tcl
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
 
-export BUILD TOP SDC CLOCK_PS THREADS
+export BUILD TOP SDC CLOCK_PS THREADS DESIGN_JSON
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl spares stitch place cts grt route eco vt final gds clock-check \
-  clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
+  clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks \
+  smoke-test
 .DELETE_ON_ERROR:
 
 all: place check
@@ -292,6 +293,24 @@ check-fails: $(BUILD)/3_place.odb
 SIGNOFF_CONFIG = signoff/sru.toml
 SIGNOFF_OUT = build/signoff
 
+# The scripts below read their sources from DESIGN_JSON. A design file other than the release's
+# is checked against the netlist in the synth folder beside it, unless BUILD is given on the
+# command line, and its work folders go beside it too, so that its runs never rebuild or clear
+# the release's.
+CHECK_BUILD = $(BUILD)
+CHECKS = build/checks
+STALL_NETLIST =
+ifneq ($(abspath $(DESIGN_JSON)),$(abspath design.json))
+CHECKS = $(dir $(DESIGN_JSON))checks
+STALL_NETLIST = --netlist $(CHECK_BUILD)/1_synth.v
+ifneq ($(origin BUILD),command line)
+CHECK_BUILD = $(dir $(DESIGN_JSON))synth
+
+$(CHECK_BUILD)/1_synth.v: FORCE
+	$(MAKE) synth BUILD=$(CHECK_BUILD)
+endif
+endif
+
 model-test:
 	$(PYTHON) model/test_sru_model.py
 
@@ -299,18 +318,28 @@ unit-test:
 	bash tests/unit/run.sh
 	bash tests/unit/run_apb.sh
 
-fourstate:
-	bash tests/fourstate/run.sh
+smoke-test:
+	bash tests/unit/run_sru_smoke.sh
 
-stall-check: $(BUILD)/1_synth.v
-	$(PYTHON) flow/stall_check.py
+# the four-state run of the rehearsal's copy also probes the registers that revision 1 adds
+FOURSTATE_REHEARSAL = $(filter $(abspath $(ECO)/design.json),$(abspath $(DESIGN_JSON)))
+FOURSTATE_ENV = $(if $(FOURSTATE_REHEARSAL),FOURSTATE_REGISTERS="tests/fourstate/registers.list tests/fourstate/registers_rev1.list")
+
+fourstate:
+	$(FOURSTATE_ENV) bash tests/fourstate/run.sh
+
+stall-check: $(CHECK_BUILD)/1_synth.v
+	$(strip $(PYTHON) flow/stall_check.py $(STALL_NETLIST))
 
 # the stall check must reject a netlist in which one reducer clock gate no longer sees stall_q
-stall-check-fails: $(BUILD)/1_synth.v
-	@if $(PYTHON) flow/stall_check.py --report build/checks/stall/cut_report.txt --work build/checks/stall/cut \
-	    --cut-gate 'u_reducer.g_stage_gate[3]' > build/checks/stall-cut.log 2>&1; then \
+stall-check-fails: $(CHECK_BUILD)/1_synth.v
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) flow/stall_check.py $(STALL_NETLIST) --report $(CHECKS)/stall/cut_report.txt \
+	    --work $(CHECKS)/stall/cut --cut-gate 'u_reducer.g_stage_gate[3]' > $(CHECKS)/stall-cut.log 2>&1; then \
 	  echo "stall-check-fails: the check passed a cut enable"; exit 1; \
 	fi
+	@grep -q '^stall: FAIL, flops outside the allowed set run during a stall: .*u_reducer' $(CHECKS)/stall-cut.log || \
+	  { tail -n 20 $(CHECKS)/stall-cut.log; exit 1; }
 	@echo "stall-check-fails: the cut enable was rejected"
 
 scan-check: $(BUILD)/3_place.odb
@@ -361,7 +390,7 @@ ECO_EDITS ?= eco/rev1.edits
 ECO ?= build/eco
 ECO_BUILD = $(ECO)/sru
 ECO_LOGS = $(ECO_BUILD)/logs
-.PHONY: metal-eco metal-eco-refuses rehearsal-synth rehearsal rehearsal-frozen-fails
+.PHONY: metal-eco metal-eco-refuses rehearsal-synth rehearsal rehearsal-frozen-fails rehearsal-checks
 
 # copied only when the release's database differs, and never built from here
 $(ECO)/start/6_final.odb: FORCE
@@ -427,6 +456,10 @@ $(ECO)/design.json: eco/rev1.patch eco/tb.patch design.json $(wildcard rtl/*.sv)
 
 rehearsal-synth: $(ECO)/design.json
 	$(MAKE) synth DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
+
+# the project's own scripts on the patched copy, with work folders and reports in the ECO's folder
+rehearsal-checks: rehearsal-synth
+	$(MAKE) fourstate unit-test smoke-test stall-check stall-check-fails DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
 
 # The locked bench expects revision 0, so the four checks that run it are left out, and so are
 # power and ir, which take their activity from its workload run, goals, whose figures come from
