@@ -31,11 +31,12 @@ COMMON = flow/config.tcl flow/common.tcl
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
 
-export BUILD TOP SDC CLOCK_PS THREADS
+export BUILD TOP SDC CLOCK_PS THREADS DESIGN_JSON
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl spares stitch place cts grt route eco vt final gds clock-check \
-  clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks
+  clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks \
+  smoke-test
 .DELETE_ON_ERROR:
 
 all: place check
@@ -320,6 +321,24 @@ check-fails: $(BUILD)/3_place.odb
 SIGNOFF_CONFIG = signoff/sru.toml
 SIGNOFF_OUT = build/signoff
 
+# The scripts below read their sources from DESIGN_JSON. A design file other than the release's
+# is checked against the netlist in the synth folder beside it, unless BUILD is given on the
+# command line, and its work folders go beside it too, so that its runs never rebuild or clear
+# the release's.
+CHECK_BUILD = $(BUILD)
+CHECKS = build/checks
+STALL_NETLIST =
+ifneq ($(abspath $(DESIGN_JSON)),$(abspath design.json))
+CHECKS = $(dir $(DESIGN_JSON))checks
+STALL_NETLIST = --netlist $(CHECK_BUILD)/1_synth.v
+ifneq ($(origin BUILD),command line)
+CHECK_BUILD = $(dir $(DESIGN_JSON))synth
+
+$(CHECK_BUILD)/1_synth.v: FORCE
+	$(MAKE) synth BUILD=$(CHECK_BUILD)
+endif
+endif
+
 model-test:
 	$(PYTHON) model/test_sru_model.py
 
@@ -327,18 +346,28 @@ unit-test:
 	bash tests/unit/run.sh
 	bash tests/unit/run_apb.sh
 
-fourstate:
-	bash tests/fourstate/run.sh
+smoke-test:
+	bash tests/unit/run_sru_smoke.sh
 
-stall-check: $(BUILD)/1_synth.v
-	$(PYTHON) flow/stall_check.py
+# the four-state run of revision 1's copy also probes the register that it adds
+FOURSTATE_REV1 = $(filter $(abspath $(ECO)/design.json),$(abspath $(DESIGN_JSON)))
+FOURSTATE_ENV = $(if $(FOURSTATE_REV1),FOURSTATE_REGISTERS="tests/fourstate/registers.list tests/fourstate/registers_rev1.list")
+
+fourstate:
+	$(FOURSTATE_ENV) bash tests/fourstate/run.sh
+
+stall-check: $(CHECK_BUILD)/1_synth.v
+	$(strip $(PYTHON) flow/stall_check.py $(STALL_NETLIST))
 
 # the stall check must reject a netlist in which one reducer clock gate no longer sees stall_q
-stall-check-fails: $(BUILD)/1_synth.v
-	@if $(PYTHON) flow/stall_check.py --report build/checks/stall/cut_report.txt --work build/checks/stall/cut \
-	    --cut-gate 'u_reducer.g_stage_gate[3]' > build/checks/stall-cut.log 2>&1; then \
+stall-check-fails: $(CHECK_BUILD)/1_synth.v
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) flow/stall_check.py $(STALL_NETLIST) --report $(CHECKS)/stall/cut_report.txt \
+	    --work $(CHECKS)/stall/cut --cut-gate 'u_reducer.g_stage_gate[3]' > $(CHECKS)/stall-cut.log 2>&1; then \
 	  echo "stall-check-fails: the check passed a cut enable"; exit 1; \
 	fi
+	@grep -q '^stall: FAIL, flops outside the allowed set run during a stall: .*u_reducer' $(CHECKS)/stall-cut.log || \
+	  { tail -n 20 $(CHECKS)/stall-cut.log; exit 1; }
 	@echo "stall-check-fails: the cut enable was rejected"
 
 scan-check: $(BUILD)/3_place.odb
@@ -408,7 +437,7 @@ ECO_BUILD = $(ECO)/sru
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_SIGNOFF_CONFIG = eco/sru_rev1.toml
 .PHONY: function-rev1 metal-eco metal-eco-estimate metal-eco-refuses metal-eco-start-fails metal-eco-frozen-fails eco-synth \
-  signoff-sru signoff-rev1 own-checks-rev1
+  eco-checks signoff-sru signoff-rev1 own-checks-rev1
 
 # The edit list names cells and nets that the flow generated, so the start must be release 1.2's
 # database bit for bit. It is copied only after that check.
@@ -518,6 +547,10 @@ $(ECO)/design.json: eco/rev1.patch eco/tb.patch design.json $(wildcard rtl/*.sv)
 eco-synth: $(ECO)/design.json
 	$(MAKE) synth DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
 
+# the project's own scripts on the patched copy, with work folders and reports in the ECO's folder
+eco-checks: eco-synth
+	$(MAKE) fourstate unit-test smoke-test stall-check stall-check-fails DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
+
 # sign-off of both revisions
 signoff-sru: $(BUILD)/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
@@ -532,6 +565,21 @@ signoff-rev1: eco-synth metal-eco
 	tail -n 60 $(SIGNOFF_OUT)/sru_rev1.log; \
 	$(MAKE) own-checks-rev1 || status=1; \
 	exit $$status
+
+# revision 1's own checks: scan shift of its netlist, four-state run and stall script on its RTL,
+# clock script on its extraction, floorplan, spare and SLVT check of its database against
+# release 1.2's floorplan, with the edit list's spares counted as used
+own-checks-rev1: eco-synth metal-eco
+	@failed=""; \
+	SCAN_WORK=$(ECO)/scan bash tests/scan/run.sh $(ECO_BUILD)/6_final.odb || failed="$$failed scan-check"; \
+	$(MAKE) fourstate DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth || failed="$$failed fourstate"; \
+	$(MAKE) stall-check DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth || failed="$$failed stall-check"; \
+	$(CLOCK_CHECK) CLOCK_ODB=$(ECO_BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/clock_check.tcl \
+	  || failed="$$failed clock-check"; \
+	openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(ECO_BUILD)/6_final.odb $(BUILD)/scan_chains.tsv \
+	  $(ECO_EDITS) || failed="$$failed floorplan-check"; \
+	if [ -n "$$failed" ]; then echo "own checks of revision 1 failed:$$failed"; exit 1; fi; \
+	echo "own checks of revision 1 passed"
 
 clean:
 	rm -rf $(BUILD)
