@@ -451,7 +451,8 @@ def check_spares(block, dbu, config, placed_table, edits=None):
     # other spare keeps all of its logic inputs there.
     used = edited_spares(edits)
     missing = sorted(name for name in used if block.findInst(name) is None)
-    judge(not missing, f"{len(used)} spares used by the edit list, all present ({len(missing)} not: {', '.join(missing[:5])})")
+    judge(not missing, f"{len(used)} spares used by the edit list, all present ({len(missing)} not"
+          f"{': ' + ', '.join(missing[:5]) if missing else ''})")
     tied_used, untied = [], []
     for number, members in clusters.items():
         for kind, inst in members:
