@@ -3,6 +3,8 @@ Rehearsal of a metal-only change on release 1.2
 
 Run rehearsal-1 (commit 898f532) made revision 1 of release 1.2 in the metal and via masks alone, on a copy of the final database of release 1.2's release run (signoff-7, commit c260a50). The copy has the SHA-256 of that database (98e876a6...), and the final database of the release run signoff-8, rebuilt from a clean checkout of commit 0ba2f28, has the same SHA-256, so the rehearsal started from release 1.2's database itself. The rehearsal is not a release, and the release's RTL, scripts, bench and build were left as they are.
 
+The rehearsal's files are those of commit 159dbe6, the last before revision 1: eco/rev1.patch, eco/rev1.edits and eco/sru_rev1.toml there, and the Makefile targets rehearsal-synth, rehearsal and rehearsal-frozen-fails. Revision 1 of release 1.3 (runs/rev1.rst) replaced the change in those files and renamed the targets (eco-synth, signoff-rev1, metal-eco-frozen-fails), so the commands below run as written only in that commit.
+
 The change
 ----------
 
