@@ -387,10 +387,11 @@ function-rev1: $(ECO)/design.json
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) model-test unit-test fourstate
-	{ $(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1; status=$$?; \
-	  $(MAKE) function-rev1 > $(SIGNOFF_OUT)/function_rev1.log 2>&1 && exit $$status; } & function_job=$$!; \
+	$(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) function-rev1 > $(SIGNOFF_OUT)/function_rev1.log 2>&1 & function_rev1_job=$$!; \
 	$(MAKE) place check check-fails early stall-check stall-check-fails scan-check THREADS=8 || flow_failed=1; \
 	wait $$function_job || function_failed=1; \
+	wait $$function_rev1_job || function_failed=1; \
 	tail -n 12 $(SIGNOFF_OUT)/function.log; \
 	tail -n 16 $(SIGNOFF_OUT)/function_rev1.log; \
 	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
