@@ -437,7 +437,7 @@ ECO ?= build/eco
 ECO_BUILD = $(ECO)/sru
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_SIGNOFF_CONFIG = eco/sru_rev1.toml
-.PHONY: function-rev1 metal-eco metal-eco-estimate metal-eco-refuses metal-eco-start-fails metal-eco-frozen-fails eco-synth \
+.PHONY: function-rev1 metal-eco metal-eco-estimate metal-eco-paths metal-eco-refuses metal-eco-start-fails metal-eco-frozen-fails eco-synth \
   eco-checks signoff-sru signoff-rev1 own-checks-rev1
 
 # The edit list names cells and nets that the flow generated, so the start must be release 1.2's
@@ -483,6 +483,13 @@ metal-eco-estimate: $(ECO)/start/6_final.odb
 	env ECO_START=$< ECO_EDITS=$(ECO_EDITS) $(OPENROAD) flow/metal_eco_estimate.tcl > $(ECO)/reports/estimate.log 2>&1 \
 	  || { tail -n 20 $(ECO)/reports/estimate.log; exit 1; }
 	@grep '^metal_eco_estimate:' $(ECO)/reports/estimate.log
+
+# the same register inputs on the routed ECO database with its extracted parasitics
+metal-eco-paths: $(ECO_BUILD)/6_final.spef
+	@mkdir -p $(ECO)/reports
+	env ECO_FINAL=$(ECO_BUILD)/6_final ECO_EDITS=$(ECO_EDITS) $(OPENROAD) flow/metal_eco_estimate.tcl \
+	  > $(ECO)/reports/paths.log 2>&1 || { tail -n 20 $(ECO)/reports/paths.log; exit 1; }
+	@grep '^metal_eco_estimate:' $(ECO)/reports/paths.log
 
 # The stage must refuse each list in eco/refused and write no database. The first line of a list
 # gives the message that the refusal must print.

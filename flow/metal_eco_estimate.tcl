@@ -1,29 +1,43 @@
 source flow/config.tcl
 source flow/common.tcl
 
-# Slack of the paths that an edit list makes, from the placement before any routing, so that hold
-# buffers can be planned into the list. Nothing is written.
-read_db $::env(ECO_START)
-source flow/metal_eco_edits.tcl
-set edits [read_edits $::env(ECO_EDITS)]
-apply_edits $edits
-
+# Slack at the register inputs that an edit list connects. With ECO_START the list is applied in
+# memory to the start database, on wires estimated from the placement, so that hold buffers can
+# be planned into the list; with ECO_FINAL the routed ECO database is read with its extracted
+# parasitics. Nothing is written.
 read_kit_liberty {slow fast}
+if {[info exists ::env(ECO_FINAL)]} {
+  read_db $::env(ECO_FINAL).odb
+} else {
+  read_db $::env(ECO_START)
+  source flow/metal_eco_edits.tcl
+  apply_edits [read_edits $::env(ECO_EDITS)]
+}
 set_kit_rc
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+if {[info exists ::env(ECO_FINAL)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_FINAL).spef
+  }
+  set source "extracted"
+} else {
+  estimate_parasitics -placement
+  set source "placement estimate"
+}
 
-# endpoints: every register input that the list connects
+# endpoints: every register D pin that the list connects
 set endpoints {}
-foreach words $edits {
-  lassign $words verb inst_name pin_name
-  if {$verb ne "connect"} continue
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {[[$inst getMaster] isSequential] && $pin_name eq "D"} {
-    lappend endpoints [get_pins -of_objects [get_cells $inst_name] -filter "name == $pin_name"]
+set input [open $::env(ECO_EDITS)]
+while {[gets $input line] >= 0} {
+  set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+  if {[llength $words] != 4 || [lindex $words 0] ne "connect" || [lindex $words 2] ne "D"} continue
+  set inst [[ord::get_db_block] findInst [lindex $words 1]]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+    lappend endpoints [get_pins -of_objects [get_cells [lindex $words 1]] -filter "name == D"]
   }
 }
+close $input
 if {$endpoints eq ""} { error "metal_eco_estimate: the list connects no register input" }
 
 # a path group for each launching clock, so the worst is taken over the groups
@@ -41,7 +55,7 @@ foreach pin $endpoints {
   set name [get_full_name $pin]
   set setup [worst_slack_to $pin max slow]
   set hold [worst_slack_to $pin min fast]
-  puts [format "metal_eco_estimate: %s setup SS %.1f ps, hold FF %.1f ps" $name $setup $hold]
+  puts [format "metal_eco_estimate: %s setup SS %.1f ps, hold FF %.1f ps (%s)" $name $setup $hold $source]
   report_checks -to $pin -path_delay max -scenes slow -format full_clock_expanded -digits 1
   report_checks -to $pin -path_delay min -scenes fast -format full_clock_expanded -digits 1
 }
