@@ -222,3 +222,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 56,488 cells at sign-off with 1,640 spares, 8,513.9 um² of cells
+   * - rev1-dev
+     - 5320b18's edit list and RTL patch, on a copy of signoff-8's final database, ECO stage at four threads, not a release
+     - revision 1 in metal, whole sign-off run of eco/sru_rev1.toml: 30 passed, record failed for want of a row (runs/rev1.rst)
+     - +20.2 (SS, extracted)
+     - 0
+     - +5.6 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router markers
+     - no cell added, removed, resized or moved, 27 nets rerouted, 11 spares and one revision tie used
