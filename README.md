@@ -1,10 +1,41 @@
 # Lautaret-SRU
 
-Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 times in the cluster. Each tensor-product coefficient arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, four residues per 128-bit beat, and leaves in Q scaled by t/Q, computed with the fast base conversion of BEHZ and a centered Shenoy-Kumaresan correction. Four multiply-accumulate lanes and a pipelined Montgomery reducer complete one coefficient every 48 cycles. The block is one flat ASAP7 macro at 1.0 GHz with about 54,850 placed cells and 1,640 spare cells, and six fakeram_256x128 SRAMs (input buffers, constant banks and output buffers), configured over APB.
+Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 times in the cluster. Each tensor-product coefficient arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, four residues per 128-bit beat, and leaves in Q scaled by t/Q, computed with the fast base conversion of BEHZ and a centered Shenoy-Kumaresan correction. Four multiply-accumulate lanes and a pipelined Montgomery reducer complete one coefficient every 48 cycles. The block is one flat ASAP7 macro at 1.0 GHz with about 54,850 placed cells and 1,640 spare cells, and six fakeram_256x128 SRAMs (input buffers, constant banks and output buffers), configured over APB. The block to hand off is revision 1 of release 1.3, a metal-only change of release 1.2 that adds the register bit ERROR.NO_SELECTION.
 
 ![routed layout of release 1.2, cells coloured by the unit that they serve, spare cells in black, SRAMs named, pins marked on the die edge](runs/signoff_7_final.png)
 
 The picture shows the routed block of run signoff-7, whose final database is that of the release run signoff-8 of release 1.2. Every cell is coloured by the unit that it serves, found from its hierarchy or from the registers that its logic feeds (runs/picture_units.rst), and 0.2% of the cells belong to no unit. The spare clusters are the short black rows spread over the core. The six SRAMs stand against the north edge with their pin edges marked dark. The lanes fill the south, the reducer the south-east and the SK correction lies between them. The input stream pins are high on the west edge, the output stream pins in the middle of the east edge, and the APB, reset and scan pins and core_clk along the south edge.
+
+## Release 1.3
+
+Release 1.3 is revision 1 of the block, and revision 1 is the block to hand off. It adds ERROR bit 1, NO_SELECTION, which is set while a tensor unit offers beats before firmware has written a valid selection, and reads 1 in ID.REVISION (doc/interface.rst). It is made in the metal and via masks alone on release 1.2's base layers: release 1.2's RTL, scripts, bench and build stay as they are, and make rebuilds release 1.2's database at six threads, checks it against the SHA-256 in eco/start.sha256 and applies the edit list eco/rev1.edits to it (flow/metal_eco.tcl), which uses eleven spares of cluster 63 and the revision tie spare_revision_0. The RTL and bench changes are patches (eco/rev1.patch, eco/tb.patch) that make applies to copies, and eco/sru_rev1.toml signs revision 1 off with the same locked limits, a [frozen] table against release 1.2's database and goals of its own. doc/integration.rst, section Metal-only changes, gives the gates and nets, and runs/rev1.rst the run record.
+
+Run rev1-dev built revision 1 on a copy of release 1.2's final database from run signoff-8 and gave SIGNOFF FAIL with 30 checks passed and only record failed, for want of a row for sru_rev1 in runs/signoff.csv, which a release run writes with --record. The project's scripts passed on revision 1. The release run of release 1.3 is signoff-9.
+
+| figure | release 1.2 (signoff-8) | revision 1 (rev1-dev) |
+| --- | --- | --- |
+| setup WNS func, SS, TT, FF | +20.2, +173.1, +241.6 ps | +20.2, +171.4, +241.2 ps |
+| setup WNS shift, SS, TT, FF | +643.8, +733.3, +781.0 ps | +643.7, +735.0, +781.4 ps |
+| hold WNS func and shift, SS, TT, FF | +20.3, +11.9, +5.6 ps | +20.3, +11.9, +5.6 ps |
+| new paths, setup SS and hold FF (extracted) | none | spare flop D +358.8 and +14.7 ps, rsp_rdata[1] D +240.0 and +73.7 ps |
+| power, TT, workload (estimate) | 68.065 mW | 68.065 mW |
+| leakage, TT | 0.820 mW | 0.820 mW |
+| static IR drop, VDD and VSS | 2.50%, 1.55% | 2.50%, 1.55% |
+| cells after synthesis (sign-off count), at sign-off | 51,720, 56,488 | 51,908, 56,488 |
+| spares used, left | 0, 1,536 and 4 revision tie-highs | 11 and spare_revision_0, 1,525 and 3 tie-highs |
+| [frozen] base layers, pins, outline | | 0, 0 and 0 changes |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| nets rerouted | | 27, of which 25 touched by the edit list (at most 35) |
+| ECO stage, four threads | | 1,701 s, and 1,610 s for the same database again |
+
+The new flop's hold path from in_valid keeps 14.7 ps at FF, 19.1 ps less than the placement estimate of the edit list gave, and needed no spare buffer. Setup at TT fell 1.7 ps on the output budget of out_last, whose data path is unchanged, because the constraints now take a register 1.6 ps earlier as the reference of the core_clk port budgets (runs/rev1.rst). Power and IR drop are unchanged, because the workload always writes a selection before it offers a beat, so the new flag does not toggle there. The synthesized cell count rose by 188 because synthesis maps the patched RTL anew; the layout's cells are release 1.2's.
+
+Open or unchecked in revision 1, besides the items that release 1.2 lists below:
+
+- Only the top-level bench checks NO_SELECTION. The APB unit bench leaves the loader's new in_valid input open and the smoke bench reads only ERROR bit 0.
+- The interface manual does not say whether in_valid in the cycles between core_rst_n falling and the internal reset can set the flag, which the reset clears either way.
+- The workload gives the flag no activity, so its power is that of a static register.
+- Three revision tie-highs and 1,525 spares are left for later revisions, and the edit list's names hold only for release 1.2's database, which make checks by its SHA-256 before the ECO stage.
 
 ## Release 1.2
 
