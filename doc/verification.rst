@@ -31,6 +31,18 @@ The self-checking top-level bench (tb/sru_tb.sv) was written from this specifica
    * - bfv
      - signed coefficients with counts of 16 and more of both signs, and edge values
 
+Revision 1's bench is the locked bench with eco/tb.patch applied to a copy (build/eco/tb), written from the interface manual's text on ERROR.NO_SELECTION and ID.REVISION by someone other than the RTL patch's author. Every run expects ID 0x5352_1430. reset_core expects ERROR to read 2 after its core reset, because it holds in_valid across the reset while SELECT is cleared. The run that it adds is the twelfth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+   * - no_selection
+     - in_valid before any selection, with ERROR reading 2; clears of bit 1 alone, of bit 0 alone and of both, a clear while the set condition holds, a clear of bit 1 with apb_pstrb[0] low, a core reset with an ERROR read in the first APB cycle after core_rst_n rises, and then NO_SELECTION staying clear with a valid selection while a framing error sets FRAME
+
+The [[fault]] of eco/sru_rev1.toml removes the set of NO_SELECTION from the patched RTL and must fail bench at every sign-off of revision 1. It fails no_selection and reset_core (runs/rev1.rst). The four-state run, the stall script and the unit benches take the design file (DESIGN_JSON, release 1.2's design.json by default) and run on revision 1's copy too. The four-state run then also probes the new flag, and the stall script finds it among the register interface's flops, which the stall does not hold.
+
 Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
 
 Four-state run
