@@ -28,6 +28,14 @@ RELEASE_THREADS = 6
 ECO_THREADS = 4
 STAGE = openroad -exit -no_init -threads $(RELEASE_THREADS)
 COMMON = flow/config.tcl flow/common.tcl
+
+# revision 1, the metal-only ECO on release 1.2's database
+ECO_START ?= build/sru
+ECO_EDITS ?= eco/rev1.edits
+ECO ?= build/eco
+ECO_BUILD = $(ECO)/sru
+ECO_LOGS = $(ECO_BUILD)/logs
+ECO_SIGNOFF_CONFIG = eco/sru_rev1.toml
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
 
@@ -430,13 +438,8 @@ own-checks: $(BUILD)/6_final.gds
 
 # metal-only ECO
 # Revision 1 is an edit list applied to release 1.2's final database, rebuilt by the stages above,
-# and its result gets its own folder with the same views as a release.
-ECO_START ?= build/sru
-ECO_EDITS ?= eco/rev1.edits
-ECO ?= build/eco
-ECO_BUILD = $(ECO)/sru
-ECO_LOGS = $(ECO_BUILD)/logs
-ECO_SIGNOFF_CONFIG = eco/sru_rev1.toml
+# and its result gets its own folder with the same views as a release. Its folders are set at the
+# top, since rules above name them among their prerequisites.
 .PHONY: function-rev1 metal-eco metal-eco-estimate metal-eco-paths metal-eco-refuses metal-eco-start-fails metal-eco-frozen-fails eco-synth \
   eco-checks signoff-sru signoff-rev1 own-checks-rev1
 
