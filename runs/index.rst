@@ -231,3 +231,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - no cell added, removed, resized or moved, 27 nets rerouted, 11 spares and one revision tie used
+   * - signoff-9
+     - 9a942a3 (clean checkout, make signoff RECORD=--record, six threads, release 1.3)
+     - release 1.2 rebuilt to the same database, revision 1 by the ECO stage, both signed off (SIGNOFF PASS, 28 and 30 passed), own scripts on both, --release on both, hand-off views of both (runs/signoff_9.rst)
+     - +20.2 (SS, extracted), both revisions
+     - 0
+     - +5.6 ps func and shift FF, both revisions
+     - 0
+     - 0 DRC, 0 router markers
+     - 56,488 cells at sign-off in both; revision 1: no cell added, removed, resized or moved, 27 nets rerouted

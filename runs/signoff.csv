@@ -16,3 +16,20 @@ sru,setup_slack_ns,0.0202
 sru,synth_cells,51720
 sru,timed_endpoints,33260
 sru,wire_length_um,329107
+sru_rev1,bench_cycles,34190
+sru_rev1,bench_cycles_per_coefficient,48
+sru_rev1,bench_lanes,4
+sru_rev1,cell_area_um2,8513.93
+sru_rev1,core_area_um2,28964
+sru_rev1,die_area_um2,30485
+sru_rev1,excepted_endpoints,507
+sru_rev1,exceptions,11
+sru_rev1,hold_slack_ns,0.005604
+sru_rev1,lane_cycles_per_coefficient,192
+sru_rev1,max_delays_ns,4.5
+sru_rev1,period_ns,1
+sru_rev1,power_mw,68.065
+sru_rev1,setup_slack_ns,0.0202
+sru_rev1,synth_cells,51908
+sru_rev1,timed_endpoints,33262
+sru_rev1,wire_length_um,329186

@@ -10,14 +10,14 @@ The picture shows the routed block of run signoff-7, whose final database is tha
 
 Release 1.3 is revision 1 of the block, and revision 1 is the block to hand off. It adds ERROR bit 1, NO_SELECTION, which is set while a tensor unit offers beats before firmware has written a valid selection, and reads 1 in ID.REVISION (doc/interface.rst). It is made in the metal and via masks alone on release 1.2's base layers: release 1.2's RTL, scripts, bench and build stay as they are, and make rebuilds release 1.2's database at six threads, checks it against the SHA-256 in eco/start.sha256 and applies the edit list eco/rev1.edits to it (flow/metal_eco.tcl), which uses eleven spares of cluster 63 and the revision tie spare_revision_0. The RTL and bench changes are patches (eco/rev1.patch, eco/tb.patch) that make applies to copies, and eco/sru_rev1.toml signs revision 1 off with the same locked limits, a [frozen] table against release 1.2's database and goals of its own. doc/integration.rst, section Metal-only changes, gives the gates and nets, and runs/rev1.rst the run record.
 
-Run rev1-dev built revision 1 on a copy of release 1.2's final database from run signoff-8 and gave SIGNOFF FAIL with 30 checks passed and only record failed, for want of a row for sru_rev1 in runs/signoff.csv, which a release run writes with --record. The project's scripts passed on revision 1. The release run of release 1.3 is signoff-9.
+Release 1.3 is the commit that adds the record of its release run and holds the records of both revisions. Its release run, signoff-9 (runs/signoff_9.rst), was made from a clean checkout of commit 9a942a3 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt release 1.2's database from synthesis to GDS with the SHA-256 of release 1.2's, gave SIGNOFF PASS for sru (28 passed) and, after the ECO stage, for sru_rev1 (30 passed), with every project script passing on both, in 143 minutes. `signoff run --release` passed on both configurations on the same build, and `make handoff handoff-check-fails` wrote and checked the views of both revisions. The sru_rev1 rows of runs/signoff.csv were recorded in that run, and the commits after 9a942a3 change only records, documents, the slack report of an edit list (make metal-eco-paths) and the place of the Makefile's ECO variables, which CI needed and no stage of make signoff reads.
 
-| figure | release 1.2 (signoff-8) | revision 1 (rev1-dev) |
+| figure | release 1.2 (signoff-8) | revision 1 (signoff-9) |
 | --- | --- | --- |
 | setup WNS func, SS, TT, FF | +20.2, +173.1, +241.6 ps | +20.2, +171.4, +241.2 ps |
 | setup WNS shift, SS, TT, FF | +643.8, +733.3, +781.0 ps | +643.7, +735.0, +781.4 ps |
 | hold WNS func and shift, SS, TT, FF | +20.3, +11.9, +5.6 ps | +20.3, +11.9, +5.6 ps |
-| new paths, setup SS and hold FF (extracted) | none | spare flop D +358.8 and +14.7 ps, rsp_rdata[1] D +240.0 and +73.7 ps |
+| new paths, setup SS and hold FF (extracted) | none | spare flop D +358.8 and +14.7 ps, rsp_rdata[1] D +240.0 and +73.7 ps (make metal-eco-paths on rev1-dev's database, identical to signoff-9's) |
 | power, TT, workload (estimate) | 68.065 mW | 68.065 mW |
 | leakage, TT | 0.820 mW | 0.820 mW |
 | static IR drop, VDD and VSS | 2.50%, 1.55% | 2.50%, 1.55% |
@@ -26,7 +26,7 @@ Run rev1-dev built revision 1 on a copy of release 1.2's final database from run
 | [frozen] base layers, pins, outline | | 0, 0 and 0 changes |
 | cells added, removed, resized, moved | | 0, 0, 0, 0 |
 | nets rerouted | | 27, of which 25 touched by the edit list (at most 35) |
-| ECO stage, four threads | | 1,701 s, and 1,610 s for the same database again |
+| ECO stage, four threads | | 1,699 s (1,701 and 1,610 s in rev1-dev for the same database) |
 
 The new flop's hold path from in_valid keeps 14.7 ps at FF, 19.1 ps less than the placement estimate of the edit list gave, and needed no spare buffer. Setup at TT fell 1.7 ps on the output budget of out_last, whose data path is unchanged, because the constraints now take a register 1.6 ps earlier as the reference of the core_clk port budgets (runs/rev1.rst). Power and IR drop are unchanged, because the workload always writes a selection before it offers a beat, so the new flag does not toggle there. The synthesized cell count rose by 188 because synthesis maps the patched RTL anew; the layout's cells are release 1.2's.
 
@@ -114,33 +114,33 @@ Release 1.0 is commit 250ebc6, built and signed off in run signoff-4 (runs/signo
 
 ## Targets
 
-Figures come from run signoff-8, the release run of release 1.2, which repeated run signoff-7 figure for figure, unless stated. The port paths were read on signoff-7's final database, which is identical to signoff-8's. Each names its run in runs/.
+Figures are those of revision 1, the block to hand off, from run signoff-9, the release run of release 1.3, unless stated. Release 1.2's figures in the same run are equal except where the release 1.3 table above shows otherwise. The port paths were read on release 1.2's final database of signoff-7, which is identical to signoff-9's start, and revision 1 changed no port path but for one added load on in_valid's buffered net. Each figure names its run in runs/.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +20.2 ps (extracted) | signoff-8 |
-| hold at FF, 8 ps uncertainty | slack >= 0 in both modes | +5.6 ps at FF (func and shift), +20.3 ps at SS | signoff-8 |
-| apb_clk, asynchronous to core_clk | 200 MHz | met, crossings check passed, worst APB input path +1,626.7 ps | signoff-8 |
-| scan shift mode | 100 MHz on both clocks | setup +643.8 ps at SS, hold +5.6 ps at FF | signoff-8 |
-| full scan | 16 chains | 15 x 514-515 flops on core_clk, 91 on apb_clk, spare flops included, every chain shifts on the routed netlist | signoff-8 (scan shift simulation) |
-| clock gating, synchronous resets | | 103 clock gates and 140 copies, no flop with an asynchronous reset | signoff-8 |
-| core_clk insertion delay | 350 ps at most | 309.5 ps (clock script, SS, extracted) | signoff-8 |
-| core_clk skew | 80 ps at most | 35.3 ps over every core_clk sink (clock script) | signoff-8 |
-| input stream, west edge | 400 ps input and output delay | in_* to registers +208.4 ps, in_ready +152.2 ps (SS) | signoff-7 (port paths script) |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +20.2 ps (extracted) | signoff-9 |
+| hold at FF, 8 ps uncertainty | slack >= 0 in both modes | +5.6 ps at FF (func and shift), +20.3 ps at SS | signoff-9 |
+| apb_clk, asynchronous to core_clk | 200 MHz | met, crossings check passed, worst APB input path +1,626.7 ps | signoff-9 |
+| scan shift mode | 100 MHz on both clocks | setup +643.8 ps at SS, hold +5.6 ps at FF | signoff-9 |
+| full scan | 16 chains | 15 x 514-515 flops on core_clk, 91 on apb_clk, spare flops included, every chain shifts on revision 1's routed netlist | signoff-9 (scan shift simulation) |
+| clock gating, synchronous resets | | 103 clock gates and 140 copies, no flop with an asynchronous reset | signoff-9 |
+| core_clk insertion delay | 350 ps at most | 309.5 ps (clock script, SS, extracted) | signoff-9 |
+| core_clk skew | 80 ps at most | 35.3 ps over every core_clk sink (clock script) | signoff-9 |
+| input stream, west edge | 400 ps input and output delay | in_* to registers +208.4 ps, in_ready +152.2 ps (SS) | signoff-7 (port paths script, release 1.2); revision 1's new in_valid path +358.8 ps (rev1-dev) |
 | output stream, east edge | 500 ps input and output delay | out_ready +210.1 ps, out_* +53.6 ps (SS) | signoff-7 (port paths script) |
 | APB and scan, south edge | 2.5 ns input and output delay on apb_clk | APB inputs +1,626.7 ps, outputs +2,070.8 ps (SS) | signoff-7 (port paths script) |
-| clock pin | southwest corner | core_clk on M5 at x = 5.148 um of the south edge | signoff-8 (floorplan check) |
-| outline | 1.5:1, long side west to east, 54% at first floorplan, fixed at RTL freeze | 213.84 x 142.56 um, 30,485 um², core 209.52 x 138.24 um from committed numbers, 53.5% at the floorplan, locked goal met | signoff-8 (floorplan check) |
-| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, clock on M4 to M7, grid to M9 | signoff-8 |
-| static IR drop | 3% per rail, 5 mW per SRAM | 2.50% VDD, 1.55% VSS (estimate: SRAM power from the limits) | signoff-8 |
-| SLVT share | 32% of cells at most | 1.5% of 56,488 cells | signoff-8 |
-| cells | about 51,000 | 51,720 after synthesis at LANES 4, 56,488 at sign-off with 1,640 spares and revision ties | signoff-8 |
-| results bit-exact to the model | every beat | 11 of 11 bench runs pass on RTL and both netlists | signoff-8 (bench, gatesim) |
-| throughput | one coefficient per 48 cycles with 4 lanes | 48 cycles x 4 lanes = 192 lane-cycles | signoff-8 (workload run) |
-| stop after out_ready falls | three beats at most | at most three, checked after every fall | signoff-8 (backpressure and workload runs) |
-| stall | only APB, synchronizer, port and skid registers run | 636 flops not held, all of those kinds | signoff-8 (stall script) |
-| DRC, LVS | no class of marker beyond a stock block's | 0 markers outside the stock classes, LVS clean | signoff-8 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked from the release build | signoff-8 (make handoff) |
+| clock pin | southwest corner | core_clk on M5 at x = 5.148 um of the south edge | signoff-9 (floorplan check) |
+| outline | 1.5:1, long side west to east, 54% at first floorplan, fixed at RTL freeze | 213.84 x 142.56 um, 30,485 um², core 209.52 x 138.24 um from committed numbers, 53.5% at the floorplan, locked goal met | signoff-9 (floorplan check) |
+| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, clock on M4 to M7, grid to M9 | signoff-9 |
+| static IR drop | 3% per rail, 5 mW per SRAM | 2.50% VDD, 1.55% VSS (estimate: SRAM power from the limits) | signoff-9 |
+| SLVT share | 32% of cells at most | 1.5% of 56,488 cells | signoff-9 |
+| cells | about 51,000 | 51,908 after synthesis of revision 1's RTL at LANES 4 (51,720 for release 1.2), 56,488 at sign-off with 1,640 spares and revision ties, 11 spares and one tie used by revision 1 | signoff-9 |
+| results bit-exact to the model | every beat | 12 of 12 bench runs of revision 1's bench pass on its RTL and both netlists (11 of 11 of the locked bench on release 1.2) | signoff-9 (bench, gatesim) |
+| throughput | one coefficient per 48 cycles with 4 lanes | 48 cycles x 4 lanes = 192 lane-cycles | signoff-9 (workload run) |
+| stop after out_ready falls | three beats at most | at most three, checked after every fall | signoff-9 (backpressure and workload runs) |
+| stall | only APB, synchronizer, port and skid registers run | 637 flops not held (636 in release 1.2), the new flag among the register interface's, all of those kinds | signoff-9 (stall script) |
+| DRC, LVS | no class of marker beyond a stock block's | 0 markers outside the stock classes, LVS clean | signoff-9 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both revisions, revision 1's LEF with release 1.2's outline and pins | signoff-9 (make handoff) |
 
 ## Layout of the repository
 
