@@ -2,15 +2,15 @@
 
 Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator, placed 32 times in the cluster. Each tensor-product coefficient arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, four residues per 128-bit beat, and leaves in Q scaled by t/Q, computed with the fast base conversion of BEHZ and a centered Shenoy-Kumaresan correction. Four multiply-accumulate lanes and a pipelined Montgomery reducer complete one coefficient every 48 cycles. The block is one flat ASAP7 macro at 1.0 GHz with about 54,850 placed cells and 1,640 spare cells, and six fakeram_256x128 SRAMs (input buffers, constant banks and output buffers), configured over APB. The block to hand off is revision 1 of release 1.3, a metal-only change of release 1.2 that adds the register bit ERROR.NO_SELECTION.
 
-![routed layout of release 1.2, cells coloured by the unit that they serve, spare cells in black, SRAMs named, pins marked on the die edge](runs/signoff_7_final.png)
+![routed layout of revision 1, cells coloured by the unit that they serve, spare cells in black, SRAMs named, pins marked on the die edge](runs/rev1_final.png)
 
-The picture shows the routed block of run signoff-7, whose final database is that of the release run signoff-8 of release 1.2. Every cell is coloured by the unit that it serves, found from its hierarchy or from the registers that its logic feeds (runs/picture_units.rst), and 0.2% of the cells belong to no unit. The spare clusters are the short black rows spread over the core. The six SRAMs stand against the north edge with their pin edges marked dark. The lanes fill the south, the reducer the south-east and the SK correction lies between them. The input stream pins are high on the west edge, the output stream pins in the middle of the east edge, and the APB, reset and scan pins and core_clk along the south edge.
+The picture shows the routed block of revision 1 from run rev1-dev, whose final database is that of the release run signoff-9 of release 1.3 (SHA-256 799d5be4...). It differs from release 1.2's picture (runs/signoff_7_final.png) only in the wires of 27 nets, since a metal-only change moves no cell. Every cell is coloured by the unit that it serves, found from its hierarchy or from the registers that its logic feeds (runs/picture_units.rst), and 0.2% of the cells belong to no unit. The spare clusters are the short black rows spread over the core. The six SRAMs stand against the north edge with their pin edges marked dark. The lanes fill the south, the reducer the south-east and the SK correction lies between them. The input stream pins are high on the west edge, the output stream pins in the middle of the east edge, and the APB, reset and scan pins and core_clk along the south edge.
 
 ## Release 1.3
 
 Release 1.3 is revision 1 of the block, and revision 1 is the block to hand off. It adds ERROR bit 1, NO_SELECTION, which is set while a tensor unit offers beats before firmware has written a valid selection, and reads 1 in ID.REVISION (doc/interface.rst). It is made in the metal and via masks alone on release 1.2's base layers: release 1.2's RTL, scripts, bench and build stay as they are, and make rebuilds release 1.2's database at six threads, checks it against the SHA-256 in eco/start.sha256 and applies the edit list eco/rev1.edits to it (flow/metal_eco.tcl), which uses eleven spares of cluster 63 and the revision tie spare_revision_0. The RTL and bench changes are patches (eco/rev1.patch, eco/tb.patch) that make applies to copies, and eco/sru_rev1.toml signs revision 1 off with the same locked limits, a [frozen] table against release 1.2's database and goals of its own. doc/integration.rst, section Metal-only changes, gives the gates and nets, and runs/rev1.rst the run record.
 
-Release 1.3 is the commit that adds the record of its release run and holds the records of both revisions. Its release run, signoff-9 (runs/signoff_9.rst), was made from a clean checkout of commit 9a942a3 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt release 1.2's database from synthesis to GDS with the SHA-256 of release 1.2's, gave SIGNOFF PASS for sru (28 passed) and, after the ECO stage, for sru_rev1 (30 passed), with every project script passing on both, in 143 minutes. `signoff run --release` passed on both configurations on the same build, and `make handoff handoff-check-fails` wrote and checked the views of both revisions. The sru_rev1 rows of runs/signoff.csv were recorded in that run, and the commits after 9a942a3 change only records, documents, the slack report of an edit list (make metal-eco-paths) and the place of the Makefile's ECO variables, which CI needed and no stage of make signoff reads.
+Release 1.3 is commit 4f708f5, which holds the records of both revisions. Its release run, signoff-9 (runs/signoff_9.rst), was made from a clean checkout of commit 9a942a3 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt release 1.2's database from synthesis to GDS with the SHA-256 of release 1.2's, gave SIGNOFF PASS for sru (28 passed) and, after the ECO stage, for sru_rev1 (30 passed), with every project script passing on both, in 143 minutes. `signoff run --release` passed on both configurations on the same build, and `make handoff handoff-check-fails` wrote and checked the views of both revisions. The sru_rev1 rows of runs/signoff.csv were recorded in that run, and the commits after 9a942a3 change only records, documents, the slack report of an edit list (make metal-eco-paths) and the place of the Makefile's ECO variables, which CI needed and no stage of make signoff reads.
 
 | figure | release 1.2 (signoff-8) | revision 1 (signoff-9) |
 | --- | --- | --- |
