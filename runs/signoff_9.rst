@@ -39,4 +39,4 @@ The handoff lines stand once for each revision: release 1.2's views are in build
 
 The project's scripts on release 1.2: scan shift 16 of 16 chains, four-state run 4 of 4 (369 probes), stall script 636 flops not held, clock script 309.5 ps and 35.3 ps, floorplan check 118 passed, SLVT 1.5%. On revision 1: scan shift 16 of 16 chains of the ECO's netlist, four-state run 4 of 4 (370 probes, the new flag among them), stall script 637 flops not held, all of the allowed kinds, clock script 309.5 ps and 35.3 ps on the ECO's extraction, floorplan check 118 passed with 11 spares used by the edit list off their tie and 1,525 unused on it.
 
-``make signoff`` took 143 minutes on six threads: 83 minutes of release 1.2's stages (detailed routing 36 and the ECO stage 23), then release 1.2's sign-off (about 21 minutes) with revision 1's synthesis and ECO stage beside it (the ECO stage 1,699 s at four threads, 31 minutes with synthesis, GDS and extraction), then revision 1's sign-off (about 21 minutes) and its scripts (about 6). The two --release runs, side by side, took 26 minutes, the hand-off views of both revisions 9 minutes, and the three failing ECO targets 95 s. The clean checkout's CI (``.ci/run``) passed on commit 3052a21 in 914 s, sharing the cores with this run.
+``make signoff`` took 143 minutes on six threads: 83 minutes of release 1.2's stages (detailed routing 36 and the ECO stage 23), then release 1.2's sign-off (about 21 minutes) with revision 1's synthesis and ECO stage beside it (the ECO stage 1,699 s at four threads, 31 minutes with synthesis, GDS and extraction), then revision 1's sign-off (about 21 minutes) and its scripts (about 6). The two --release runs, side by side, took 26 minutes, the hand-off views of both revisions 9 minutes, and the three failing ECO targets 95 s. The clean checkout's CI (``.ci/run``) passed on commit 3052a21 in 914 s, sharing the cores with this run, and on the release commit 4f708f5 in 906 s.

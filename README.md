@@ -10,7 +10,7 @@ The picture shows the routed block of revision 1 from run rev1-dev, whose final 
 
 Release 1.3 is revision 1 of the block, and revision 1 is the block to hand off. It adds ERROR bit 1, NO_SELECTION, which is set while a tensor unit offers beats before firmware has written a valid selection, and reads 1 in ID.REVISION (doc/interface.rst). It is made in the metal and via masks alone on release 1.2's base layers: release 1.2's RTL, scripts, bench and build stay as they are, and make rebuilds release 1.2's database at six threads, checks it against the SHA-256 in eco/start.sha256 and applies the edit list eco/rev1.edits to it (flow/metal_eco.tcl), which uses eleven spares of cluster 63 and the revision tie spare_revision_0. The RTL and bench changes are patches (eco/rev1.patch, eco/tb.patch) that make applies to copies, and eco/sru_rev1.toml signs revision 1 off with the same locked limits, a [frozen] table against release 1.2's database and goals of its own. doc/integration.rst, section Metal-only changes, gives the gates and nets, and runs/rev1.rst the run record.
 
-Release 1.3 is commit 4f708f5, which holds the records of both revisions. Its release run, signoff-9 (runs/signoff_9.rst), was made from a clean checkout of commit 9a942a3 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt release 1.2's database from synthesis to GDS with the SHA-256 of release 1.2's, gave SIGNOFF PASS for sru (28 passed) and, after the ECO stage, for sru_rev1 (30 passed), with every project script passing on both, in 143 minutes. `signoff run --release` passed on both configurations on the same build, and `make handoff handoff-check-fails` wrote and checked the views of both revisions. The sru_rev1 rows of runs/signoff.csv were recorded in that run, and the commits after 9a942a3 change only records, documents, the slack report of an edit list (make metal-eco-paths) and the place of the Makefile's ECO variables, which CI needed and no stage of make signoff reads.
+Release 1.3 is commit 4f708f5, which holds the records of both revisions. Its release run, signoff-9 (runs/signoff_9.rst), was made from a clean checkout of commit 9a942a3 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt release 1.2's database from synthesis to GDS with the SHA-256 of release 1.2's, gave SIGNOFF PASS for sru (28 passed) and, after the ECO stage, for sru_rev1 (30 passed), with every project script passing on both, in 143 minutes. `signoff run --release` passed on both configurations on the same build, and `make handoff handoff-check-fails` wrote and checked the views of both revisions. CI passed on a clean checkout of 4f708f5 in 906 s. The sru_rev1 rows of runs/signoff.csv were recorded in that run, and the commits after 9a942a3 change only records, documents, the slack report of an edit list (make metal-eco-paths) and the place of the Makefile's ECO variables, which CI needed and no stage of make signoff reads.
 
 | figure | release 1.2 (signoff-8) | revision 1 (signoff-9) |
 | --- | --- | --- |
