@@ -3,7 +3,8 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/sru
 PYTHON ?= python3
 SDC ?= constraints/func.sdc
-CLOCK_PS ?= 1000
+# Release 2.0 is built for the 1.1 GHz grade and signed off at both grades.
+CORE_CLK_PS ?= 909
 # LANES = 3 synthesizes a copy of the package with that lane count, in its own folder
 LANES ?=
 
@@ -21,25 +22,24 @@ RTL_FILES := $(RTL)
 endif
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-# Release 1.2's database was built at six threads, and the detailed router's result follows the
-# thread count, so its stages keep that count whatever THREADS says. The metal-only ECO stage has
-# a fixed count of its own for the same reason.
+# The detailed router's result follows the thread count, so the release's stages run at six
+# threads whatever THREADS says, and a rebuild gives the released database bit for bit. The
+# metal-only ECO stage has a fixed count of its own for the same reason.
 RELEASE_THREADS = 6
 ECO_THREADS = 4
 STAGE = openroad -exit -no_init -threads $(RELEASE_THREADS)
 COMMON = flow/config.tcl flow/common.tcl
 
-# revision 1, the metal-only ECO on release 1.2's database
+# metal-only ECO on the released database; an edit list is given on the command line
 ECO_START ?= build/sru
-ECO_EDITS ?= eco/rev1.edits
+ECO_EDITS ?=
 ECO ?= build/eco
 ECO_BUILD = $(ECO)/sru
 ECO_LOGS = $(ECO_BUILD)/logs
-ECO_SIGNOFF_CONFIG = eco/sru_rev1.toml
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
 
-export BUILD TOP SDC CLOCK_PS THREADS DESIGN_JSON
+export BUILD TOP SDC CORE_CLK_PS THREADS DESIGN_JSON
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl spares stitch place cts grt route eco vt final gds clock-check \
@@ -82,7 +82,7 @@ define run
 endef
 
 $(HASHES)/synth: FORCE
-	$(call content,$(DESIGN_JSON) $(RTL) flow/synth.tcl $(COMMON),$(TOP) $(CLOCK_PS) $(LANES))
+	$(call content,$(DESIGN_JSON) $(RTL) flow/synth.tcl $(COMMON),$(TOP) $(CORE_CLK_PS) $(LANES))
 
 $(BUILD)/1_synth.v: $(HASHES)/synth
 	@mkdir -p $(BUILD)
@@ -94,7 +94,7 @@ endif
 	@grep -E '^ +[0-9]+ +[-0-9.E+]+ +cells$$' $(BUILD)/1_synth_cells.rpt
 
 $(HASHES)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call content,$< flow/floorplan.tcl $(COMMON) $(SDC),$(TOP))
+	$(call content,$< flow/floorplan.tcl $(COMMON) $(SDC),$(TOP) $(CORE_CLK_PS))
 
 $(BUILD)/2_floorplan.odb: $(HASHES)/floorplan
 	$(call run,floorplan,$(STAGE) flow/floorplan.tcl)
@@ -114,7 +114,7 @@ $(BUILD)/3_scan.odb: $(HASHES)/scan
 	@grep '^scan:' $(LOGS)/scan.log
 
 $(HASHES)/gpl: $(BUILD)/3_scan.odb FORCE
-	$(call content,$< flow/gpl.tcl $(COMMON) $(SDC),)
+	$(call content,$< flow/gpl.tcl $(COMMON) $(SDC),$(CORE_CLK_PS))
 
 $(BUILD)/3_gpl.odb: $(HASHES)/gpl
 	$(call run,gpl,$(STAGE) flow/gpl.tcl)
@@ -134,14 +134,14 @@ $(BUILD)/3_stitch.odb: $(HASHES)/stitch
 	@grep '^stitch: core' $(LOGS)/stitch.log
 
 $(HASHES)/place: $(BUILD)/3_stitch.odb FORCE
-	$(call content,$< flow/place.tcl flow/reset_tree.tcl $(COMMON) $(SDC),)
+	$(call content,$< flow/place.tcl flow/reset_tree.tcl $(COMMON) $(SDC),$(CORE_CLK_PS))
 
 $(BUILD)/3_place.odb: $(HASHES)/place
 	$(call run,place,$(STAGE) flow/place.tcl)
 	@cat $(BUILD)/3_place.metrics
 
 $(HASHES)/cts: $(BUILD)/3_place.odb FORCE
-	$(call content,$< flow/cts.tcl $(COMMON) $(SDC),)
+	$(call content,$< flow/cts.tcl $(COMMON) $(SDC),$(CORE_CLK_PS))
 
 $(BUILD)/4_cts.odb: $(HASHES)/cts
 	$(call run,cts,$(STAGE) flow/cts.tcl)
@@ -149,7 +149,7 @@ $(BUILD)/4_cts.odb: $(HASHES)/cts
 	@cat $(BUILD)/4_cts.metrics
 
 $(HASHES)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call content,$< flow/grt.tcl $(COMMON) $(SDC),)
+	$(call content,$< flow/grt.tcl $(COMMON) $(SDC),$(CORE_CLK_PS))
 
 $(BUILD)/5_grt.odb: $(HASHES)/grt
 	$(call run,grt,$(STAGE) flow/grt.tcl)
@@ -164,7 +164,7 @@ $(BUILD)/5_route.odb: $(HASHES)/route
 	@cat $(BUILD)/5_route.metrics
 
 $(HASHES)/eco: $(BUILD)/5_route.odb FORCE
-	$(call content,$< flow/eco_extract.tcl flow/eco.tcl $(COMMON) $(SDC),)
+	$(call content,$< flow/eco_extract.tcl flow/eco.tcl $(COMMON) $(SDC),$(CORE_CLK_PS))
 
 $(BUILD)/5_eco.odb: $(HASHES)/eco
 	$(call run,eco_extract,$(STAGE) flow/eco_extract.tcl)
@@ -172,14 +172,14 @@ $(BUILD)/5_eco.odb: $(HASHES)/eco
 	@grep '^eco:' $(LOGS)/eco.log
 
 $(HASHES)/vt: $(BUILD)/5_eco.odb FORCE
-	$(call content,$< flow/vt.tcl flow/vt_recover.tcl $(COMMON) $(SDC),)
+	$(call content,$< flow/vt.tcl flow/vt_recover.tcl $(COMMON) $(SDC),$(CORE_CLK_PS))
 
 $(BUILD)/5_vt.odb: $(HASHES)/vt
 	$(call run,vt,$(STAGE) flow/vt.tcl)
 	@grep '^vt_recover:' $(LOGS)/vt.log
 
 $(HASHES)/final: $(BUILD)/5_vt.odb FORCE
-	$(call content,$< flow/final.tcl $(COMMON) $(SDC),)
+	$(call content,$< flow/final.tcl $(COMMON) $(SDC),$(CORE_CLK_PS))
 
 $(BUILD)/6_final.odb: $(HASHES)/final
 	$(call run,final,$(STAGE) flow/final.tcl)
@@ -193,16 +193,17 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py)
 	@grep -E 'ERROR|All LEF cells|orphan' $(LOGS)/gds.log || true
 
-# hand-off views for the top level, one session per SDC mode and per Liberty corner
-# HANDOFF_BUILD is the routed build whose views are written: release 1.2's by default, or
-# revision 1's, which `make handoff` writes as well. Both are checked against release 1.2's
-# floorplan, whose outline and pins a metal revision keeps.
+# hand-off views for the top level, one session per SDC and per Liberty corner
+# The functional SDC is written for each grade (func.sdc at 1.0 GHz, func_1g1.sdc at 1.1 GHz);
+# shift is the same at both. HANDOFF_BUILD is the routed build whose views are written, and a
+# metal revision's views are checked against the floorplan of the build that it started from.
 HANDOFF_BUILD ?= $(BUILD)
 HANDOFF = $(HANDOFF_BUILD)/handoff
 HANDOFF_HASHES = $(HANDOFF_BUILD)/hashes
 HANDOFF_LIBS = $(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_SDCS = $(HANDOFF)/func.sdc $(HANDOFF)/func_1g1.sdc $(HANDOFF)/shift.sdc
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
-  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF_LIBS)
+  $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 HANDOFF_CHECK = env BUILD=$(HANDOFF_BUILD) FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb
 .PRECIOUS: $(HANDOFF_HASHES)/handoff_sdc_% $(HANDOFF_HASHES)/handoff_lib_%
 .PHONY: handoff-views handoff-views-check-fails
@@ -221,17 +222,22 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef &: $(HANDOFF_HA
 
 # The SPEF carries the time at which it was written, so the later sessions hash the views'
 # inputs in its place.
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_period = $(if $(findstring _1g1,$(1)),909,1000)
+
 $(HANDOFF_HASHES)/handoff_sdc_%: $(HANDOFF)/$(TOP).spef FORCE
-	$(call content,$(HANDOFF_HASHES)/handoff flow/handoff_sdc.tcl $(COMMON) constraints/$*.sdc,$*)
+	$(call content,$(HANDOFF_HASHES)/handoff flow/handoff_sdc.tcl $(COMMON) constraints/$(call handoff_mode,$*).sdc,$* $(call handoff_period,$*))
 
 $(HANDOFF)/%.sdc: $(HANDOFF_HASHES)/handoff_sdc_%
-	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_NAME=$* \
+	  CORE_CLK_PS=$(call handoff_period,$*) $(OPENROAD) flow/handoff_sdc.tcl)
 
+# the timing models do not depend on the period, and are written with the 1.0 GHz constraints
 $(HANDOFF_HASHES)/handoff_lib_%: $(HANDOFF)/$(TOP).spef FORCE
-	$(call content,$(HANDOFF_HASHES)/handoff flow/handoff.tcl $(COMMON) constraints/func.sdc,$*)
+	$(call content,$(HANDOFF_HASHES)/handoff flow/handoff.tcl $(COMMON) constraints/func.sdc,$* 1000)
 
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_HASHES)/handoff_lib_%
-	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl)
+	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_CORNER=$* CORE_CLK_PS=1000 $(OPENROAD) flow/handoff.tcl)
 
 handoff-views: $(HANDOFF_VIEWS)
 	$(call run,handoff_check,$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl)
@@ -260,14 +266,9 @@ handoff-views-check-fails: handoff-views
 	@grep '^FAIL' $(HANDOFF_BUILD)/reports/handoff_check_fails.log
 	@echo "handoff-check-fails: the LEF without out_ready, with in_data[0] moved and one row lower was rejected"
 
-# both revisions, each in its own folder
-handoff:
-	$(MAKE) handoff-views
-	$(MAKE) handoff-views HANDOFF_BUILD=$(ECO_BUILD)
+handoff: handoff-views
 
-handoff-check-fails:
-	$(MAKE) handoff-views-check-fails
-	$(MAKE) handoff-views-check-fails HANDOFF_BUILD=$(ECO_BUILD)
+handoff-check-fails: handoff-views-check-fails
 
 # layout picture of the routed block, cells coloured by unit
 PICTURE ?= $(BUILD)/6_final.png
@@ -357,12 +358,8 @@ unit-test:
 smoke-test:
 	bash tests/unit/run_sru_smoke.sh
 
-# the four-state run of revision 1's copy also probes the register that it adds
-FOURSTATE_REV1 = $(filter $(abspath $(ECO)/design.json),$(abspath $(DESIGN_JSON)))
-FOURSTATE_ENV = $(if $(FOURSTATE_REV1),FOURSTATE_REGISTERS="tests/fourstate/registers.list tests/fourstate/registers_rev1.list")
-
 fourstate:
-	$(FOURSTATE_ENV) bash tests/fourstate/run.sh
+	bash tests/fourstate/run.sh
 
 stall-check: $(CHECK_BUILD)/1_synth.v
 	$(strip $(PYTHON) flow/stall_check.py $(STALL_NETLIST))
@@ -381,49 +378,69 @@ stall-check-fails: $(CHECK_BUILD)/1_synth.v
 scan-check: $(BUILD)/3_place.odb
 	bash tests/scan/run.sh $(BUILD)/3_place.odb
 
-early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb -j $(THREADS)
+# the placed database against the constraints of both grades
+early: $(BUILD)/3_place.odb design_1g1.json
+	signoff run signoff/sru.toml --early $(BUILD)/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early_sru
+	signoff run signoff/sru_1g1.toml --early $(BUILD)/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early_sru_1g1
 
-# Release 1.2's RTL and bench are frozen, so coverage and mutants run on revision 1's, which change.
+# The 1.1 GHz grade's design file is design.json with core_clk at 0.909 ns, written by this rule
+# and committed, since the sign-off command reads it from the checkout.
+design_1g1.json: design.json
+	$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
+	  [clock.update(period_ns=0.909, target_ns=0.909) for clock in design["clocks"] if clock["port"] == "core_clk"]; \
+	  print(json.dumps(design, indent=2))' > $@
+
+# fails when the committed file is not what the rule writes
+design-files-check:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory -B design_1g1.json > /dev/null
+	git diff --exit-code design_1g1.json
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function
+	signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
-function-rev1: $(ECO)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function_rev1
+function-1g1: design_1g1.json
+	signoff run signoff/sru_1g1.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function_1g1
 
 # CI: the function checks of the sign-off command beside the flow through placement
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) model-test unit-test fourstate
+	$(MAKE) design-files-check model-test unit-test fourstate
 	$(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1 & function_job=$$!; \
-	$(MAKE) function-rev1 > $(SIGNOFF_OUT)/function_rev1.log 2>&1 & function_rev1_job=$$!; \
+	$(MAKE) function-1g1 > $(SIGNOFF_OUT)/function_1g1.log 2>&1 & function_1g1_job=$$!; \
 	$(MAKE) place check check-fails early stall-check stall-check-fails scan-check THREADS=8 || flow_failed=1; \
 	wait $$function_job || function_failed=1; \
-	wait $$function_rev1_job || function_failed=1; \
-	tail -n 12 $(SIGNOFF_OUT)/function.log; \
-	tail -n 16 $(SIGNOFF_OUT)/function_rev1.log; \
+	wait $$function_1g1_job || function_failed=1; \
+	tail -n 16 $(SIGNOFF_OUT)/function.log; \
+	tail -n 12 $(SIGNOFF_OUT)/function_1g1.log; \
 	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
 	echo "ci: passed"
 
-# sign-off: release 1.2's routed block and GDS, then revision 1 from it, each with the sign-off
-# command in both modes at every corner and the project's own scripts. Every part runs even when
-# an earlier one fails, and the summary says which failed. The ECO stage runs beside release 1.2's
-# sign-off, while the two sign-off runs follow each other, since each writes the record.
-signoff: $(BUILD)/6_final.gds
+# sign-off: the routed block and its GDS at both grades, sru at 1.0 GHz and sru_1g1 at 1.1 GHz,
+# each with the sign-off command in both modes at every corner, the project's own scripts, and the
+# check of the final database against eco/start.sha256. Every part runs even when an earlier one
+# fails, and the summary says which failed. The two sign-off runs follow each other, since each
+# writes the record, and the own scripts run beside them.
+GRADES = sru sru_1g1
+signoff: $(BUILD)/6_final.gds design_1g1.json
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(MAKE) eco-synth metal-eco > $(SIGNOFF_OUT)/eco_build.log 2>&1 & eco_job=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru.log 2>&1 || failed="$$failed sru"; \
-	tail -n 60 $(SIGNOFF_OUT)/sru.log; \
-	$(MAKE) own-checks > $(SIGNOFF_OUT)/own_checks_sru.log 2>&1 & own_job=$$!; \
-	wait $$eco_job || failed="$$failed eco-build"; \
-	tail -n 20 $(SIGNOFF_OUT)/eco_build.log; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru_rev1.log 2>&1 || failed="$$failed sru_rev1"; \
-	tail -n 60 $(SIGNOFF_OUT)/sru_rev1.log; \
-	$(MAKE) own-checks-rev1 || failed="$$failed own-checks-rev1"; \
+	@$(MAKE) own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 & own_job=$$!; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/$$grade.log 2>&1 || failed="$$failed $$grade"; \
+	  tail -n 60 $(SIGNOFF_OUT)/$$grade.log; \
+	done; \
 	wait $$own_job || failed="$$failed own-checks"; \
-	cat $(SIGNOFF_OUT)/own_checks_sru.log; \
+	cat $(SIGNOFF_OUT)/own_checks.log; \
+	$(MAKE) --no-print-directory $(ECO)/start/6_final.odb || failed="$$failed eco-start"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sru and sru_rev1 signed off, every own check passed"
+	echo "signoff: sru and sru_1g1 signed off, every own check passed"
+
+# one grade's sign-off run and the own scripts, while working
+signoff-%: $(BUILD)/6_final.gds design_1g1.json
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; \
+	tail -n 60 $(SIGNOFF_OUT)/$*.log; \
+	exit $$status
 
 own-checks: $(BUILD)/6_final.gds
 	@failed=""; \
@@ -431,31 +448,45 @@ own-checks: $(BUILD)/6_final.gds
 	bash tests/fourstate/run.sh || failed="$$failed fourstate"; \
 	$(PYTHON) flow/stall_check.py || failed="$$failed stall-check"; \
 	$(MAKE) clock-check || failed="$$failed clock-check"; \
+	$(MAKE) port-paths || failed="$$failed port-paths"; \
 	openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb $(BUILD)/scan_chains.tsv \
 	  || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# metal-only ECO
-# Revision 1 is an edit list applied to release 1.2's final database, rebuilt by the stages above,
-# and its result gets its own folder with the same views as a release. Its folders are set at the
-# top, since rules above name them among their prerequisites.
-.PHONY: function-rev1 metal-eco metal-eco-estimate metal-eco-paths metal-eco-refuses metal-eco-start-fails metal-eco-frozen-fails eco-synth \
-  eco-checks signoff-sru signoff-rev1 own-checks-rev1
+# stream and APB port paths on the extracted block, setup at SS and hold at FF, at both grades
+port-paths: $(BUILD)/6_final.gds
+	@mkdir -p $(BUILD)/reports
+	@failed=""; \
+	for period in 1000 909; do \
+	  for corner in slow fast; do \
+	    log=$(BUILD)/reports/port_paths_$${period}_$$corner.log; \
+	    CORE_CLK_PS=$$period PORT_CORNER=$$corner $(OPENROAD) flow/port_paths.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(ports|FAIL)' $$log; \
+	  done; \
+	done; \
+	test -z "$$failed"
 
-# The edit list names cells and nets that the flow generated, so the start must be release 1.2's
+# metal-only ECO
+# A metal revision is an edit list (ECO_EDITS) applied to the released final database, rebuilt by
+# the stages above, and its result gets its own folder with the same views as a release.
+.PHONY: function-1g1 design-files-check port-paths metal-eco metal-eco-estimate metal-eco-paths metal-eco-refuses \
+  metal-eco-start-fails
+
+# An edit list names cells and nets that the flow generated, so the start must be the released
 # database bit for bit. It is copied only after that check.
 $(ECO)/start/6_final.odb: FORCE
 	@mkdir -p $(@D)
 	@expected=$$(cut -d' ' -f1 eco/start.sha256); \
 	actual=$$(sha256sum $(ECO_START)/6_final.odb | cut -d' ' -f1); \
 	if [ "$$actual" != "$$expected" ]; then \
-	  echo "metal-eco: $(ECO_START)/6_final.odb has SHA-256 $$actual, release 1.2's database $$expected"; \
+	  echo "metal-eco: $(ECO_START)/6_final.odb has SHA-256 $$actual, the released database $$expected"; \
 	  exit 1; \
 	fi
 	@cmp -s $(ECO_START)/6_final.odb $@ || cp $(ECO_START)/6_final.odb $@
 
 $(ECO)/hashes/metal_eco: $(ECO)/start/6_final.odb FORCE
+	@test -n "$(ECO_EDITS)" || { echo "metal-eco: give the edit list as ECO_EDITS"; exit 1; }
 	$(call content,$< $(ECO_EDITS) flow/metal_eco.tcl flow/metal_eco_edits.tcl $(COMMON),)
 
 $(ECO_BUILD)/6_final.odb: LOGS = $(ECO_LOGS)
@@ -512,7 +543,7 @@ metal-eco-refuses: $(ECO)/start/6_final.odb
 	done
 	@echo "metal-eco-refuses: every list was refused and no database was written"
 
-# the start check must stop on a copy of release 1.2's database with one logic cell moved
+# the start check must stop on a copy of the released database with one logic cell moved
 metal-eco-start-fails:
 	@rm -rf $(ECO)/start-moved && mkdir -p $(ECO)/start-moved
 	env IN=$(ECO_START)/6_final.odb OUT=$(ECO)/start-moved/6_final.odb $(OPENROAD) flow/spoil_base_layers.tcl \
@@ -525,72 +556,6 @@ metal-eco-start-fails:
 	@grep '^metal-eco:' $(ECO)/start-moved/check.log
 	@test ! -e $(ECO)/start-moved/copy/start/6_final.odb || { echo "metal-eco-start-fails: the moved database was copied"; exit 1; }
 	@echo "metal-eco-start-fails: the moved database was stopped before the ECO stage"
-
-# [frozen] must fail on a copy of revision 1's database with one logic cell moved by three sites
-metal-eco-frozen-fails: metal-eco
-	@rm -rf $(ECO)/moved && mkdir -p $(ECO)/moved
-	env IN=$(ECO_BUILD)/6_final.odb OUT=$(ECO)/moved/6_final.odb $(OPENROAD) flow/spoil_base_layers.tcl \
-	  > $(ECO)/moved/spoil.log 2>&1 || { tail -n 20 $(ECO)/moved/spoil.log; exit 1; }
-	@grep '^spoil:' $(ECO)/moved/spoil.log
-	@if signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO)/moved/6_final --only frozen -j 4 --out $(SIGNOFF_OUT)/rev1-moved \
-	    > $(ECO)/moved/frozen.log 2>&1; then \
-	  echo "metal-eco-frozen-fails: [frozen] passed a moved cell"; exit 1; \
-	fi
-	@grep -q '^FAIL  *frozen' $(ECO)/moved/frozen.log || { tail -n 20 $(ECO)/moved/frozen.log; exit 1; }
-	@grep -A1 '^FAIL  *frozen' $(ECO)/moved/frozen.log
-	@echo "metal-eco-frozen-fails: the moved cell was rejected"
-
-# revision 1's RTL and bench
-# The patched RTL and bench are copies in the ECO's folder with their own design file, so that
-# release 1.2's sources, bench and build stay as they are.
-$(ECO)/design.json: eco/rev1.patch eco/tb.patch design.json $(wildcard rtl/*.sv) tb/sru_tb.sv
-	rm -rf $(ECO)/rtl $(ECO)/tb && mkdir -p $(ECO)/rtl $(ECO)/tb
-	cp rtl/*.sv $(ECO)/rtl/
-	cp tb/sru_tb.sv $(ECO)/tb/
-	patch -s -d $(ECO) -p1 --no-backup-if-mismatch < eco/rev1.patch
-	patch -s -d $(ECO) -p1 --no-backup-if-mismatch < eco/tb.patch
-	$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
-	  design["files"] = [name.replace("rtl/", "$(ECO)/rtl/", 1) for name in design["files"]]; \
-	  design["bench"]["files"] = [name.replace("tb/", "$(ECO)/tb/", 1) for name in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"].append("+test=no_selection"); \
-	  json.dump(design, open("$@", "w"), indent=2)'
-
-eco-synth: $(ECO)/design.json
-	$(MAKE) synth DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
-
-# the project's own scripts on the patched copy, with work folders and reports in the ECO's folder
-eco-checks: eco-synth
-	$(MAKE) fourstate unit-test smoke-test stall-check stall-check-fails DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth
-
-# sign-off of both revisions
-signoff-sru: $(BUILD)/6_final.gds
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru.log 2>&1; status=$$?; \
-	tail -n 60 $(SIGNOFF_OUT)/sru.log; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
-
-signoff-rev1: eco-synth metal-eco
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD) > $(SIGNOFF_OUT)/sru_rev1.log 2>&1; status=$$?; \
-	tail -n 60 $(SIGNOFF_OUT)/sru_rev1.log; \
-	$(MAKE) own-checks-rev1 || status=1; \
-	exit $$status
-
-# revision 1's own checks: scan shift of its netlist, four-state run and stall script on its RTL,
-# clock script on its extraction, floorplan, spare and SLVT check of its database against
-# release 1.2's floorplan, with the edit list's spares counted as used
-own-checks-rev1: eco-synth metal-eco
-	@failed=""; \
-	SCAN_WORK=$(ECO)/scan bash tests/scan/run.sh $(ECO_BUILD)/6_final.odb || failed="$$failed scan-check"; \
-	$(MAKE) fourstate DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth || failed="$$failed fourstate"; \
-	$(MAKE) stall-check DESIGN_JSON=$(ECO)/design.json BUILD=$(ECO)/synth || failed="$$failed stall-check"; \
-	$(CLOCK_CHECK) CLOCK_ODB=$(ECO_BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/clock_check.tcl \
-	  || failed="$$failed clock-check"; \
-	openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(ECO_BUILD)/6_final.odb $(BUILD)/scan_chains.tsv \
-	  $(ECO_EDITS) || failed="$$failed floorplan-check"; \
-	if [ -n "$$failed" ]; then echo "own checks of revision 1 failed:$$failed"; exit 1; fi; \
-	echo "own checks of revision 1 passed"
 
 clean:
 	rm -rf $(BUILD)

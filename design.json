@@ -70,7 +70,8 @@
       "+test=reset_apb",
       "+test=reset_min +seed=3",
       "+test=malformed",
-      "+test=bfv"
+      "+test=bfv",
+      "+test=no_selection"
     ]
   },
   "spec": "doc/spec.rst",

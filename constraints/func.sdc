@@ -1,5 +1,7 @@
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The core_clk period in ps is this file's one input: 1000 for the 1.0 GHz grade, 909 for the 1.1 GHz grade.
+set core_period $::env(CORE_CLK_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -64,7 +66,7 @@ set_output_delay {*}$apb_outside -max 2500 [get_ports scan_out[*]]
 set_output_delay {*}$apb_outside -min 0 [get_ports scan_out[*]]
 
 # scan_in reaches core_clk flops only at their SI pins, which the scan mux ignores while scan_en is low. These crossings get their 2500 ps port budget plus one core_clk period, and shift mode times them properly.
-set_max_delay 3500 -ignore_clock_latency -from [get_ports scan_in[*]] -to [get_clocks core_clk]
+set_max_delay [expr {2500 + $core_period}] -ignore_clock_latency -from [get_ports scan_in[*]] -to [get_clocks core_clk]
 
 if {[info exists ::scan_en_free] && $::scan_en_free} {
   # with scan_en free, its setup and that of the gated scan outputs are judged at the shift period, so the flow drops them at 1 GHz
@@ -74,8 +76,8 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
 
 # clock domain crossings
 # core_clk and apb_clk are asynchronous. Every crossing goes through the two-flop handshake with its payload held while the request is up, so each direction is bounded to one core_clk period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The flow keeps the hold check between the clocks. In shift mode the tester drives them in phase, so every crossing path and every scan_in path has an ordinary hold check there, and the edges at time zero give the same check here.
 if {!([info exists ::scan_en_free] && $::scan_en_free)} {
   # no hold check between the asynchronous clocks
@@ -88,5 +90,5 @@ if {!([info exists ::scan_en_free] && $::scan_en_free)} {
 # core_rst_n and apb_rst_n are asynchronous and each enters its domain through a two-flop synchronizer, so only the wire to the first stage is bounded. The zero input delay only ties each to its clock.
 set_input_delay 0 {*}$core_outside [get_ports core_rst_n]
 set_input_delay 0 {*}$apb_outside [get_ports apb_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

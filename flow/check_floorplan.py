@@ -472,7 +472,7 @@ def check_spares(block, dbu, config, placed_table, edits=None):
           f"{': ' + ', '.join(untied[:5]) if untied else ''})")
     revision = [block.findInst(f"u_apb_regs.u_revision.u_bit_{bit}") for bit in range(4)]
     partners = [block.findInst(f"spare_revision_{bit}") for bit in range(4)]
-    judge(all(revision) and all(partners), "four revision ties with their tie-high partners")
+    judge(all(revision) and all(partners), "four revision ties with their partners of the other value")
     marked = [inst for inst in insts + [inst for inst in revision if inst]]
     built = any(net.getName().startswith("clknet") for net in block.getNets())
     loose = [inst.getName() for inst in marked

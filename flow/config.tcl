@@ -105,7 +105,8 @@ set spare_mix {
   flop SDFHx1_ASAP7_75t_R 2
 }
 set spare_tie TIELOx1_ASAP7_75t_R
-set revision_tie TIEHIx1_ASAP7_75t_R
+set revision_tie_high TIEHIx1_ASAP7_75t_R
+set revision_tie_low TIELOx1_ASAP7_75t_R
 # Clusters by unit in proportion to the unit's share of the logic area, at least one beside each
 # unit. The APB cluster's flops are on apb_clk, all others on core_clk. Where a cell is still
 # more than spare_reach from every cluster, a cluster is added at it.

@@ -10,7 +10,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set failed 0
 
 # every view written
-foreach view [list $top.gds $top.lef $top.v $top.spef ${top}_SS.lib ${top}_TT.lib ${top}_FF.lib func.sdc shift.sdc] {
+foreach view [list $top.gds $top.lef $top.v $top.spef ${top}_SS.lib ${top}_TT.lib ${top}_FF.lib func.sdc func_1g1.sdc shift.sdc] {
   if {![file exists $handoff/$view] || [file size $handoff/$view] == 0} {
     puts "FAIL $view is missing or empty"
     set failed 1
@@ -124,8 +124,8 @@ if {[file exists $handoff/$top.lef]} {
   }
 }
 
-# every signal port named in each mode's constraints
-foreach mode {func shift} {
+# every signal port named in the constraints of each mode and grade
+foreach mode {func func_1g1 shift} {
   if {![file exists $handoff/$mode.sdc]} continue
   set named {}
   foreach list [captures {get_ports \{([^\}]*)\}} [read_view $mode.sdc]] {

@@ -4,6 +4,7 @@ set build $::env(BUILD)
 set top $::env(TOP)
 set handoff $build/handoff
 set mode $::env(HANDOFF_MODE)
+set name $::env(HANDOFF_NAME)
 
 read_db $build/6_final.odb
 set corners {slow typical fast}
@@ -16,4 +17,4 @@ foreach corner $corners {
 # register nearest the mean arrival at all three, and write_sdc names it.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-write_sdc -no_timestamp $handoff/$mode.sdc
+write_sdc -no_timestamp $handoff/$name.sdc

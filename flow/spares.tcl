@@ -168,25 +168,30 @@ foreach site $sites {
 }
 
 # revision field
-# Each bit of the ID revision field is a tie low from the RTL, kept apart by the placement
-# stage. A tie high goes beside it, so that the bit changes in metal only.
+# Each bit of the ID revision field is a tie cell from the RTL, kept apart by the placement
+# stage. A tie of the other value goes beside it, so that the bit changes in metal only.
 set revision {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  set low [$block findInst u_apb_regs.u_revision.u_bit_$bit]
-  if {$low eq "NULL"} {
+  set tie [$block findInst u_apb_regs.u_revision.u_bit_$bit]
+  if {$tie eq "NULL"} {
     error "spares: revision bit $bit has no tie"
   }
-  set high [odb::dbInst_create $block [$db findMaster $revision_tie] spare_revision_$bit]
-  [$high findITerm H] connect [odb::dbNet_create $block spare_revision_${bit}_high]
-  set box [$low getBBox]
-  $high setLocation [$box xMax] [$box yMin]
-  $high setPlacementStatus PLACED
-  lappend revision $low $high
-  set load [lindex [lmap iterm [[[$low findITerm L] getNet] getITerms] {
+  if {[$tie findITerm L] ne "NULL"} {
+    lassign [list L $revision_tie_high H high] pin partner_master partner_pin value
+  } else {
+    lassign [list H $revision_tie_low L low] pin partner_master partner_pin value
+  }
+  set partner [odb::dbInst_create $block [$db findMaster $partner_master] spare_revision_$bit]
+  [$partner findITerm $partner_pin] connect [odb::dbNet_create $block spare_revision_${bit}_$value]
+  set box [$tie getBBox]
+  $partner setLocation [$box xMax] [$box yMin]
+  $partner setPlacementStatus PLACED
+  lappend revision $tie $partner
+  set load [lindex [lmap iterm [[[$tie findITerm $pin] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set iterm
   }] 0]
-  lassign [placed_center $low] x y
+  lassign [placed_center $tie] x y
   lassign [placed_center [$load getInst]] load_x load_y
   puts [format "spares: revision bit %d tie at %.1f %.1f um, %.1f um from its load %s" $bit $x $y \
     [expr {abs($x - $load_x) + abs($y - $load_y)}] [[$load getInst] getName]]

@@ -149,6 +149,7 @@ module sru
     .clk(core_clk),
     .rst(core_rst),
     .stall(stall),
+    .in_valid(in_valid),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_addr(req_addr),

@@ -2,6 +2,7 @@ module sru_const_loader (
   input  logic                clk,
   input  logic                rst,
   input  logic                stall,
+  input  logic                in_valid,
 
   // requests from the crossing
   input  logic                req_valid,
@@ -49,10 +50,12 @@ module sru_const_loader (
   logic              select_update;
   logic              command_update;
   logic              error_clear;
+  logic              selection_clear;
   logic              start_access;
   logic [31:0]       read_value;
 
   logic              frame_flag;
+  logic              no_selection;
   logic [7:0]        command_word;
   logic              command_bank;
   logic              command_write;
@@ -91,6 +94,7 @@ module sru_const_loader (
   assign command_update = req_valid && req_write && hit_command && full_strobe;
   assign start_access = command_update && command_free;
   assign error_clear = req_valid && req_write && hit_error && req_strb[0] && req_wdata[0];
+  assign selection_clear = req_valid && req_write && hit_error && req_strb[0] && req_wdata[1];
 
   // read mux
   always_comb begin
@@ -100,7 +104,7 @@ module sru_const_loader (
     if (hit_status)
       read_value = {24'd0, stall, active_set, active_bank, change_pending, bank_in_use, busy};
     if (hit_error)
-      read_value = {31'd0, frame_flag};
+      read_value = {30'd0, no_selection, frame_flag};
     if (hit_command)
       read_value = {15'd0, command_write, 7'd0, command_bank, command_word};
     if (hit_data)
@@ -136,6 +140,16 @@ module sru_const_loader (
       frame_flag <= 1'b1;
     else if (error_clear)
       frame_flag <= 1'b0;
+  end
+
+  // beats offered with no valid selection, set wins over a clear as for the framing error
+  always_ff @(posedge clk) begin
+    if (rst)
+      no_selection <= 1'b0;
+    else if (in_valid && !select_valid)
+      no_selection <= 1'b1;
+    else if (selection_clear)
+      no_selection <= 1'b0;
   end
 
   // bank command, kept even when the bank is in use

@@ -27,7 +27,7 @@ package sru_pkg;
   localparam int SUM_BITS = 60;
   localparam int CORR_BITS = 55;
 
-  localparam logic [31:0] ID_VALUE = {16'h5352, 4'h0, 4'(LANES), 8'(FRAME_CYCLES)};
+  localparam logic [31:0] ID_VALUE = {16'h5352, 4'h1, 4'(LANES), 8'(FRAME_CYCLES)};
 
   typedef struct packed {
     logic       bank;

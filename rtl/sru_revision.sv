@@ -4,8 +4,8 @@ module sru_revision (
 
   // One tie cell per bit, so that a metal change can move each bit to the tie of the other
   // value that the flow places beside it.
-  TIELOx1_ASAP7_75t_R u_bit_0 (
-    .L(revision[0])
+  TIEHIx1_ASAP7_75t_R u_bit_0 (
+    .H(revision[0])
   );
 
   TIELOx1_ASAP7_75t_R u_bit_1 (

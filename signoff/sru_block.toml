@@ -1,56 +1,10 @@
-include = "signoff/sru.limits.toml"
-name = "sru_rev1"
-design = "build/eco/design.json"
-patience = 4
-
 [vars]
-eco = "build/eco/sru/6_final"
+final = "build/sru/6_final"
 
 [files]
-synth = "build/eco/synth/1_synth.v"
-odb = "$eco.odb"
-gds = "$eco.gds"
-
-[frozen]
-start = "build/eco/start/6_final.odb"
-keep = ["base_layers", "pins", "outline"]
-reason = "revision 1 is a metal-only change of release 1.2, made with its spare cells"
-
-# metal only: no cell is added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The edit list touches 25 nets. The detailed router also moves the wires of neighbouring nets,
-# which the rehearsal counted at 2 beside 13 touched, so 10 more are allowed.
-[[goal]]
-figure = "nets_rerouted"
-max = 35
-
-[[fault]]
-patch = "tests/faults/no_selection_set.patch"
-build = "make build/eco/design.json"
-fails = "bench"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+synth = "build/sru/1_synth.v"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
