@@ -125,6 +125,9 @@ set reset_leaf_loads 24
 set reset_branch_loads 12
 set reset_buffer_cells {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set reset_root_cell BUFx16f_ASAP7_75t_L
+# port outputs gated by the reset, which get a branch of their own
+set reset_port_gates {out_valid out_last in_ready}
+set reset_port_cell BUFx12f_ASAP7_75t_L
 
 # clock tree
 # Clock gates with more registers than gate_registers are cloned by position. The tree builder

@@ -31,9 +31,30 @@ puts "reset_tree: [llength $old_buffers] placement buffers removed from [$reset_
 proc sta_pin {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
+# port gates
+# out_valid, out_last and in_ready are their registers gated by the reset, and their path runs on
+# to the pins within the port budget, so their gates stay out of the tree and get a branch of
+# their own below.
+set port_gates {}
+foreach port $reset_port_gates {
+  set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+  if {[regexp {^BUF} [[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set gate_pins [lmap iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] ne $reset_net} continue
+    set iterm
+  }]
+  if {[llength $gate_pins] != 1} {
+    error "reset_tree: the gate of $port, [[$driver getInst] getName], has no input on [$reset_net getName]"
+  }
+  dict lappend port_gates [expr {[string match $west_ports $port] ? "west" : "east"}] [lindex $gate_pins 0]
+}
+set port_gate_pins [concat {*}[dict values $port_gates]]
+
 set points {}
 foreach iterm [$reset_net getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [lsearch -exact $port_gate_pins $iterm] < 0} {
     lappend points [concat [placed_center [$iterm getInst]] [list $iterm]]
   }
 }
@@ -81,3 +102,18 @@ insert_buffer -buffer_cell $reset_root_cell -load_pins [lmap point $points { sta
 incr buffers
 incr level
 puts "reset_tree: $loads loads, $level levels, $buffers buffers"
+
+# Each side's port gates get a strong buffer beside the synchronizer and another beside the
+# gates, so that the reset reaches the pins through two cells instead of the tree's levels.
+lassign [placed_center $reset_flop] flop_x flop_y
+dict for {side pins} $port_gates {
+  set x [expr {[::tcl::mathop::+ {*}[lmap pin $pins { lindex [placed_center [$pin getInst]] 0 }]] / [llength $pins]}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap pin $pins { lindex [placed_center [$pin getInst]] 1 }]] / [llength $pins]}]
+  set far [insert_buffer -buffer_cell $reset_port_cell -load_pins [lmap pin $pins { sta_pin $pin }] \
+    -location [list $x $y] -buffer_name reset_port_$side -net_name reset_net_port_$side]
+  set near [insert_buffer -buffer_cell $reset_port_cell \
+    -load_pins [get_pins [get_full_name $far]/A] -location [list $flop_x $flop_y] \
+    -buffer_name reset_port_root_$side -net_name reset_net_port_root_$side]
+  puts [format "reset_tree: %s port gates %s, %.1f um from the synchronizer" $side \
+    [join [lmap pin $pins { [$pin getInst] getName }] ", "] [expr {abs($x - $flop_x) + abs($y - $flop_y)}]]
+}

@@ -235,6 +235,8 @@ module sru
   logic             corr_issue;
   logic [2:0]       corr_index;
   logic             corr_parity;
+  logic             corr_next_issue;
+  logic [2:0]       corr_next_index;
   logic [5:0]       stage_coef;
   logic [2:0]       stage_nq;
   logic             obuf_free;
@@ -275,6 +277,8 @@ module sru
     .corr_issue(corr_issue),
     .corr_index(corr_index),
     .corr_parity(corr_parity),
+    .corr_next_issue(corr_next_issue),
+    .corr_next_index(corr_next_index),
     .active_select(active_select),
     .stage_coef(stage_coef),
     .stage_nq(stage_nq),
@@ -354,6 +358,8 @@ module sru
   logic        result_valid;
   logic [27:0] result_value;
   tag_t        result_tag;
+  logic        next_result_valid;
+  tag_t        next_result_tag;
   logic [27:0] operand;
 
   sru_broadcast u_broadcast (
@@ -418,7 +424,9 @@ module sru
     .modulus(modulus),
     .out_valid(result_valid),
     .out_value(result_value),
-    .out_tag(result_tag)
+    .out_tag(result_tag),
+    .next_valid(next_result_valid),
+    .next_tag(next_result_tag)
   );
 
   sru_sk_correct u_sk_correct (
@@ -434,9 +442,13 @@ module sru
     .result_valid(result_valid),
     .result_tag(result_tag),
     .result_value(result_value),
+    .next_valid(next_result_valid),
+    .next_tag(next_result_tag),
     .corr_issue(corr_issue),
     .corr_index(corr_index),
     .corr_parity(corr_parity),
+    .corr_next_issue(corr_next_issue),
+    .corr_next_index(corr_next_index),
     .corr_product(corr_product),
     .out_valid(corrected_valid),
     .out_index(corrected_index),

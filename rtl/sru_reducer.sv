@@ -18,7 +18,9 @@ module sru_reducer
   output logic [14:0][27:0]      modulus,
   output logic                   out_valid,
   output logic [27:0]            out_value,
-  output tag_t                   out_tag
+  output tag_t                   out_tag,
+  output logic                   next_valid,
+  output tag_t                   next_tag
 );
 
   // modulus and -m^-1 table
@@ -373,5 +375,9 @@ module sru_reducer
   end
 
   assign out_valid = valid[7];
+
+  // the result that the last stage takes next
+  assign next_valid = valid[6];
+  assign next_tag = tag_6;
 
 endmodule

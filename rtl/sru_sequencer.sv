@@ -47,6 +47,8 @@ module sru_sequencer
   output logic                  corr_issue,
   output logic [2:0]            corr_index,
   output logic                  corr_parity,
+  output logic                  corr_next_issue,
+  output logic [2:0]            corr_next_index,
   output selection_t            active_select,
 
   // output staging
@@ -464,6 +466,8 @@ module sru_sequencer
   assign corr_issue = corr_pipe[4].issue;
   assign corr_index = corr_pipe[4].index;
   assign corr_parity = corr_pipe[4].parity;
+  assign corr_next_issue = corr_pipe[3].issue;
+  assign corr_next_index = corr_pipe[3].index;
 
   assign reducer_valid = reduce_pipe[6].valid;
   assign reducer_select = reduce_pipe[6].select;

@@ -13,9 +13,13 @@ module sru_sk_correct
   input  logic              result_valid,
   input  tag_t              result_tag,
   input  logic [27:0]       result_value,
+  input  logic              next_valid,
+  input  tag_t              next_tag,
   input  logic              corr_issue,
   input  logic [2:0]        corr_index,
   input  logic              corr_parity,
+  input  logic              corr_next_issue,
+  input  logic [2:0]        corr_next_index,
   output logic [54:0]       corr_product,
   output logic              out_valid,
   output logic [2:0]        out_index,
@@ -154,7 +158,21 @@ module sru_sk_correct
   logic [2:0][36:0] group_carry;
 
   assign k_selected = k_magnitude[corr_parity];
-  assign mb_selected = mb[corr_index];
+
+  // [B]_q is selected one cycle ahead, from the index that the sequencer issues next. The table
+  // is only written by a reload, whose writes end more than 20 cycles before the next correction.
+  logic mb_select_clk;
+
+  sru_clock_gate u_mb_select_gate (
+    .clk(clk),
+    .enable(!stall && corr_next_issue),
+    .scan_en(scan_en),
+    .gclk(mb_select_clk)
+  );
+
+  always_ff @(posedge mb_select_clk) begin
+    mb_selected <= mb[corr_next_index];
+  end
 
   for (genvar g = 0; g < 3; g++) begin : g_group
     logic [8:0][36:0] rows;
@@ -262,9 +280,24 @@ module sru_sk_correct
   logic [2:0] correct_index_q;
 
   assign correct_take = result_valid && result_tag.dest == DEST_P;
-  assign correct_negative = k_negative[result_parity];
-  assign correct_r = r_store[result_parity][result_index];
-  assign correct_modulus = modulus[result_index];
+
+  // The operands of a correction are selected one cycle ahead, from the tag that the reducer's
+  // last stage takes next. r and alpha of a coefficient are written in the frame before its
+  // corrections and the moduli only by a reload, at least 20 cycles before the first read.
+  logic select_clk;
+
+  sru_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(!stall && next_valid && next_tag.dest == DEST_P),
+    .scan_en(scan_en),
+    .gclk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    correct_negative <= k_negative[next_tag.parity];
+    correct_r <= r_store[next_tag.parity][next_tag.index];
+    correct_modulus <= modulus[next_tag.index];
+  end
 
   sru_adder #(
     .WIDTH(29)
