@@ -22,6 +22,8 @@ module sru_reducer_tb;
   logic out_valid;
   logic [27:0] out_value;
   tag_t out_tag;
+  logic next_valid;
+  tag_t next_tag;
 
   sru_reducer dut (
     .clk(clk),
@@ -41,7 +43,9 @@ module sru_reducer_tb;
     .modulus(modulus),
     .out_valid(out_valid),
     .out_value(out_value),
-    .out_tag(out_tag)
+    .out_tag(out_tag),
+    .next_valid(next_valid),
+    .next_tag(next_tag)
   );
 
   always #5 clk = ~clk;
@@ -125,6 +129,10 @@ module sru_reducer_tb;
   int resets;
   int loads;
   int load_word;
+  int next_checks;
+  logic taken_edge;
+  logic taken_valid;
+  tag_t taken_tag;
   logic [63:0] total;
   logic [63:0] split;
   logic [27:0] reference;
@@ -139,6 +147,10 @@ module sru_reducer_tb;
     resets = 0;
     loads = 0;
     load_word = 0;
+    next_checks = 0;
+    taken_edge = 1'b0;
+    taken_valid = 1'b0;
+    taken_tag = '0;
     scan_en = 1'b0;
     rst = 1'b1;
     stall = 1'b0;
@@ -174,6 +186,19 @@ module sru_reducer_tb;
           if (failed <= 10)
             $display("cycle %0d: modulus %0d is %h, expected %h", cycle, e, modulus[e], table_modulus[e]);
         end
+      end
+
+      // last stage against the valid and tag that it was offered at the edge just taken
+      if (taken_edge) begin
+        if (out_valid == taken_valid && (!taken_valid || out_tag == taken_tag)) begin
+          passed++;
+        end else begin
+          failed++;
+          if (failed <= 10)
+            $display("cycle %0d: valid %b tag %h, next stage offered %b %h", cycle, out_valid, out_tag, taken_valid,
+                     taken_tag);
+        end
+        next_checks++;
       end
 
       // next inputs: a table load of eight words after reset and now and then, with the pipeline empty
@@ -228,6 +253,10 @@ module sru_reducer_tb;
       end
       reference = reference_redc(total, table_modulus[in_entry] | 28'h8000001);
 
+      taken_edge = !rst && !stall;
+      taken_valid = next_valid;
+      taken_tag = next_tag;
+
       if (rst) begin
         model_reset();
         load_word = 8;
@@ -260,7 +289,8 @@ module sru_reducer_tb;
       end
     end
 
-    $display("sru_reducer: %0d reductions, %0d table loads, %0d resets", results, loads, resets);
+    $display("sru_reducer: %0d reductions, %0d table loads, %0d resets, %0d next-stage checks", results, loads, resets,
+             next_checks);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "sru_reducer bench failed");

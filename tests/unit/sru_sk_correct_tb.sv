@@ -15,9 +15,15 @@ module sru_sk_correct_tb;
   logic result_valid;
   tag_t result_tag;
   logic [27:0] result_value;
+  logic next_valid;
+  tag_t next_tag;
+  logic [27:0] next_value;
   logic corr_issue;
   logic [2:0] corr_index;
   logic corr_parity;
+  logic corr_next_issue;
+  logic [2:0] corr_next_index;
+  logic corr_next_parity;
   logic [54:0] corr_product;
   logic out_valid;
   logic [2:0] out_index;
@@ -36,9 +42,13 @@ module sru_sk_correct_tb;
     .result_valid(result_valid),
     .result_tag(result_tag),
     .result_value(result_value),
+    .next_valid(next_valid),
+    .next_tag(next_tag),
     .corr_issue(corr_issue),
     .corr_index(corr_index),
     .corr_parity(corr_parity),
+    .corr_next_issue(corr_next_issue),
+    .corr_next_index(corr_next_index),
     .corr_product(corr_product),
     .out_valid(out_valid),
     .out_index(out_index),
@@ -154,14 +164,40 @@ module sru_sk_correct_tb;
     result_valid = 1'b0;
     result_tag = '0;
     result_value = '0;
+    next_valid = 1'b0;
+    next_tag = '0;
+    next_value = '0;
     corr_issue = 1'b0;
     corr_index = '0;
     corr_parity = 1'b0;
+    corr_next_issue = 1'b0;
+    corr_next_index = '0;
+    corr_next_parity = 1'b0;
     model_reset();
     repeat (3) @(negedge clk);
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+
+      // The reducer's last stage and the sequencer's correction stage take the edge just passed
+      // here, half a cycle late, so that they never race the DUT's gated clocks.
+      if (rst) begin
+        result_valid = 1'b0;
+        result_tag = '0;
+        result_value = 28'($urandom);
+        corr_issue = 1'b0;
+        corr_index = '0;
+        corr_parity = 1'b0;
+      end else if (!stall) begin
+        result_valid = next_valid;
+        if (next_valid) begin
+          result_tag = next_tag;
+          result_value = next_value;
+        end
+        corr_issue = corr_next_issue;
+        corr_index = corr_next_index;
+        corr_parity = corr_next_parity;
+      end
 
       // compare outputs with the reference, values only where they are defined
       if ((!product_known || corr_product == product_model) && out_valid == expected_valid[2]
@@ -177,7 +213,8 @@ module sru_sk_correct_tb;
       end
 
       // a new parameter set now and then, while nothing is in flight
-      if ($urandom_range(0, 1999) == 0 && !expected_valid[1]) begin
+      if ($urandom_range(0, 1999) == 0 && !expected_valid[1]
+          && !(result_valid && result_tag.dest inside {DEST_R, DEST_ALPHA, DEST_P})) begin
         new_parameters();
         mb_pending = 2;
         settle = 2;
@@ -191,19 +228,20 @@ module sru_sk_correct_tb;
       mb_we = 1'b0;
       mb_word = 1'($urandom);
       mb_data = {$urandom, $urandom, $urandom, $urandom};
-      result_valid = ($urandom_range(0, 3) != 0);
-      result_tag.dest = dest_t'($urandom_range(0, 6));
-      result_tag.index = 3'($urandom_range(0, 6));
-      result_tag.parity = 1'($urandom);
-      result_value = 28'($urandom);
-      corr_issue = ($urandom_range(0, 2) == 0);
-      corr_index = 3'($urandom_range(0, 6));
-      corr_parity = 1'($urandom);
+      next_valid = ($urandom_range(0, 3) != 0);
+      next_tag.dest = dest_t'($urandom_range(0, 6));
+      next_tag.index = 3'($urandom_range(0, 6));
+      next_tag.parity = 1'($urandom);
+      next_value = 28'($urandom);
+      corr_next_issue = ($urandom_range(0, 2) == 0);
+      corr_next_index = 3'($urandom_range(0, 6));
+      corr_next_parity = 1'($urandom);
 
       if (stall) begin
         mb_we = 1'($urandom);
-        result_tag.dest = dest_t'($urandom);
-        result_tag.index = 3'($urandom);
+        next_tag.dest = dest_t'($urandom);
+        next_tag.index = 3'($urandom);
+        corr_next_index = 3'($urandom);
       end else if (mb_pending > 0) begin
         mb_we = 1'b1;
         mb_word = 1'(2 - mb_pending);
@@ -211,25 +249,34 @@ module sru_sk_correct_tb;
           if (4 * int'(mb_word) + e < 7)
             mb_data[32*e+:28] = below(modulus[4*mb_word+e]);
         end
+
+        // [B]_q is selected at the edge before its issue, so no select goes with a reload word
+        corr_next_issue = 1'b0;
       end
 
       // results in range for their destination, often at the centering boundary. An r entry older
       // than the parameter set is rewritten before it is corrected, and alpha waits two cycles after
       // a reset or a new set, as the copy of m_sk does.
-      if (result_tag.dest == DEST_P && !r_current[result_tag.parity][result_tag.index])
-        result_tag.dest = DEST_R;
-      if (result_tag.dest == DEST_ALPHA && settle > 0)
-        result_tag.dest = DEST_NONE;
-      if (result_tag.dest == DEST_ALPHA) begin
+      if (next_tag.dest == DEST_P && !r_current[next_tag.parity][next_tag.index])
+        next_tag.dest = DEST_R;
+      if (next_tag.dest == DEST_ALPHA && settle > 0)
+        next_tag.dest = DEST_NONE;
+
+      // r and alpha are never selected for a correction at the edge that writes them
+      if (!stall && next_valid && next_tag.dest == DEST_P && result_valid && result_tag.parity == next_tag.parity
+          && (result_tag.dest == DEST_ALPHA || (result_tag.dest == DEST_R && result_tag.index == next_tag.index)))
+        next_tag.dest = DEST_R;
+
+      if (next_tag.dest == DEST_ALPHA) begin
         case ($urandom_range(0, 5))
-          0: result_value = half;
-          1: result_value = half + 1;
-          default: result_value = below(sk_modulus);
+          0: next_value = half;
+          1: next_value = half + 1;
+          default: next_value = below(sk_modulus);
         endcase
-      end else if (result_tag.dest == DEST_R || result_tag.dest == DEST_P) begin
-        result_value = below(modulus[result_tag.index]);
-        if (result_tag.dest == DEST_P && $urandom_range(0, 7) == 0)
-          result_value = r_model[result_tag.parity][result_tag.index];
+      end else if (next_tag.dest == DEST_R || next_tag.dest == DEST_P) begin
+        next_value = below(modulus[next_tag.index]);
+        if (next_tag.dest == DEST_P && $urandom_range(0, 7) == 0)
+          next_value = r_model[next_tag.parity][next_tag.index];
       end
 
       if (rst) begin
