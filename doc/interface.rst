@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.1 GHz in the faster grade
    * - core_rst_n
      - in
      - 1
@@ -162,7 +162,7 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
 
 Field meanings:
 
-- ID.REVISION is the metal revision of the layout. Each of its bits is set by a tie cell that a metal-only change can move to the tie of the other value beside it, so it counts changes made after the base layers were released. Release 1.2 reads 0, and revision 1, the metal-only change of release 1.3 on release 1.2's base layers, reads 1.
+- ID.REVISION is the metal revision of the layout. Each of its bits is set by a tie cell that a metal-only change can move to the tie of the other value beside it, so it counts changes made after the base layers were released. Release 1.2 reads 0, and revision 1, the metal-only change of release 1.3 on release 1.2's base layers, reads 1. Release 2.0 has new base layers with revision 1's function in them and reads 1, so its ID is 0x5352_1430 at both speed grades. Both grades have the same ports, registers, function and port timing in cycles.
 - SELECT.VALID is cleared by a core reset and set by every SELECT write that completes without error. While VALID is 0, SELECT names no bank. A SELECT write with SET above 2, NQ of 0, or NA outside 2 to 8 ends with PSLVERR and changes nothing. A SELECT write completes only after the core side has taken it, so it applies to every tile whose first beat is accepted after the write completes. A tile whose first beat is being accepted while the write is in flight takes either the old or the new value, never a mix.
 - STATUS.BUSY is high while any input buffer is being filled or is full, any coefficient is in the pipeline, or any output buffer holds data. BANKn_IN_USE follows the in-use rule of the specification. CHANGE_PENDING is high while a tile in an input buffer or in the pipeline carries a selection other than SELECT. ACTIVE_BANK and ACTIVE_SET name the loaded reducer tables. STALL is stall_q.
 - ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it. A framing error in the same core cycle as the clear wins.

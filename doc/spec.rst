@@ -1,7 +1,7 @@
 Lautaret-SRU specification
 ==========================
 
-Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator. Each coefficient of a tensor product arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, and leaves in Q as the rounded scaling by t/Q, computed with the fast base conversion of BEHZ and a Shenoy-Kumaresan correction. The block is hardened flat in ASAP7 at 1.0 GHz, about 51,000 standard cells and six fakeram_256x128 macros, and is placed 32 times in the cluster. The ports, registers and protocols are specified in the interface manual (doc/interface.rst).
+Lautaret-SRU is the BFV scale-and-round unit of the FHE accelerator. Each coefficient of a tensor product arrives in RNS over the ciphertext base Q and the auxiliary base Bsk, and leaves in Q as the rounded scaling by t/Q, computed with the fast base conversion of BEHZ and a Shenoy-Kumaresan correction. The block is hardened flat in ASAP7 and signed off at 1.0 GHz and at 1.1 GHz (section Speed grades), about 51,000 standard cells and six fakeram_256x128 macros, and is placed 32 times in the cluster. The ports, registers and protocols are specified in the interface manual (doc/interface.rst).
 
 Function
 --------
@@ -151,7 +151,7 @@ The output port registers out_ready, issues an SRAM read in each cycle in which 
 Clocks and resets
 -----------------
 
-core_clk runs at 1.0 GHz and apb_clk at 200 MHz, asynchronous to each other. Every crossing goes through one four-phase request and acknowledge handshake (sru_cdc_handshake) with two-flop synchronizers (sru_sync). The request carries the address, write data, strobes and direction, held stable while the request is up; the acknowledge carries read data and an error bit, held stable while the acknowledge is up. The payload registers of the crossing have no reset, so an acknowledge that the APB side has captured always completes with its own data.
+core_clk runs at 1.0 GHz or, in the faster grade, 1.1 GHz, and apb_clk at 200 MHz, asynchronous to each other. Every crossing goes through one four-phase request and acknowledge handshake (sru_cdc_handshake) with two-flop synchronizers (sru_sync). The request carries the address, write data, strobes and direction, held stable while the request is up; the acknowledge carries read data and an error bit, held stable while the acknowledge is up. The payload registers of the crossing have no reset, so an acknowledge that the APB side has captured always completes with its own data.
 
 core_rst_n and apb_rst_n are asynchronous at the pins. Each is synchronized in its own domain by two flops, and the registers behind it that keep a reset under the reset rule below use a synchronous reset. The synchronized reset of each domain also crosses to the other domain through its own synchronizer, as a reset flag.
 
@@ -249,6 +249,61 @@ Test
 ----
 
 Full scan in 16 chains of SDFH flops, swapped in after the floorplan and stitched after global placement. Chains 0 to 14 hold the core_clk registers, 15 west-to-east strips of equal count, balanced within 5%, and chain 15 holds the apb_clk registers, so no chain changes clock. Within a chain the flops behind one clock gate stay together, since a hop between two branches of the tree carries their skew into its hold check: the groups follow each other from south to north by their mean position, and each group runs north in its west half and back south in its east half. The flop nearest scan_in[k] starts chain k, and the flop nearest scan_out[k] ends it. No chain ends on the first flop of a synchronizer. Each clock gate's test enable is scan_en. The scan outputs are gated by scan_en and are constant in func. In shift both clocks come from the tester at 100 MHz, in phase, and are timed as one group. The RTL carries scan_en, scan_in and scan_out, with scan_out tied low until the chains are stitched.
+
+Speed grades
+------------
+
+Release 2.0 is one layout signed off at two grades with the same function, registers and pins: the 1.0 GHz grade of the mission (core_clk period 1,000 ps) and a 1.1 GHz grade (909 ps). The block is built for the faster grade. Only the core_clk period changes between them, and the functional constraints (constraints/func.sdc) take it as their one input, so every bound below that follows the period is derived in that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz
+     - 1.1 GHz
+   * - core_clk period
+     - 1,000 ps
+     - 909 ps
+   * - input stream (in_*), input and output delay
+     - 400 ps, 570 ps left inside
+     - 400 ps, 479 ps left inside
+   * - output stream (out_*), input and output delay
+     - 500 ps, 470 ps left inside
+     - 500 ps, 379 ps left inside
+   * - APB and scan ports, on apb_clk (5 ns)
+     - 2,500 ps
+     - 2,500 ps
+   * - crossings between core_clk and apb_clk, and reset pins to the first synchronizer stage (set_max_delay)
+     - 1,000 ps
+     - 909 ps
+   * - scan_in to core_clk registers in func (set_max_delay)
+     - 3,500 ps
+     - 3,409 ps
+   * - setup and hold uncertainty
+     - 30 ps and 8 ps
+     - 30 ps and 8 ps
+   * - core_clk insertion delay and skew at SS
+     - 350 ps and 80 ps
+     - 350 ps and 80 ps
+   * - power and IR drop per SRAM
+     - 5 mW
+     - 5.5 mW
+   * - static IR drop per rail
+     - 3%
+     - 3%
+   * - SLVT share of cells
+     - 32%
+     - 32%
+   * - throughput, 4 lanes
+     - 48 cycles, 48 ns per coefficient
+     - 48 cycles, 43.6 ns per coefficient
+
+The "left inside" column is the period less the port budget and the setup uncertainty, which the path from the port register or to it must meet. The SRAM power scales with the clock, since the fakeram's figure of 5 mW is for 1.0 GHz. Shift mode runs at 100 MHz at both grades and has one set of constraints.
+
+Each path of the core loses 91 ps at 909 ps. The changes that release 2.0 makes for it keep the frame of 48 cycles, the latency of every port and at most three results after out_ready falls:
+
+- The SK correction selects its operands one cycle ahead. [B]_q is read from the table with the index that the sequencer issues next, and r_i, the sign of alpha and q_i with the tag that the reducer's last stage takes next, each into a register that the correction then uses. r_i and alpha of a coefficient are written in the frame before its corrections, and the [B]_q table and the moduli only by a reload, at least 20 cycles before any correction reads them, so the early read returns the same values.
+- out_valid, out_last and in_ready are their registers gated by the synchronized core reset, so their path runs from the reset synchronizer to the pins. Their gates get a branch of the reset distribution of their own, a strong buffer beside the synchronizer and another beside the gates, instead of the levels of the reset tree.
 
 Floorplan, clock and power
 --------------------------
@@ -358,18 +413,18 @@ The clusters go in after global placement and before the scan chains are stitche
 Revision field
 ~~~~~~~~~~~~~~
 
-Bits 15:12 of ID are the metal revision. The RTL builds them from four tie-low cells behind the wrapper sru_revision (u_apb_regs.u_revision.u_bit_0 to u_bit_3), so that synthesis keeps one net for each bit into the read logic instead of folding a constant. The global placement stage marks the four ties dont_touch before its tie repair, which would otherwise replace them, and the spare stage places a tie-high (spare_revision_0 to spare_revision_3, net spare_revision_<n>_high) beside each. A metal-only change then moves a bit's load from one net to the other.
+Bits 15:12 of ID are the metal revision. The RTL builds them from four tie cells behind the wrapper sru_revision (u_apb_regs.u_revision.u_bit_0 to u_bit_3), so that synthesis keeps one net for each bit into the read logic instead of folding a constant. Release 2.0 reads revision 1, so u_bit_0 is a tie-high and the other three are tie-lows. The global placement stage marks the four ties dont_touch before its tie repair, which would otherwise replace them, and the spare stage places a tie of the other value (spare_revision_0 to spare_revision_3, net spare_revision_<n>_low or spare_revision_<n>_high) beside each. A metal-only change then moves a bit's load from one net to the other.
 
-Revision 1
-~~~~~~~~~~
+No-selection flag
+~~~~~~~~~~~~~~~~~
 
-Revision 1 is a metal-only change of release 1.2 that adds ERROR.NO_SELECTION and reads 1 in ID.REVISION (interface manual, section Registers). The flag is a core_clk register of the bank loader beside the framing flag, with in_valid brought to the loader from the input port. Its next value, with rst the synchronized core reset and the request terms those of the crossing's core side, is::
+ERROR.NO_SELECTION (interface manual, section Registers) came in as revision 1 of release 1.3, a metal-only change of release 1.2, and is part of the RTL from release 2.0 on. The flag is a core_clk register of the bank loader beside the framing flag, with in_valid brought to the loader from the input port. Its next value, with rst the synchronized core reset and the request terms those of the crossing's core side, is::
 
   set   = in_valid & !select_valid
   clear = req_valid & req_write & (req_addr == 3) & req_strb[0] & req_wdata[1]
   next  = !rst & (set | (no_selection & !clear))
 
-and a read of ERROR returns {30'b0, no_selection, frame_flag}. Nothing else changes: no port, port timing, other register, frame schedule or result. The flag is not held by the stall, as an APB register. Integration notes, section Metal-only changes, give the gates and spares that build it on release 1.2's base layers.
+and a read of ERROR returns {30'b0, no_selection, frame_flag}. The flag is not held by the stall, as an APB register.
 
 Pins
 ~~~~

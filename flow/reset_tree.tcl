@@ -38,7 +38,7 @@ proc sta_pin {iterm} {
 set port_gates {}
 foreach port $reset_port_gates {
   set driver [[[$block findBTerm $port] getNet] getFirstOutput]
-  if {[regexp {^BUF} [[$driver getInst] getMaster] getName]]} {
+  while {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
   set gate_pins [lmap iterm [[$driver getInst] getITerms] {

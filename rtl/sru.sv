@@ -445,7 +445,6 @@ module sru
     .next_valid(next_result_valid),
     .next_tag(next_result_tag),
     .corr_issue(corr_issue),
-    .corr_index(corr_index),
     .corr_parity(corr_parity),
     .corr_next_issue(corr_next_issue),
     .corr_next_index(corr_next_index),

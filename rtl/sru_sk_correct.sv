@@ -16,7 +16,6 @@ module sru_sk_correct
   input  logic              next_valid,
   input  tag_t              next_tag,
   input  logic              corr_issue,
-  input  logic [2:0]        corr_index,
   input  logic              corr_parity,
   input  logic              corr_next_issue,
   input  logic [2:0]        corr_next_index,

@@ -45,7 +45,6 @@ module sru_sk_correct_tb;
     .next_valid(next_valid),
     .next_tag(next_tag),
     .corr_issue(corr_issue),
-    .corr_index(corr_index),
     .corr_parity(corr_parity),
     .corr_next_issue(corr_next_issue),
     .corr_next_index(corr_next_index),
