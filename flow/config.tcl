@@ -119,7 +119,13 @@ set spare_reach 25.0
 
 # placement
 set place_density 0.62
-set setup_margin 0
+# Placement repairs to 30 ps, the slack that this flow has lost from placement to extraction
+# (release 1.0: +55.6 ps placed, +24.6 ps extracted). The later stages repair to setup_margin.
+set place_setup_margin 30
+# The tree and global routing repair to 10 ps, because release 1.2's extracted slack before the ECO
+# stage came out 6.2 ps under zero after their repairs to zero, and the ECO stage should start from
+# a met block.
+set setup_margin 10
 set reset_synchronizer {core_rst_n_sync$_DFF_P_}
 set reset_leaf_loads 24
 set reset_branch_loads 12

@@ -27,7 +27,13 @@ source flow/reset_tree.tcl
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+detailed_placement
+
+# legalization moves cells off the places that the repair timed, so the paths that it spoiled are
+# repaired once more and only the cells that this moves are legalized again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
