@@ -1,7 +1,7 @@
 Lautaret-SRU integration notes
 ==============================
 
-The block sru is a flat hard macro in ASAP7 with six fakeram_256x128 SRAMs. It runs core_clk at 1.0 GHz and apb_clk at 200 MHz and is placed 32 times in the cluster. Its function is given in the Lautaret-SRU specification, and what is seen at its ports and registers in the Lautaret-SRU interface manual.
+The block sru is a flat hard macro in ASAP7 with six fakeram_256x128 SRAMs. It runs core_clk at 1.0 GHz, or at 1.1 GHz in the faster grade of release 2.0, and apb_clk at 200 MHz and is placed 32 times in the cluster. Its function is given in the Lautaret-SRU specification, and what is seen at its ports and registers in the Lautaret-SRU interface manual.
 
 Views
 -----
@@ -27,11 +27,11 @@ Views
      - parasitics
      - OpenRCX with the kit's RC rules, one set for every corner
    * - sru_SS.lib, sru_TT.lib, sru_FF.lib
-     - timing models of the cell sru in func mode
+     - timing models of the cell sru in func mode, the same at both grades
      - write_timing_model, one session per corner
-   * - func.sdc, shift.sdc
-     - constraints of each mode
-     - write_sdc on the routed design, with parasitics at all three corners
+   * - func.sdc, func_1g1.sdc, shift.sdc
+     - constraints of each mode, func at 1.0 GHz and at 1.1 GHz (core_clk 909 ps), shift at both grades
+     - write_sdc on the routed design, with parasitics at all three corners, one session per file
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +49,12 @@ Views
      - 0.77 V
      - 0 C
 
-The last step of ``make handoff`` fails when a view is missing or empty, when the LEF or a Liberty view lacks the cell sru or differs by name from the 386 ports of the routed block (384 signal ports, VDD and VSS), when a LEF pin is not where the floorplan placed it, or when an SDC leaves out a signal port. ``make handoff-check-fails`` runs the same check on a copy of the views whose LEF has lost the pin out_ready and has in_data[0] moved, and passes only when the check rejects both.
+The last step of ``make handoff`` fails when a view is missing or empty, when the LEF or a Liberty view lacks the cell sru or differs by name from the 386 ports of the routed block (384 signal ports, VDD and VSS), when the LEF's outline or a LEF pin is not where the floorplan placed it, or when an SDC leaves out a signal port. ``make handoff-check-fails`` runs the same check on a copy of the views whose LEF has lost the pin out_ready, has in_data[0] moved and is one row lower, and passes only when the check rejects all three.
 
 Outline and pins
 ----------------
 
-The block is 213.84 by 142.56 um (the LEF's SIZE), with its core 2.16 um inside the die on the west, north and east sides and 3.51 um inside on the south side in release 1.1 (the specification, section Floorplan, clock and power, says why). The specification derives the outline in section Floorplan, clock and power. The views describe the block in orientation R0. A mirrored instance has its west and east pins on the opposite edges, and core_clk at the southeast corner.
+The block is 213.84 by 142.56 um (the LEF's SIZE), with its core 2.16 um inside the die on every side, as in release 1.0 and from release 1.2 on. Release 2.0 keeps release 1.2's outline and pin plan, so the placements at the top level take either grade and any earlier release unchanged. The specification derives the outline in section Floorplan, clock and power. The views describe the block in orientation R0. A mirrored instance has its west and east pins on the opposite edges, and core_clk at the southeast corner.
 
 Every port is fixed at the floorplan and keeps its position in every build. The specification derives the plan in section Pins. Positions are pin centres in um from the die's southwest corner, y along the west and east edges and x along the south edge. Signal pins are 0.024 um wide and reach 0.084 um into the die. core_clk is 0.024 by 0.5 um.
 
@@ -286,7 +286,7 @@ core_rst_n and apb_rst_n are active low and asynchronous at the pins. Each is sy
 Metal-only changes
 ------------------
 
-From release 1.2 the base layers carry spare cells and the ID revision field, described in section Floorplan, clock and power of the specification, so that a late fix can be made in the metal and via masks alone. Such a fix is made on release 1.2's routed database by ``make metal-eco``, which applies an edit list to a copy of build/sru/6_final.odb and writes the new database, DEF, netlist, GDS and SPEF into build/eco/sru. Release 1.2's RTL, scripts, bench and build stay as they are, so that make still rebuilds its database, and ``make signoff`` rebuilds and signs off both.
+The base layers carry spare cells and the ID revision field, described in section Floorplan, clock and power of the specification, so that a late fix can be made in the metal and via masks alone. Such a fix is made on the released routed database by ``make metal-eco ECO_EDITS=eco/NAME.edits``, which applies an edit list to a copy of build/sru/6_final.odb and writes the new database, DEF, netlist, GDS and SPEF into build/eco/sru. The release's RTL, scripts, bench and build stay as they are, so that make still rebuilds its database.
 
 The edit list is a text file with one edit a line. Text after # is a comment.
 
@@ -307,88 +307,31 @@ The whole list is checked against the database before anything changes. Each ins
 The start database
 ~~~~~~~~~~~~~~~~~~
 
-An edit list names cells and nets by the names that the flow generated (_57910_, net4347), which mean the same thing only in the database that they were read from. eco/start.sha256 holds the SHA-256 of release 1.2's final database, and make compares the rebuilt database with it before the ECO stage and stops on any difference, before anything is copied. Release 1.2's stages therefore run at six threads, the count that built it, whatever THREADS says, since the detailed router's result follows the thread count, and the ECO stage runs at a fixed four. ``make metal-eco-start-fails`` moves one logic cell of a copy of the database by three sites and fails unless the check stops on it.
+An edit list names cells and nets by the names that the flow generated (_57910_, net4347), which mean the same thing only in the database that they were read from. eco/start.sha256 holds the SHA-256 of the released final database, and make compares the rebuilt database with it before the ECO stage and stops on any difference, before anything is copied. ``make signoff`` runs the same comparison after the sign-off runs. The release's stages therefore run at six threads whatever THREADS says, since the detailed router's result follows the thread count, and the ECO stage runs at a fixed four. ``make metal-eco-start-fails`` moves one logic cell of a copy of the database by three sites and fails unless the check stops on it.
 
 From fix to edit list
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL change is kept as a patch in eco/, which make applies to a copy of rtl/ in build/eco/rtl with a design file of its own, and the copy is synthesized by flow/synth.tcl into build/eco/synth (``make eco-synth``). The bench change is a second patch, applied to a copy of tb/ in build/eco/tb. The cone of each changed register is written in the gates of a spare cluster from nets of the routed database. Registers are SDFH cells with QN only, so a register's value is on its QN net inverted, and that net also feeds the next flop's SI, which must stay on it. Every spare input is tied to its cluster's net spare_<k>_low and is disconnected before use. A spare flop's QN already drives the next flop's SI, so its value is taken from that net as an added load. A revision bit is set by moving the load of u_apb_regs.u_revision.u_bit_<k>'s net to spare_revision_<k>_high.
+The RTL change of a metal revision is kept as a patch in eco/, applied by make to a copy of rtl/ with a design file of its own, and the copy is synthesized by flow/synth.tcl. A bench change is a second patch, applied to a copy of tb/. The cone of each changed register is written in the gates of a spare cluster from nets of the routed database. Registers are SDFH cells with QN only, so a register's value is on its QN net inverted, and that net also feeds the next flop's SI, which must stay on it. Every spare input is tied to its cluster's net spare_<k>_low and is disconnected before use. A spare flop's QN already drives the next flop's SI, so its value is taken from that net as an added load. A revision bit is changed by moving the loads of u_apb_regs.u_revision.u_bit_<k>'s net to its partner's net, spare_revision_<k>_high for a tie-low bit and spare_revision_<k>_low for bit 0, which is a tie-high in release 2.0.
 
 Spares are taken from the cluster nearest to the logic that the fix changes, by the Manhattan distance of the cluster's centre (the mean of its cells' placed centres). flow/nearest_spares.tcl lists the clusters by distance from the centre of the named ports, pins (INST/PIN) and nets, a net counting with all of its pins::
 
   SPARE_ODB=build/sru/6_final.odb SPARE_TSV=build/sru/spares.tsv \
-    SPARE_FROM='select_valid$_SDFFE_PN0P_/QN _58114_/Y _86726_/Y' openroad -exit -no_init flow/nearest_spares.tcl
+    SPARE_FROM='select_valid$_SDFFE_PN0P_/QN in_valid' openroad -exit -no_init flow/nearest_spares.tcl
 
-Every placed cell lies within 25 um of a cluster. A fix that needs more cells of a kind than the nearest cluster holds takes them from the next cluster in the list. ``make metal-eco-estimate`` applies the list to the start database in memory and reports the setup slack at SS and the hold slack at FF of every register input that the list connects, on wires estimated from the placement, so that hold buffers can be planned into the list. Hold is repaired with spare buffers only.
+Every placed cell lies within 25 um of a cluster. A fix that needs more cells of a kind than the nearest cluster holds takes them from the next cluster in the list. ``make metal-eco-estimate ECO_EDITS=...`` applies the list to the start database in memory and reports the setup slack at SS and the hold slack at FF of every register input that the list connects, on wires estimated from the placement, so that hold buffers can be planned into the list. Hold is repaired with spare buffers only.
 
-Revision 1
-~~~~~~~~~~
-
-Revision 1 adds ERROR.NO_SELECTION and sets ID.REVISION to 1 (interface manual, section Registers). Its RTL patch is eco/rev1.patch: a flag register no_selection in sru_const_loader, set in every cycle with in_valid high and SELECT.VALID low out of reset, cleared by a write of ERROR with strobe 0 and bit 1 of the data, and read as bit 1 of ERROR, with in_valid brought to the loader. Its edit list, eco/rev1.edits, builds the same logic from cluster 63, whose centre lies 4.8 um from the centre of the pins that it joins (69.2, 100.9 um, from select_valid's QN, the error decode _58114_, the request gate _58127_, req_wdata[1]'s QN and the read data gate _86726_).
-
-.. list-table::
-   :header-rows: 1
-
-   * - term
-     - nets of release 1.2's final netlist
-     - spare
-   * - address 3, bits 1:0
-     - net4139 and net4135, req_addr[0] and req_addr[1] inverted through placement buffers
-     - spare_63_nor2_0
-   * - hit_error
-     - _17259_, req_addr[9:2] all zero (the decode of ERROR.FRAME's clear)
-     - spare_63_nand2_0 (inverted), spare_63_inv_0
-   * - request, write and strobe 0
-     - _17272_ (rst, !req_write or !u_cdc.request_pulse) and _00095_ (req_strb[0] inverted)
-     - spare_63_nor2_1
-   * - clear of bit 1
-     - _03031_, req_wdata[1] inverted
-     - spare_63_oai22_0 (as a NOR2), spare_63_nand2_1
-   * - set and hold
-     - net4347 (in_valid after its input buffer input4348), _02351_ (select_valid's QN)
-     - spare_63_aoi22_0
-   * - core reset
-     - reset_net_level04532, the reset tree leaf of u_const_loader.frame_flag
-     - spare_63_or2_0
-   * - register
-     - D from the OR2, so the flop holds the inverse and its QN (scan_chain_3_401) gives NO_SELECTION; clock leaf clknet_leaf_16_core_clk_regs, as frame_flag
-     - spare_63_flop_0
-   * - read term
-     - _43621_ (a read of a mapped core register out of reset) and _43755_, the old D of rsp_rdata[1]
-     - spare_63_and2_0, spare_63_ao22_0 (as an AO21) into rsp_rdata[1]'s D
-   * - revision bit 12
-     - _57910_ A from u_bit_0's net to spare_revision_0_high
-     - spare_revision_0
-
-Eleven cells of cluster 63 and spare_revision_0 are used, and 25 nets are touched. ``make metal-eco-estimate`` on release 1.2's database gave the slack of the new paths before the edit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - endpoint
-     - setup at SS
-     - hold at FF
-     - worst hold path
-   * - spare_63_flop_0 D
-     - +329.0 ps
-     - +33.8 ps
-     - in_valid through input4348, the AOI22 and the OR2
-   * - rsp_rdata[1] D
-     - +212.8 ps
-     - +76.1 ps
-     - spare_63_flop_0 through the AND2 and the AO22
-
-Both hold slacks are above the 8 ps uncertainty with room, so no hold buffer was planned. runs/rev1.rst gives the figures after routing and extraction.
+Revision 1 of release 1.3, the first functional metal change, was made this way on release 1.2's database. Its patches, edit list, start hash and sign-off configuration name release 1.2's database, so they are kept at commit 4f708f5, from which release 1.3 still builds, and runs/rev1.rst gives its gates, nets and figures. Release 2.0 has its function in the RTL.
 
 Routing and views
 ~~~~~~~~~~~~~~~~~
 
-dont_touch is lifted only on the cells and nets that the edits reach and is set again before routing. The fill stays in place, since it has no signal pins and taking it out would change the base layers. The touched nets lose their wires and are routed again by incremental global routing and the detailed router with the settings of flow/drt.tcl. The detailed router passes over the whole block but wires only the nets that changed and a few neighbours. The GDS is streamed from the DEF with a layout tech file whose LEF paths count from the DEF's folder, since KLayout otherwise drops the vias with only a warning. Extraction runs in a session of its own, because it drops the router's patches from the database in memory. flow/metal_eco.tcl writes the views as flow/final.tcl does, because flow/final.tcl is one of release 1.2's stage scripts and is kept as it is.
+dont_touch is lifted only on the cells and nets that the edits reach and is set again before routing. The fill stays in place, since it has no signal pins and taking it out would change the base layers. The touched nets lose their wires and are routed again by incremental global routing and the detailed router with the settings of flow/drt.tcl. The detailed router passes over the whole block but wires only the nets that changed and a few neighbours. The GDS is streamed from the DEF with a layout tech file whose LEF paths count from the DEF's folder, since KLayout otherwise drops the vias with only a warning. Extraction runs in a session of its own, because it drops the router's patches from the database in memory. flow/metal_eco.tcl writes the views as flow/final.tcl does, so that the release's final stage is not touched by a revision.
 
 Checks
 ~~~~~~
 
-Each metal revision has its own sign-off configuration in eco/ with the locked limits of signoff/sru.toml, the patched copy's design file and synthesized netlist, the ECO's database and GDS, the modes, macros, scan, crossings and allowances of signoff/sru.toml, and a [frozen] table. Its start is the copy of release 1.2's database, and base layers, pins and outline must be unchanged. Its goals allow no added, removed, resized or moved cell, and a number of rerouted nets. The patched bench runs every check that the release's bench runs (bench, gatesim, coverage, mutants, power and ir on its workload), and a [[fault]] that removes the set of NO_SELECTION from the patched RTL must fail bench at every sign-off. The project's own scripts run on revision 1 as on release 1.2.
+Each metal revision has its own sign-off configuration in eco/ with the locked limits, the patched copy's design file and synthesized netlist, the ECO's database and GDS, the modes, macros, scan, crossings and allowances of the release, and a [frozen] table whose start is the copy of the released database, so that base layers, pins and outline must be unchanged. Its goals allow no added, removed, resized or moved cell, and a number of rerouted nets. The patched bench runs every check that the release's bench runs, a [[fault]] must show that the bench sees the change, and the project's own scripts run on the revision as on the release. Release 2.0 has no metal revision yet, so there is no such configuration, and the target that shows [frozen] failing on a moved cell comes back with the first one.
 
 .. list-table::
    :header-rows: 1
@@ -396,19 +339,15 @@ Each metal revision has its own sign-off configuration in eco/ with the locked l
    * - target
      - action
    * - metal-eco
-     - checks the start database, applies ECO_EDITS (eco/rev1.edits) to a copy of ECO_START/6_final.odb (build/sru) and writes the views into build/eco/sru
+     - checks the start database, applies ECO_EDITS to a copy of ECO_START/6_final.odb (build/sru) and writes the views into build/eco/sru
    * - metal-eco-estimate
      - reports the estimated slack of the register inputs that the list connects
+   * - metal-eco-paths
+     - reports the same register inputs on the routed ECO database with its extracted parasitics
    * - metal-eco-refuses
      - runs the stage on each list in eco/refused and fails unless every one is refused
    * - metal-eco-start-fails
      - moves one logic cell in a copy of the start database and fails unless the start check stops on it
-   * - metal-eco-frozen-fails
-     - moves one logic cell of the ECO's database by three sites in a copy and fails unless [frozen] rejects it
-   * - eco-synth
-     - patches the copies of rtl/ and tb/ and synthesizes the RTL into build/eco/synth
-   * - signoff-rev1
-     - runs the sign-off command on eco/sru_rev1.toml and the project's scripts on revision 1
 
 The rehearsal of release 1.2, a different change made the same way, is recorded in runs/metal_eco.rst with the commit of its files.
 

@@ -31,7 +31,7 @@ The self-checking top-level bench (tb/sru_tb.sv) was written from this specifica
    * - bfv
      - signed coefficients with counts of 16 and more of both signs, and edge values
 
-Revision 1's bench is the locked bench with eco/tb.patch applied to a copy (build/eco/tb), written from the interface manual's text on ERROR.NO_SELECTION and ID.REVISION by someone other than the RTL patch's author. Every run expects ID 0x5352_1430. reset_core expects ERROR to read 2 after its core reset, because it holds in_valid across the reset while SELECT is cleared. The run that it adds is the twelfth:
+From release 2.0 the locked bench is revision 1's bench of release 1.3, written from the interface manual's text on ERROR.NO_SELECTION and ID.REVISION by someone other than the author of the RTL change. Every run expects ID 0x5352_1430. reset_core expects ERROR to read 2 after its core reset, because it holds in_valid across the reset while SELECT is cleared. The run that it adds is the twelfth:
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +41,9 @@ Revision 1's bench is the locked bench with eco/tb.patch applied to a copy (buil
    * - no_selection
      - in_valid before any selection, with ERROR reading 2; clears of bit 1 alone, of bit 0 alone and of both, a clear while the set condition holds, a clear of bit 1 with apb_pstrb[0] low, a core reset with an ERROR read in the first APB cycle after core_rst_n rises, and then NO_SELECTION staying clear with a valid selection while a framing error sets FRAME
 
-The [[fault]] of eco/sru_rev1.toml removes the set of NO_SELECTION from the patched RTL and must fail bench at every sign-off of revision 1. It fails no_selection and reset_core (runs/rev1.rst). The four-state run, the stall script and the unit benches take the design file (DESIGN_JSON, release 1.2's design.json by default) and run on revision 1's copy too. The four-state run then also probes the new flag, and the stall script finds it among the register interface's flops, which the stall does not hold.
+The [[fault]] of signoff/sru.toml removes the set of NO_SELECTION from the RTL and must fail bench at every sign-off. Both grades run the same twelve runs, sru with the workload at 1,000 ps and sru_1g1 at 909 ps (design_1g1.json), so that power and IR drop of each grade rest on a workload at its own period.
 
-Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
+Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The correction bench drives the next tag and the next correction index from which the unit selects its operands one cycle ahead, and derives the current ones from them as the reducer and the sequencer do. Its random stream keeps the schedule's rule that no r or alpha entry is written at the edge at which a correction selects it and no [B]_q word at the edge at which an issue selects it, and reaches those cases at one edge of distance; without the rule the bench fails. The reducer bench checks that its next tag and valid bit are what its last stage takes. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
 
 Four-state run
 --------------
