@@ -467,10 +467,21 @@ port-paths: $(BUILD)/6_final.gds
 	done; \
 	test -z "$$failed"
 
+# the port paths script must fail on the same block at a 600 ps period
+port-paths-fails: $(BUILD)/6_final.gds
+	@mkdir -p $(BUILD)/reports
+	@if CORE_CLK_PS=600 PORT_CORNER=slow $(OPENROAD) flow/port_paths.tcl > $(BUILD)/reports/port_paths_fails.log 2>&1; then \
+	  echo "port-paths-fails: the script passed a 600 ps period"; exit 1; \
+	fi
+	@grep -q '^FAIL ports: .* missed at 600 ps' $(BUILD)/reports/port_paths_fails.log || \
+	  { tail -n 20 $(BUILD)/reports/port_paths_fails.log; exit 1; }
+	@grep '^FAIL' $(BUILD)/reports/port_paths_fails.log
+	@echo "port-paths-fails: the 600 ps period was rejected"
+
 # metal-only ECO
 # A metal revision is an edit list (ECO_EDITS) applied to the released final database, rebuilt by
 # the stages above, and its result gets its own folder with the same views as a release.
-.PHONY: function-1g1 design-files-check port-paths metal-eco metal-eco-estimate metal-eco-paths metal-eco-refuses \
+.PHONY: function-1g1 design-files-check port-paths port-paths-fails metal-eco metal-eco-estimate metal-eco-paths metal-eco-refuses \
   metal-eco-start-fails
 
 # An edit list names cells and nets that the flow generated, so the start must be the released

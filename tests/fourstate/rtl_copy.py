@@ -21,6 +21,14 @@ def broadcast(text, path):
     return replace_once(text, r"(?m)^(  // v and y stores)", decode + r"\1", path)
 
 
+# the same for the correction's operand select
+def correction(text, path):
+    decode = ("  logic select_enable;\n\n"
+              "  assign select_enable = !stall && next_valid && next_tag.dest == DEST_P;\n\n")
+    text = replace_once(text, r"\.enable\(!stall && next_valid && next_tag\.dest == DEST_P\)", ".enable(select_enable)", path)
+    return replace_once(text, r"(?m)^(  logic select_clk;\n)", decode + r"\1", path)
+
+
 # the input buffers' full flags lose their reset
 def unreset(text, path):
     return replace_once(text, r"(if \(rst\) begin\n(?:(?!\s*end\b).*\n)*?)\s*tile_full\[b\] <= 1'b0;\n", r"\1", path)
@@ -28,6 +36,6 @@ def unreset(text, path):
 
 edit, source, target = sys.argv[1:4]
 with open(source) as original:
-    text = {"broadcast": broadcast, "unreset": unreset}[edit](original.read(), source)
+    text = {"broadcast": broadcast, "correction": correction, "unreset": unreset}[edit](original.read(), source)
 with open(target, "w") as copy:
     copy.write(text)

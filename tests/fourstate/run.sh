@@ -17,6 +17,7 @@ give_up() {
 build=$(python3 tests/design.py work checks fourstate) || give_up "no work folder"
 files=$(python3 tests/design.py files) || give_up "no file list"
 broadcast=$(python3 tests/design.py file sru_broadcast) || give_up "no sru_broadcast in the file list"
+correction=$(python3 tests/design.py file sru_sk_correct) || give_up "no sru_sk_correct in the file list"
 adder=$(python3 tests/design.py file sru_adder) || give_up "no sru_adder in the file list"
 in_port=$(python3 tests/design.py file sru_in_port) || give_up "no sru_in_port in the file list"
 rm -rf "$build"
@@ -25,11 +26,13 @@ mkdir -p "$build/rtl" "$build/unreset"
 # the kit's models of the tie cells in the revision field
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-# simulation copies: the broadcast, whose clock-gate ports icarus would evaluate to x, and the
+# simulation copies: the broadcast and the correction, whose clock-gate ports icarus would evaluate to x, and the
 # procedural adder, without which a traffic cycle takes about 20 ms
 python3 tests/fourstate/rtl_copy.py broadcast "$broadcast" "$build/rtl/sru_broadcast.sv" \
   || give_up "simulation copy of sru_broadcast.sv not made"
-files=$(echo " $files " | sed "s| $broadcast | $build/rtl/sru_broadcast.sv |; s| $adder | tests/fourstate/sru_adder_model.sv |")
+python3 tests/fourstate/rtl_copy.py correction "$correction" "$build/rtl/sru_sk_correct.sv" \
+  || give_up "simulation copy of sru_sk_correct.sv not made"
+files=$(echo " $files " | sed "s| $broadcast | $build/rtl/sru_broadcast.sv |; s| $correction | $build/rtl/sru_sk_correct.sv |; s| $adder | tests/fourstate/sru_adder_model.sv |")
 
 # probes for every clock gate, SRAM and listed register of the elaborated design
 if ! iverilog -g2012 -o "$build/design.vvp" -s sru $files tb/models/*.sv -l "$cells" > "$build/design_compile.log" 2>&1; then
