@@ -151,15 +151,15 @@ Figures are those of revision 1, the block to hand off, from run signoff-9, the 
 | model/ | reference model in Python, its self-test, the vector generator |
 | tb/ | self-checking top-level bench; models of the kit's ICG and SRAM for the project's own simulations |
 | tests/ | generated vectors (cases/), unit benches, four-state and scan shift simulations |
-| constraints/ | func.sdc and shift.sdc |
+| constraints/ | func.sdc, whose one input is the core_clk period, and shift.sdc |
 | flow/ | Yosys and OpenROAD scripts by stage, the project's checks |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations of both grades, their shared part and the locked limits |
 | runs/ | run table, run records, pictures |
 
 ## Tools and tests
 
 The project needs the installed `signoff` command, which is its sign-off, together with Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench` on release 1.2, whose RTL and bench are frozen, `signoff run eco/sru_rev1.toml --only lock,design,bench,coverage,mutants` on revision 1's patched RTL and bench, the flow through detailed placement with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, and `signoff run --early` on the placed database.
+The test command is `make ci`. It checks that design_1g1.json is what make writes from design.json, runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/sru_1g1.toml --only lock,design,bench`, the flow through detailed placement at 909 ps with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, and `signoff run --early` on the placed database with both configurations.
 
-`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The last repair is an ECO stage on the routed database (flow/eco.tcl). On the extracted parasitics it repairs slew and capacitance with 10% to spare, repairs setup to 20 ps, puts a hold buffer before each endpoint under 5 ps, and routes the touched nets again. The stage after it (flow/vt.tcl) moves cells off the critical paths to a slower threshold of the same footprint, which needs no routing. Release 1.2's stages run at six threads whatever THREADS says, since its database must be rebuilt bit for bit for revision 1's edit list. `make signoff` builds release 1.2's GDS and runs the sign-off command on every check in both modes, then the project's own scripts (scan shift, four-state run, stall script, clock script, floorplan, spare and SLVT check). Beside that it checks the rebuilt database against release 1.2's SHA-256, applies revision 1's edit list at four threads (`make metal-eco`) and synthesizes revision 1's patched RTL, and then runs the sign-off command on eco/sru_rev1.toml and the same scripts on revision 1 (`make own-checks-rev1`). It fails when either revision fails and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of each mode) of release 1.2 into build/sru/handoff/ and of revision 1 into build/eco/sru/handoff/, and checks both against release 1.2's floorplan, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
+`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The block is built at the 1.1 GHz grade's period (CORE_CLK_PS = 909), and the release's stages run at six threads whatever THREADS says, so that a rebuild gives the released database bit for bit. The last repair is an ECO stage on the routed database (flow/eco.tcl). On the extracted parasitics it repairs slew and capacitance with 10% to spare, repairs setup to 20 ps, puts a hold buffer before each endpoint under 5 ps, and routes the touched nets again. The stage after it (flow/vt.tcl) moves cells off the critical paths to a slower threshold of the same footprint, which needs no routing. `make signoff` builds the GDS, runs the sign-off command on every check in both modes with signoff/sru.toml (1.0 GHz) and then signoff/sru_1g1.toml (1.1 GHz), and beside them the project's own scripts (scan shift, four-state run, stall script, clock script, port paths script at both periods, floorplan, spare and SLVT check), and last compares the final database with eco/start.sha256. It fails when any part fails and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, func.sdc at 1.0 GHz, func_1g1.sdc at 1.1 GHz and shift.sdc) into build/sru/handoff/ and checks them against the floorplan, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
