@@ -1,1 +1,1 @@
-98e876a6913a7a22f7782743d58b5a0aeacccb9629d76dc1da4e9a4bf12500c2  build/sru/6_final.odb
+cc9ed1bb256b08607c2d7c9ebfad8b21e49d5a4fda5b021939d1a2c942b1fc9e  build/sru/6_final.odb
