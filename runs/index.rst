@@ -240,3 +240,39 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router markers
      - 56,488 cells at sign-off in both; revision 1: no cell added, removed, resized or moved, 27 nets rerouted
+   * - trial-1g1-1
+     - 81fa24f (revision 1 folded in, 909 ps)
+     - global route (runs/trial_1g1.rst)
+     - +3.2 placed, -3.4 after the tree, -9.0 at global route (909 ps)
+     - -80.4 at global route
+     - +8.2 ps FF at global route
+     - 0
+     - not run
+     - 54,095 cells placed
+   * - trial-1g1-2
+     - 11cf387 (operands selected one cycle ahead, port branch of the reset tree)
+     - detailed placement (runs/trial_1g1.rst)
+     - -22.4 placed (909 ps)
+     - -100.4
+     - not run
+     - not run
+     - not run
+     - 53,087 cells placed
+   * - trial-1g1-3
+     - cf1ce27's placement stage on trial-1g1-2's stitched database
+     - detailed placement (runs/trial_1g1.rst)
+     - +33.9 placed (909 ps)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53,102 cells placed
+   * - signoff-10
+     - cf1ce27 (clean checkout, make signoff RECORD=--record, six threads, release 2.0's first full pass)
+     - GDS; sign-off stopped when the next run emptied its folder (runs/signoff_10.rst)
+     - +40.7 before the ECO stage, +20.0 at the end (909 ps, SS, flow's extraction)
+     - 0
+     - +5.6 ps FF (flow's extraction)
+     - 0
+     - 0 router violations; DRC not run
+     - 53,135 cells placed
