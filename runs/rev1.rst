@@ -1,6 +1,8 @@
 Revision 1: ERROR.NO_SELECTION in metal on release 1.2
 ======================================================
 
+Revision 1's files (eco/rev1.patch, eco/tb.patch, eco/rev1.edits, eco/start.sha256 with release 1.2's hash and eco/sru_rev1.toml) name release 1.2's database, so they left the main line when release 2.0 folded revision 1 into the RTL. They are kept at commit 4f708f5, the release commit of release 1.3, from which revision 1 is rebuilt, and the paths below are those of that commit.
+
 Revision 1 adds ERROR bit 1, NO_SELECTION, and reads 1 in ID.REVISION (interface manual, section Registers), made in the metal and via masks alone on release 1.2's base layers. Run rev1-dev built it on a copy of release 1.2's final database from the release run signoff-8 (SHA-256 98e876a6..., the value in eco/start.sha256) and signed it off with every check of eco/sru_rev1.toml, at commit 5320b18's edit list and RTL patch, which the later commits keep unchanged. The release run signoff-9 rebuilt both from a clean checkout (section Release run below).
 
 The change
