@@ -163,7 +163,7 @@ VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, from y = 2.15
 
 The top grid must connect all twenty straps. The abstract obstructs M1 to M9 over the whole block, so the top can reach the pins only from the Pad layer through V9, for example with Pad straps across the block and add_pdn_connect between M9 and Pad in a macro grid of sru. No top level has been built with this connection yet. The kit gives M8 and M9 no resistance, so an IR analysis at the top needs set_layer_rc on both, as the block's flow does (resistance 8.4e-3 on M8 and 8.9e-3 on M9).
 
-The block's own static IR drop was 1.67% on VDD and 1.53% on VSS in run signoff-6 (release 1.1), with ideal supplies at the twenty M9 straps. That figure is an estimate, because the SRAM power rests on the specification's 5 mW per SRAM. The drop of the top grid up to the straps adds to it, so the top must keep its own share within the 3% of the specification less the block's.
+The block's own static IR drop in release 2.0 (run signoff-11) is 1.89% on VDD and 1.52% on VSS at 1.0 GHz, and 2.07% and 1.67% at 1.1 GHz, with ideal supplies at the twenty M9 straps. These figures are estimates, because the SRAM power rests on the specification's 5 mW per SRAM, scaled to 5.5 mW at 1.1 GHz. The drop of the top grid up to the straps adds to it, so the top must keep its own share within the 3% of the specification less the block's.
 
 Routing layers
 --------------
@@ -255,7 +255,7 @@ Both modes have 30 ps of setup and 8 ps of hold uncertainty, and derates of 5% e
      -
      -
 
-The budgets count from the mean clock arrival at the block's registers. In the written SDCs that reference is a register clock pin named by -reference_pin, the one nearest the mean at all three corners, and its name changes between builds. In func the scan_in paths to core_clk registers are bounded to 3500 ps, the 2500 ps budget plus one period, because they reach only scan inputs of flops.
+The budgets count from the mean clock arrival at the block's registers. In the written SDCs that reference is a register clock pin named by -reference_pin, the one nearest the mean at all three corners, and its name changes between builds. In func the scan_in paths to core_clk registers are bounded to the 2500 ps budget plus one period (3500 ps at 1.0 GHz, 3409 ps at 1.1 GHz), because they reach only scan inputs of flops. The budgets are the same at both grades, so the top must give the 1.1 GHz grade the same external delays in 909 ps. func.sdc and func_1g1.sdc differ only in the core_clk period and the bounds that follow it.
 
 Timing models
 -------------
@@ -269,7 +269,7 @@ The views contain no derate either. write_timing_model gave the same view with a
 Clock insertion delay
 ---------------------
 
-core_clk enters at the south edge 5.1 um from the southwest corner, where the cluster's tree taps in. In the release run of release 1.1 (runs/signoff_6.rst) the project's clock script read an insertion delay of 340.9 ps at the slow corner to the latest register or SRAM clock pin, against the specification's limit of 350 ps, and a skew of 42.7 ps over every core_clk sink, against 80 ps. The apb_clk tree is delayed at its root to about the same mean arrival, so that the two trees meet in shift mode, where the tester drives both clocks in phase.
+core_clk enters at the south edge 5.1 um from the southwest corner, where the cluster's tree taps in. In the release run of release 2.0 (runs/signoff_11.rst) the project's clock script read an insertion delay of 318.0 ps at the slow corner to the latest register or SRAM clock pin, against the specification's limit of 350 ps, and a skew of 46.9 ps over every core_clk sink, against 80 ps. The tree is the same at both grades. The apb_clk tree is delayed at its root to about the same mean arrival, so that the two trees meet in shift mode, where the tester drives both clocks in phase.
 
 The top need not enter these figures for balancing. Each Liberty view carries the block's own latency as min_clock_tree_path and max_clock_tree_path arcs on core_clk and apb_clk, which a top-level timer adds to the arrival at the pin. Without driving cell and derates they read lower than the clock script's figures, and they change with every build, so the views of the release build are the ones to use.
 
@@ -354,7 +354,7 @@ The rehearsal of release 1.2, a different change made the same way, is recorded 
 Estimates
 ---------
 
-The fakeram_256x128 has a typical-only view, and the flow and the sign-off command use it at every corner with a derate of 10%. Three kinds of figure rest on it and are estimates: the timing of every path that starts or ends at an SRAM pin, the block's power (67.5 mW on the workload at TT in run signoff-6, of which the sign-off command counts 46.9 mW in the six SRAMs), and the static IR drop above. Timing inside the standard-cell logic rests on the kit's Liberty at each corner and on extracted parasitics.
+The fakeram_256x128 has a typical-only view, and the flow and the sign-off command use it at every corner with a derate of 10%. Three kinds of figure rest on it and are estimates: the timing of every path that starts or ends at an SRAM pin, the block's power (67.98 mW on the workload at TT at 1.0 GHz and 74.37 mW at 1.1 GHz in run signoff-11), and the static IR drop above. Timing inside the standard-cell logic rests on the kit's Liberty at each corner and on extracted parasitics.
 
 Not tried
 ---------

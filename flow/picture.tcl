@@ -16,7 +16,7 @@ set owner {
 # Flattening names a register that drives a net of the top level after that net, so these
 # registers carry no hierarchy. Each net is listed with the unit whose output it is in rtl/sru.sv.
 set top_nets {
-  u_sequencer {active_select cbank_rd_bank corr_index corr_issue corr_parity mb_we mb_word
+  u_sequencer {active_select cbank_rd_bank corr_index corr_issue corr_next_index corr_next_issue corr_parity mb_we mb_word
     operand_buffer operand_field operand_index operand_parity operand_source reducer_entry
     reducer_select reducer_tag reducer_valid seq_cbank_addr seq_cbank_bank seq_cbank_ce
     seq_ibuf_addr seq_ibuf_ce stage_coef stage_nq table_we table_word}
@@ -24,7 +24,7 @@ set top_nets {
   u_const_loader {loader_addr loader_wdata loader_we rsp_error rsp_rdata rsp_valid select
     select_valid select_written}
   u_cdc {core_in_reset req_addr req_strb req_wdata req_write}
-  u_reducer {modulus result_tag result_valid result_value}
+  u_reducer {modulus next_result_tag next_result_valid result_tag result_valid result_value}
   u_sk_correct {corr_product corrected_index corrected_valid corrected_value}
   u_out_stage {fill_buffer mark_buffer mark_nq stage_addr stage_busy stage_ce stage_wdata}
   u_out_port {obuf_full out_data port_obuf_addr}

@@ -276,3 +276,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 router violations; DRC not run
      - 53,135 cells placed
+   * - signoff-11
+     - 97a55f6 (clean checkout, make signoff RECORD=--record, six threads, release 2.0)
+     - GDS with signoff-10's SHA-256, SIGNOFF PASS at 1.0 GHz (sru, 29 passed) and 1.1 GHz (sru_1g1, 28 passed), own scripts, --release on both, hand-off views, ECO and port fails targets (runs/signoff_11.rst)
+     - +111.0 at 1.0 GHz, +20.0 at 1.1 GHz (SS, extracted)
+     - 0
+     - +5.6 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router violations
+     - 55,873 cells at sign-off with 1,547 spares and 8 revision ties, 8,500.5 um² of cells
