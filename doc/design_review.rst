@@ -201,29 +201,29 @@ The plan was reviewed against the requirements before design work, with only the
      - out_valid and out_last are their registers gated by the synchronized core reset, so the out_* path that has +53.6 ps at 1.0 GHz runs from core_rst_n_sync through the reset tree to the east pins and has about -37.4 ps at 909 ps. An output register at the edge does not touch it, and registering the gated output costs a cycle, so a fourth beat follows a fall of out_ready and out_valid stays high one cycle into reset, both against the interface manual and the locked bench.
      - serious
      - No register is added. The port gates of out_valid, out_last and in_ready (about +61 ps at 1.0 GHz) get a branch of the reset distribution of their own, a BUFx12f beside the synchronizer and another beside the gates.
-     - port paths script at 909 ps and timing of sru_1g1
+     - port paths script at 909 ps in run signoff-11 (out_* +40.0 ps, in_ready +134.4 ps) and timing of sru_1g1 in the same run
    * - G2
      - Both configurations read design.json, whose core_clk is 1.0 ns, and the workload runs at that period. The power check needs the workload within 1% of the SDC's period, so power and IR drop fail on sru_1g1 (909 ps SDC, 1,000 ps workload), or on sru if the file is set to 0.909 ns.
      - serious
      - sru_1g1 has its own design file, design_1g1.json, with the same sources and core_clk at 0.909 ns, written by make from design.json and compared with it in CI, which also runs design and bench on it.
-     - power and ir of sru_1g1; CI
+     - power and ir of sru_1g1 in run signoff-11 (74.37 mW, VDD 2.07%); CI
    * - G3
      - The stall script takes the one flop whose name holds "stall" and stops on two, and copies named otherwise leave their registers reported as not held. synth -flatten and opt merge equal flops unless they are kept, so RTL copies of the result tag or the broadcast words can come back as one flop with the old fan-out.
      - serious
      - stall_q stays one register. The result tag and the correction index are not copied: the correction selects its operands one cycle ahead instead, which takes the tag's and the index's fan-out off the critical paths and adds no second register with the same input.
-     - stall script; trial records at placement
+     - stall script of run signoff-11 (637 flops not held, all allowed); runs/trial_1g1.rst
    * - G4
      - An exit at placement within 5% of 909 ps accepts -45 ps, and this flow has lost about 30 ps from placement to extraction (release 1.0: +55.6 ps placed, +24.6 ps extracted), so the routed block lands near -70 ps, no better than release 1.2 unchanged (+20.2 - 91 ps).
      - moderate
      - The placement trials aim at +30 ps at 909 ps, and RTL freeze comes when the first full pass shows extracted setup of at least 0 before the ECO stage's repair.
-     - trial records at placement; first full pass record
+     - runs/trial_1g1.rst (+33.9 ps at trial 3, +43.2 ps in the first full pass); run signoff-10 (+40.7 ps extracted before the ECO stage)
    * - G5
      - A tb/pending row for a locked bench check that a latency change breaks leaves both configurations open, since they share the bench and --release allows nothing open.
      - moderate
      - No RTL change may break a locked bench check, and none of release 2.0 changes a latency.
-     - bench and --release on both configurations
+     - bench and --release of both configurations in run signoff-11
    * - G6
      - Removing revision 1's files removes eco/start.sha256, which metal-eco-refuses needs through its start rule, and metal-eco-start-fails then rejects every database and tests nothing. metal-eco-frozen-fails needs revision 1's edit list and configuration.
      - minor
      - eco/start.sha256 holds release 2.0's final database hash from a six-thread build, which make signoff checks. The refusal and start targets run on it, and the frozen target waits for release 2.0's first metal change, as the README says.
-     - ECO targets of the release run
+     - start check, metal-eco-start-fails and metal-eco-refuses in run signoff-11
