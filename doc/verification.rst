@@ -107,7 +107,7 @@ Every run's log is kept under build/checks/fourstate. A run that does not compil
 Mutants
 -------
 
-The sign-off command's draw catches 29 of 30 mutants and 17 of 20 in control logic in run signoff-7, on commit c260a50 (release 1.2's sources with the revision field, runs/signoff_7.rst), as in run signoff-6 of release 1.1 and run signoff-3 of release 1.0. The survivors are the same four, numbered 15, 95, 104 and 109 in releases 1.1 and 1.2 (15, 94, 103 and 108 in release 1.0) because the reset rule changed the RTL ahead of them. The strobed read of BANK_DATA in the malformed run, added for the survivor that wrote BANK_DATA on reads, now kills that mutant. Each of the four survivors was traced through the RTL, and none can be seen at the ports under stimulus that the interface manual allows:
+The sign-off command's draw catches 29 of 30 mutants and 17 of 20 in control logic in run signoff-11 of release 2.0 (runs/signoff_11.rst), at both grades, as in run signoff-7 of release 1.2, run signoff-6 of release 1.1 and run signoff-3 of release 1.0. The survivors are the same four, numbered 15, 95, 104 and 109 in releases 1.1, 1.2 and 2.0 (15, 94, 103 and 108 in release 1.0) because the reset rule changed the RTL ahead of them. The strobed read of BANK_DATA in the malformed run, added for the survivor that wrote BANK_DATA on reads, now kills that mutant. Each of the four survivors was traced through the RTL, and none can be seen at the ports under stimulus that the interface manual allows:
 
 .. list-table::
    :header-rows: 1
