@@ -17,7 +17,7 @@ What changed for 1.1 GHz (runs/trial_1g1.rst):
 - Placement repairs setup to 30 ps and repairs again after legalization, which had cost a trial 22.6 ps. The tree and global routing repair to 10 ps.
 - The port paths script fails on a negative slack and runs at both periods among the project's scripts, and make signoff checks the final database against eco/start.sha256, which holds its SHA-256.
 
-Release 2.0's release run, signoff-11 (runs/signoff_11.rst), was made from a clean checkout of commit 97a55f6 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt the block to GDS in 4,506 s with the SHA-256 of the first full pass signoff-10 (cc9ed1bb...), and gave SIGNOFF PASS for sru (29 passed) and for sru_1g1 (28 passed), with every project script passing and the start check matching. Its first attempt stopped with SIGNOFF ERROR on files that signoff-10's stopped sign-off had left in the folder, and after those were removed make signoff ran again on the same build, with no stage run again. `signoff run --release` passed on both configurations (sru 30 passed, sru_1g1 29 passed, record 19 of 19 each, 1,412 s side by side), and `make handoff handoff-check-fails` wrote and checked the views (306 s). In the same build `make metal-eco-start-fails` stopped a copy of the database with one cell moved, `make metal-eco-refuses` refused all four bad edit lists, and `make port-paths-fails` saw the port paths script fail at 600 ps. The release commit holds the record that the run wrote. CI passed on a clean checkout of commit 2e0df8d, whose CI steps are those of the release commit, in 963 s.
+Release 2.0's release run, signoff-11 (runs/signoff_11.rst), was made from a clean checkout of commit 97a55f6 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt the block to GDS in 4,506 s with the SHA-256 of the first full pass signoff-10 (cc9ed1bb...), and gave SIGNOFF PASS for sru (29 passed) and for sru_1g1 (28 passed), with every project script passing and the start check matching. Its first attempt stopped with SIGNOFF ERROR on files that signoff-10's stopped sign-off had left in the folder, and after those were removed make signoff ran again on the same build, with no stage run again. `signoff run --release` passed on both configurations (sru 30 passed, sru_1g1 29 passed, record 19 of 19 each, 1,412 s side by side), and `make handoff handoff-check-fails` wrote and checked the views (306 s). In the same build `make metal-eco-start-fails` stopped a copy of the database with one cell moved, `make metal-eco-refuses` refused all four bad edit lists, and `make port-paths-fails` saw the port paths script fail at 600 ps. The release commit holds the record that the run wrote. CI passed on a clean checkout of the record commit 1afbd9f in 864 s (and of 2e0df8d, the same CI steps, in 963 s).
 
 | figure | release 1.3 at 1.0 GHz (signoff-9) | release 2.0 at 1.0 GHz (signoff-11) | release 2.0 at 1.1 GHz (signoff-11) |
 | --- | --- | --- | --- |
