@@ -101,6 +101,7 @@ Figures are those of release 2.0 from its release run signoff-11, the same datab
 | constraints/ | func.sdc, whose one input is the core_clk period, and shift.sdc |
 | flow/ | Yosys and OpenROAD scripts by stage, the project's checks |
 | signoff/ | sign-off configurations of both grades, their shared part and the locked limits |
+| eco/ | SHA-256 of the released final database, edit lists that the metal-only ECO stage must refuse |
 | runs/ | run table, run records, pictures |
 
 ## Tools and tests
