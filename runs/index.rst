@@ -285,3 +285,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 0 DRC, 0 router violations
      - 55,873 cells at sign-off with 1,547 spares and 8 revision ties, 8,500.5 um² of cells
+   * - in-valid-path
+     - the final databases of signoff-11 (release 2.0) and signoff-9 (release 1.3), read again (runs/in_valid_path.rst)
+     - analysis only, no stage run
+     - in_* to registers at 909 ps, SS: +34.4 (release 2.0), +106.9 (release 1.3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 39 nets with M2 or M4 wire in the strip above the SRAMs on release 2.0, 10 on release 1.3
