@@ -31,6 +31,7 @@ module sru_apb_tb;
     logic [2:0]       nq;
     logic [3:0]       na;
     logic             frame;
+    logic             no_selection;
     logic [7:0]       command_word;
     logic             command_bank;
     logic             command_write;
@@ -86,9 +87,13 @@ module sru_apb_tb;
   logic        active_bank_in = 1'b0;
   logic [1:0]  active_set_in = '0;
   logic        stall_in = 1'b0;
+  logic        in_valid_in = 1'b0;
   logic        frame_error = 1'b0;
   logic        frame_collide = 1'b0;
   bit          collide_next = 1'b0;
+  logic        selection_collide = 1'b0;
+  bit          selection_collide_next = 1'b0;
+  bit          selection_collide_forced = 1'b0;
 
   // interconnect
   logic        xfer_start;
@@ -173,6 +178,7 @@ module sru_apb_tb;
     .clk(core_clk),
     .rst(core_rst),
     .stall(stall_in),
+    .in_valid(in_valid_in || selection_collide),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -304,10 +310,14 @@ module sru_apb_tb;
       result.error = op.write;
       result.rdata = op.write ? 32'd0 : status_value(state);
     end else if (word == 10'd3) begin
-      if (!op.write)
-        result.rdata = {31'd0, state.frame};
-      else if (op.strb[0] && op.wdata[0])
-        state.frame = 1'b0;
+      if (!op.write) begin
+        result.rdata = {30'd0, state.no_selection, state.frame};
+      end else if (op.strb[0]) begin
+        if (op.wdata[0])
+          state.frame = 1'b0;
+        if (op.wdata[1])
+          state.no_selection = 1'b0;
+      end
     end else if (word == 10'd4) begin
       if (!op.write) begin
         result.rdata = {15'd0, state.command_write, 7'd0, state.command_bank, state.command_word};
@@ -352,6 +362,45 @@ module sru_apb_tb;
       memory[result.bank][result.word] = result.value;
   endfunction
 
+  // reference of ERROR.NO_SELECTION, with the set winning over a clear in the same core cycle
+  logic no_selection_reference = 1'b0;
+  logic error_sample;
+  bit   error_sampled = 1'b0;
+  int   selection_sets = 0;
+  int   selection_clears = 0;
+  int   selection_clears_met = 0;
+  int   selection_pulses_met = 0;
+  int   error_reads = 0;
+  int   error_reads_set = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      no_selection_reference <= 1'b0;
+    end else if ((in_valid_in || selection_collide) && !select_valid) begin
+      no_selection_reference <= 1'b1;
+      selection_sets += !no_selection_reference;
+      selection_clears_met += req_valid && req_write && req_addr == 10'd3 && req_strb[0] && req_wdata[1];
+      selection_pulses_met += !in_valid_in && req_valid && req_write && req_addr == 10'd3 && req_strb[0] && req_wdata[1];
+    end else if (req_valid && req_write && req_addr == 10'd3 && req_strb[0] && req_wdata[1]) begin
+      no_selection_reference <= 1'b0;
+      selection_clears += no_selection_reference;
+    end
+  end
+
+  // the core side samples ERROR in the cycle that takes the read
+  always @(negedge core_clk) begin
+    if (req_valid && !req_write && req_addr == 10'd3) begin
+      error_sample = no_selection_reference;
+      error_sampled = 1'b1;
+    end
+  end
+
+  function automatic logic [31:0] without_selection(input op_t op, input logic [31:0] rdata);
+    if (!op.write && op.addr[11:2] == 10'd3)
+      rdata[1] = 1'b0;
+    return rdata;
+  endfunction
+
   // apb transfer
   logic [63:0] transfer_start;
   logic [63:0] transfer_end;
@@ -370,6 +419,7 @@ module sru_apb_tb;
     pwdata = op.write ? op.wdata : random_word();
     pstrb = op.write ? op.strb : 4'h0;
     transfer_start = $time;
+    error_sampled = 1'b0;
     @(posedge apb_clk);
     #DRIVE_DELAY;
     penable = 1'b1;
@@ -382,6 +432,14 @@ module sru_apb_tb;
     rdata = prdata;
     error = pslverr;
     transfer_end = $time;
+    if (pready && !error && !op.write && op.addr[11:2] == 10'd3) begin
+      error_reads++;
+      error_reads_set += rdata[1];
+      if (error_sampled)
+        check(rdata[1] == error_sample, $sformatf("ERROR read %08h, NO_SELECTION reference %b", rdata, error_sample));
+      else
+        check(1'b0, $sformatf("ERROR read %08h not seen on the core side", rdata));
+    end
     @(posedge apb_clk);
     #DRIVE_DELAY;
     psel = 1'b0;
@@ -400,12 +458,15 @@ module sru_apb_tb;
     logic [31:0] rdata;
     logic error;
     int cycles;
+    model.no_selection = no_selection_reference;
     expect_result = predict(op, model);
     collide_next = op.write && op.addr[11:2] == 10'd3 && random_below(4) == 0;
     if (collide_next)
       model.frame = 1'b1;
+    selection_collide_next = op.write && op.addr[11:2] == 10'd3 && (selection_collide_forced || random_below(4) == 0);
     apb_transfer(op, random_below(3), rdata, error, cycles);
     collide_next = 1'b0;
+    selection_collide_next = 1'b0;
     check(error == expect_result.error && rdata == expect_result.rdata,
           $sformatf("%s 0x%03h data %08h strb %h: got %08h err %0d, expected %08h err %0d",
                     op.write ? "write" : "read", op.addr, op.wdata, op.strb, rdata, error,
@@ -451,7 +512,10 @@ module sru_apb_tb;
     active_bank_in = random_below(2);
     active_set_in = random_below(3);
     stall_in = random_below(2);
+    in_valid_in = random_below(2);
     model.held = held;
+    repeat (2) @(negedge core_clk);
+    model.no_selection = no_selection_reference;
   endtask
 
   task automatic pulse_frame_error();
@@ -553,6 +617,7 @@ module sru_apb_tb;
 
   always @(negedge core_clk) begin
     frame_collide = collide_next && req_valid && req_write && req_addr == 10'd3;
+    selection_collide = selection_collide_next && req_valid && req_write && req_addr == 10'd3;
     if (core_rst) begin
       watch(!req_valid, "req_valid during the core reset");
       watch(bank_ce == 2'b00, "bank access during the core reset");
@@ -647,6 +712,7 @@ module sru_apb_tb;
 
   task automatic reset_round();
     op_t op;
+    op_t error_read;
     model_t prior;
     model_t after_old;
     model_t after_new;
@@ -711,6 +777,7 @@ module sru_apb_tb;
     core_rise = '0;
     apb_fall = '1;
     apb_rise = '0;
+    model.no_selection = no_selection_reference;
     prior = model;
 
     fork
@@ -743,16 +810,16 @@ module sru_apb_tb;
 
     if (!core_hit) begin
       count_apb_only += apb_hit;
-      check(error == old_result.error && rdata == old_result.rdata,
+      check(error == old_result.error && without_selection(op, rdata) == without_selection(op, old_result.rdata),
             $sformatf("apb reset: %s 0x%03h got %08h err %0d, expected %08h err %0d", op.write ? "write" : "read",
                       op.addr, rdata, error, old_result.rdata, old_result.error));
       model = after_old;
       commit_memory(old_result);
     end else if (transfer_end < core_fall) begin
-      check(error == old_result.error && rdata == old_result.rdata, "access before the core reset");
+      check(error == old_result.error && without_selection(op, rdata) == without_selection(op, old_result.rdata), "access before the core reset");
       commit_memory(old_result);
     end else if (transfer_start > core_rise + CORE_FLAG_MARGIN) begin
-      check(error == new_result.error && rdata == new_result.rdata, "access after the core reset");
+      check(error == new_result.error && without_selection(op, rdata) == without_selection(op, new_result.rdata), "access after the core reset");
       model = after_new;
       commit_memory(new_result);
     end else begin
@@ -760,11 +827,11 @@ module sru_apb_tb;
       late_start = transfer_start > core_rise;
       allow_new = apb_hit || late_start;
       new_state_allowed = allow_new && !error;
-      if (!error && !old_result.error && rdata == old_result.rdata && !late_start) begin
+      if (!error && !old_result.error && without_selection(op, rdata) == without_selection(op, old_result.rdata) && !late_start) begin
         count_core_data++;
       end else if (error && rdata == 32'd0) begin
         count_core_abort++;
-      end else if (allow_new && !error && !new_result.error && rdata == new_result.rdata) begin
+      end else if (allow_new && !error && !new_result.error && without_selection(op, rdata) == without_selection(op, new_result.rdata)) begin
         count_core_after++;
       end else begin
         check(1'b0, $sformatf("core reset: %s 0x%03h got %08h err %0d, before %08h err %0d, after %08h err %0d",
@@ -786,6 +853,8 @@ module sru_apb_tb;
       read_register(readback_addr[i], values[i], error);
       check(!error, $sformatf("first accesses after reset: 0x%03h ended with an error", readback_addr[i]));
     end
+    model.no_selection = no_selection_reference;
+    after_new.no_selection = no_selection_reference;
     match_found = state_matches(model, values);
     if (!match_found && new_state_allowed && state_matches(after_new, values)) begin
       match_found = 1'b1;
@@ -794,7 +863,7 @@ module sru_apb_tb;
     check(match_found, $sformatf("registers after reset %08h %08h %08h %08h, expected %08h %08h %08h %08h",
                                  values[0], values[1], values[2], values[3],
                                  {model.select_valid, 19'd0, model.na, 1'b0, model.nq, 1'b0, model.set, model.bank},
-                                 {31'd0, model.frame}, {15'd0, model.command_write, 7'd0, model.command_bank, model.command_word},
+                                 {30'd0, model.no_selection, model.frame}, {15'd0, model.command_write, 7'd0, model.command_bank, model.command_word},
                                  model.data[0]));
     if (!match_found) begin
       model.select_valid = values[0][31];
@@ -803,6 +872,7 @@ module sru_apb_tb;
       model.nq = values[0][6:4];
       model.na = values[0][11:8];
       model.frame = values[1][0];
+      model.no_selection = values[1][1];
       model.command_word = values[2][7:0];
       model.command_bank = values[2][8];
       model.command_write = values[2][16];
@@ -810,6 +880,16 @@ module sru_apb_tb;
         model.data[k] = values[3 + k];
     end
     set_core_inputs(model.held);
+
+    // a clear of NO_SELECTION against a one-cycle in_valid, while no selection is valid
+    if (!model.select_valid && random_below(2) == 0) begin
+      selection_collide_forced = 1'b1;
+      write_register(ADDR_ERROR, {30'd0, 1'b1, 1'(random_below(2))});
+      selection_collide_forced = 1'b0;
+      error_read = '0;
+      error_read.addr = ADDR_ERROR;
+      access(error_read);
+    end
 
     // a bank write that met the core reset leaves the old word or a new one, never a mix
     if (ambiguous_word) begin
@@ -918,6 +998,9 @@ module sru_apb_tb;
     $display("core reset met an access: %0d completed with data, %0d aborted, %0d completed after the reset; apb reset alone met %0d, both met %0d",
              count_core_data, count_core_abort, count_core_after, count_apb_only, count_both);
     check(count_core_data > 0 && count_core_abort > 0 && count_apb_only > 0, "reset phases not all reached");
+    $display("NO_SELECTION set %0d times, cleared %0d times, %0d clears met by a set (%0d by a one-cycle in_valid), %0d ERROR reads checked, %0d with it set",
+             selection_sets, selection_clears, selection_clears_met, selection_pulses_met, error_reads, error_reads_set);
+    check(selection_sets > 0 && selection_clears > 0 && selection_pulses_met > 0, "NO_SELECTION cases not all reached");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
