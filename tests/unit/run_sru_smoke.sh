@@ -42,7 +42,7 @@ run() {
 run max_stall +set=max +stream=max_rand +tiles=3 +hold=60000 +seed=11
 run max_slow +set=max +stream=max_rand +tiles=8 +seed=3 +slow=1
 run max_rate +set=max +stream=max_rand +tiles=4
-run min_plain +set=min +stream=min_rand +tiles=2 +guard=1
+run min_plain +set=min +stream=min_rand +tiles=2 +guard=1 +offer=1
 run reselect +set=mid +stream=mid_rand +tiles=1 +set2=mid +stream2=mid_rand +tiles2=1 +reselect=1
 run mid_random +set=mid +stream=mid_rand +tiles=2 +seed=5 +gaps=1
 run set_change +set=alt2 +stream=alt2_rand +tiles=2 +set2=mid +stream2=mid_rand +tiles2=2 +seed=7

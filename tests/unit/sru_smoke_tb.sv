@@ -76,6 +76,7 @@ module sru_smoke_tb;
   int          slow;
   int          reselect;
   int          guard;
+  int          offer;
   int          errors = 0;
 
   // monitor counters
@@ -96,6 +97,8 @@ module sru_smoke_tb;
   bit  stopped = 1'b0;
   bit  stall_seen = 1'b0;
   bit  stall_before = 1'b0;
+  bit  selection_valid = 1'b0;
+  bit  selection_offered = 1'b0;
 
   // apb
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -163,6 +166,27 @@ module sru_smoke_tb;
     int na;
     set_size(name, nq, na);
     apb_write(12'h004, 32'(na) << 8 | 32'(nq) << 4 | 32'(set) << 1 | 32'(bank));
+    selection_valid = 1'b1;
+  endtask
+
+  // in_valid while SELECT.VALID is 0 sets ERROR.NO_SELECTION
+  always @(posedge core_clk) begin
+    if (core_rst_n && in_valid && !selection_valid)
+      selection_offered = 1'b1;
+  end
+
+  task automatic offer_beats();
+    repeat (20) begin
+      @(negedge core_clk);
+      in_valid = 1'b1;
+      #0.1;
+      if (in_ready) begin
+        $display("FAIL in_ready high before any selection");
+        errors++;
+      end
+    end
+    @(negedge core_clk);
+    in_valid = 1'b0;
   endtask
 
   // bank 0 runs, so the loader must refuse it and serve bank 1
@@ -355,6 +379,8 @@ module sru_smoke_tb;
       reselect = 0;
     if (!$value$plusargs("guard=%d", guard))
       guard = 0;
+    if (!$value$plusargs("offer=%d", offer))
+      offer = 0;
     if (seed != 0)
       void'($urandom(seed));
 
@@ -381,6 +407,8 @@ module sru_smoke_tb;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     repeat (4) @(negedge apb_clk);
+    if (offer != 0)
+      offer_beats();
 
     load_set(set_name, 0, 0);
     if (second_tiles > 0)
@@ -410,10 +438,11 @@ module sru_smoke_tb;
     repeat (100) @(negedge core_clk);
 
     apb_access(1'b0, 12'h00c, 32'd0, status, error);
-    if (status[0] !== 1'b0 || error) begin
-      $display("FAIL ERROR register 0x%08h", status);
+    if (status !== {30'd0, selection_offered, 1'b0} || error) begin
+      $display("FAIL ERROR register 0x%08h, expected 0x%08h", status, {30'd0, selection_offered, 1'b0});
       errors++;
     end
+    $display("ERROR 0x%08h after the traffic", status);
     apb_access(1'b0, 12'h008, 32'd0, status, error);
     if (status[0] !== 1'b0 || error) begin
       $display("FAIL STATUS 0x%08h still busy", status);
