@@ -201,4 +201,4 @@ Concurrent requests
 Resets
 ------
 
-core_rst_n and apb_rst_n are active low and asynchronous at the pins, and each must stay low for at least 8 apb_clk cycles (40 ns) with both clocks running. The internal reset of a domain starts two to three of its own cycles after the pin falls and ends two to three cycles after the pin rises. The reset values are those in the register table. A core reset alone clears SELECT, ERROR, both input and both output buffers and the pipeline, and leaves the constant banks' SRAM contents as they were, although firmware must write SELECT again before the next tile. An APB reset alone leaves the core side, SELECT and the banks unchanged. The first access after an APB reset ends is accepted normally. After a core reset ends, the APB side sees the core leave reset through its synchronizer, so an access to a core-side register that starts within four apb_clk cycles of core_rst_n rising may still end with PSLVERR and no effect; later accesses are served normally. A BANK_CMD write that a core reset interrupts takes effect completely or not at all.
+core_rst_n and apb_rst_n are active low and asynchronous at the pins, and each must stay low for at least 8 apb_clk cycles (40 ns) with both clocks running. The internal reset of a domain starts two to three of its own cycles after the pin falls and ends two to three cycles after the pin rises. A domain is in reset only while its internal reset lasts. In the core cycles between core_rst_n falling and the internal reset, in_valid still sets NO_SELECTION while SELECT.VALID is 0, and the internal reset clears it again. In the first core cycle after the internal reset, in_valid sets the flag as in any later cycle. The reset values are those in the register table. A core reset alone clears SELECT, ERROR, both input and both output buffers and the pipeline, and leaves the constant banks' SRAM contents as they were, although firmware must write SELECT again before the next tile. An APB reset alone leaves the core side, SELECT and the banks unchanged. The first access after an APB reset ends is accepted normally. After a core reset ends, the APB side sees the core leave reset through its synchronizer, so an access to a core-side register that starts within four apb_clk cycles of core_rst_n rising may still end with PSLVERR and no effect; later accesses are served normally. When both resets end together, the same holds for an access that starts within four apb_clk cycles of the pins rising. A BANK_CMD write that a core reset interrupts takes effect completely or not at all.
