@@ -44,7 +44,7 @@ export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl spares stitch place cts grt route eco vt final gds clock-check \
   clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks \
-  smoke-test
+  smoke-test error-test error-test-fails
 .DELETE_ON_ERROR:
 
 all: place check
@@ -357,6 +357,40 @@ unit-test:
 
 smoke-test:
 	bash tests/unit/run_sru_smoke.sh
+
+error-test:
+	bash tests/error/run.sh
+
+# The bench must fail on a copy of the loader that never sets NO_SELECTION and on one whose clear
+# wins over the set. Each copy gets a design file of its own, so its runs work beside it.
+ERROR_FAULTS = $(shell $(PYTHON) tests/design.py work checks error-faults)
+ERROR_FAULT_CASES = no_selection_set:reset_first_cycle no_selection_set:clear_selection_alone \
+  no_selection_priority:clear_selection_alone no_selection_priority:clear_both_selection_set
+
+error-test-fails:
+	@rm -rf $(ERROR_FAULTS) && mkdir -p $(ERROR_FAULTS)
+	@loader=$$($(PYTHON) tests/design.py file sru_const_loader) || exit 1; \
+	for fault in no_selection_set no_selection_priority; do \
+	  mkdir -p $(ERROR_FAULTS)/$$fault; \
+	  patch --quiet -p1 -o - $$loader < tests/faults/$$fault.patch > $(ERROR_FAULTS)/$$fault/sru_const_loader.sv || exit 1; \
+	  $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [sys.argv[3] if name == sys.argv[2] else name for name in design["files"]]; \
+	    print(json.dumps(design, indent=2))' $(DESIGN_JSON) $$loader $(ERROR_FAULTS)/$$fault/sru_const_loader.sv \
+	    > $(ERROR_FAULTS)/$$fault/design.json || exit 1; \
+	  if DESIGN_JSON=$(ERROR_FAULTS)/$$fault/design.json bash tests/error/run.sh > $(ERROR_FAULTS)/$$fault/run.log 2>&1; then \
+	    echo "error-test-fails: the bench passed the $$fault copy"; exit 1; \
+	  fi; \
+	  grep -q '^error-resets: .* failed of [0-9]* runs' $(ERROR_FAULTS)/$$fault/run.log || \
+	    { tail -n 20 $(ERROR_FAULTS)/$$fault/run.log; exit 1; }; \
+	  grep '^error-resets: ' $(ERROR_FAULTS)/$$fault/run.log | tail -n 1 | sed "s/^/$$fault: /"; \
+	done
+	@for expected in $(ERROR_FAULT_CASES); do \
+	  fault=$${expected%%:*}; name=$${expected#*:}; \
+	  grep -q "^FAIL $$name seed" $(ERROR_FAULTS)/$$fault/run.log || \
+	    { echo "error-test-fails: $$name did not fail on the $$fault copy"; exit 1; }; \
+	  echo "$$fault: $$(grep -c "^FAIL $$name seed" $(ERROR_FAULTS)/$$fault/run.log) seeds of $$name failed"; \
+	done
+	@echo "error-test-fails: both loader copies were rejected"
 
 fourstate:
 	bash tests/fourstate/run.sh
