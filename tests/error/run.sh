@@ -64,12 +64,14 @@ for name in $cases; do
       +verilator+seed+"$seed" > "$log" 2>&1
     status=$?
     summary=$(grep -E "^error $name: [0-9]+ checks, [0-9]+ failed$" "$log" | tail -n 1)
+    detail=$(grep -E '^(same-cycle points hit|first read after the reset|internal reset started)' "$log" | paste -sd ';' -)
+    [ -n "$detail" ] && summary="$summary ($detail)"
     if [ "$status" -ne 0 ] || [ -z "$summary" ]; then
       echo "FAIL $name seed $seed: exit $status, ${summary:-no summary}, log in $log"
       failed=$((failed + 1))
       continue
     fi
-    if echo "$summary" | grep -q ', 0 failed$' && ! grep -q '^FAIL' "$log"; then
+    if grep -qE "^error $name: [0-9]+ checks, 0 failed$" "$log" && ! grep -q '^FAIL' "$log"; then
       echo "PASS $name seed $seed: $summary"
       passed=$((passed + 1))
       continue
