@@ -386,7 +386,7 @@ module sru_error_tb;
       seed = 1;
     void'($urandom(seed));
 
-    // core_clk edges keep 150 ps from the apb_clk edges and the drive times after them
+    // core_clk edges stay at least 20 ps from the apb_clk edges and 50 ps from the drive times after them
     core_offset = 150 + (seed * 211) % 330 + 500 * (seed % 2);
     $display("case %s, seed %0d, core_clk edges %0d ps after apb_clk edges", case_name, seed, core_offset);
 
@@ -404,11 +404,13 @@ module sru_error_tb;
       end
     join_none
 
-    // from the random start, in_valid stays high through the first resets with no selection
+    // random start state
     #1;
     $display("start state: SELECT.VALID %b, ERROR %b%b, tile_active %b, request %b, core reset synchronizer %b%b",
              dut.select_valid, dut.u_const_loader.no_selection, dut.u_const_loader.frame_flag,
              dut.u_in_port.tile_active, dut.u_cdc.request, dut.u_core_reset_sync.stage1, dut.core_rst_n_sync);
+
+    // in_valid stays high through the first resets, with no selection after them
     apb_edge(3);
     in_valid = 1'b1;
     reset_pins(1'b1, 1'b1);
