@@ -13,10 +13,14 @@ def design_path(name):
 
 
 # The release's work folders are under build. Another design file's are in a folder beside it,
-# so that a run on one never clears the other's.
+# so that a run on one never clears the other's. A design file at the root of the repository,
+# such as design_1g1.json, has its folders under build in a folder of its own name, since beside
+# it would be inside the checkout.
 def work_folder(design, group, name):
     if design.resolve() == (ROOT / "design.json").resolve():
         base = ROOT / "build" / group
+    elif design.parent.resolve() == ROOT.resolve():
+        base = ROOT / "build" / design.stem / group
     else:
         base = design.parent / group
     folder = base / name
