@@ -44,7 +44,7 @@ export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl spares stitch place cts grt route eco vt final gds clock-check \
   clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks \
-  smoke-test
+  smoke-test early-select
 .DELETE_ON_ERROR:
 
 all: place check
@@ -360,6 +360,10 @@ smoke-test:
 
 fourstate:
 	bash tests/fourstate/run.sh
+
+# the correction's early operands against the current select at every use, on every bench run
+early-select:
+	bash tests/early/run.sh
 
 stall-check: $(CHECK_BUILD)/1_synth.v
 	$(strip $(PYTHON) flow/stall_check.py $(STALL_NETLIST))
