@@ -44,7 +44,7 @@ export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl spares stitch place cts grt route eco vt final gds clock-check \
   clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks \
-  smoke-test early-select
+  smoke-test early-select early-select-fails
 .DELETE_ON_ERROR:
 
 all: place check
@@ -364,6 +364,24 @@ fourstate:
 # the correction's early operands against the current select at every use, on every bench run
 early-select:
 	bash tests/early/run.sh
+
+# Each fault must fail the workload run on the checker's own message, and the correction's unit
+# bench must pass its normal stream with the checker bound and fail it with +early_write.
+early-select-fails:
+	@work=$$($(PYTHON) tests/design.py work checks early) && mkdir -p $$work; \
+	for fault in current_tag:correct_ current_index:mb_selected; do \
+	  patch=tests/faults/early_select_$${fault%%:*}.patch; \
+	  log=$$work/early_select_$${fault%%:*}.txt; \
+	  if bash tests/early/run.sh --patch $$patch workload > $$log 2>&1; then \
+	    cat $$log; echo "early-select-fails: the checker passed $$patch"; exit 1; \
+	  fi; \
+	  grep -q "%Error: .*early-select: violation .* $${fault#*:}" $$log || \
+	    { cat $$log; echo "early-select-fails: $$patch did not fail on the checker"; exit 1; }; \
+	  grep -m 1 -o 'early-select: violation.*' $$log; \
+	  grep '^FAIL' $$log; \
+	  echo "early-select-fails: $$patch failed on the checker"; \
+	done
+	bash tests/early/run_unit.sh
 
 stall-check: $(CHECK_BUILD)/1_synth.v
 	$(strip $(PYTHON) flow/stall_check.py $(STALL_NETLIST))

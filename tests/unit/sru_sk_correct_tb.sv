@@ -127,6 +127,7 @@ module sru_sk_correct_tb;
   endtask
 
   int seed;
+  bit early_write;
   int passed;
   int failed;
   int outputs;
@@ -145,6 +146,10 @@ module sru_sk_correct_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    // +early_write breaks the schedule's rule below, so that entries are written at the edge of
+    // their early read
+    early_write = $test$plusargs("early_write");
     passed = 0;
     failed = 0;
     outputs = 0;
@@ -250,7 +255,8 @@ module sru_sk_correct_tb;
         end
 
         // [B]_q is selected at the edge before its issue, so no select goes with a reload word
-        corr_next_issue = 1'b0;
+        if (!early_write)
+          corr_next_issue = 1'b0;
       end
 
       // results in range for their destination, often at the centering boundary. An r entry older
@@ -262,7 +268,8 @@ module sru_sk_correct_tb;
         next_tag.dest = DEST_NONE;
 
       // r and alpha are never selected for a correction at the edge that writes them
-      if (!stall && next_valid && next_tag.dest == DEST_P && result_valid && result_tag.parity == next_tag.parity
+      if (!early_write && !stall && next_valid && next_tag.dest == DEST_P && result_valid
+          && result_tag.parity == next_tag.parity
           && (result_tag.dest == DEST_ALPHA || (result_tag.dest == DEST_R && result_tag.index == next_tag.index)))
         next_tag.dest = DEST_R;
 
