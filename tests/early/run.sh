@@ -116,7 +116,7 @@ seconds_since() {
 start=$EPOCHREALTIME
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 "${bench_includes[@]}" \
   --top-module "$bench_top" --Mdir "$build/obj" -o "$bench_top" "${sources[@]}" > "$build/build.log" 2>&1 \
-  || { tail -n 20 "$build/build.log"; give_up "build failed, see $build/build.log"; }
+  || { grep -m 5 "%Error" "$build/build.log"; give_up "build failed, see $build/build.log"; }
 build_seconds=$(seconds_since "$start")
 
 # The checker's summary comes from its final block, after the bench's last line, and Verilator's own

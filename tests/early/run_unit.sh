@@ -21,7 +21,7 @@ build=$(cd "$build" && pwd)
 verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM -j 4 --Mdir "$build/obj" -o sru_sk_correct_tb \
   --top-module sru_sk_correct_tb $sources tb/models/ICGx1_ASAP7_75t_L.sv tests/unit/sru_sk_correct_tb.sv \
   tests/early/sru_early_select_check.sv tests/early/sru_sk_correct_bind.sv > "$build/build.log" 2>&1 \
-  || { tail -n 20 "$build/build.log"; give_up "build failed, see $build/build.log"; }
+  || { grep -m 5 "%Error" "$build/build.log"; give_up "build failed, see $build/build.log"; }
 
 # normal stream
 timeout 120 "$build/obj/sru_sk_correct_tb" +verilator+error+limit+1000000 > "$build/normal.log" 2>&1
