@@ -97,7 +97,7 @@ Figures are those of release 2.0 from its release run signoff-11, the same datab
 | rtl/ | SystemVerilog, one module per file |
 | model/ | reference model in Python, its self-test, the vector generator |
 | tb/ | self-checking top-level bench; models of the kit's ICG and SRAM for the project's own simulations |
-| tests/ | generated vectors (cases/), unit benches, four-state and scan shift simulations |
+| tests/ | generated vectors (cases/), unit benches, four-state and scan shift simulations, the early select check of the correction (early/), deliberate faults (faults/) |
 | constraints/ | func.sdc, whose one input is the core_clk period, and shift.sdc |
 | flow/ | Yosys and OpenROAD scripts by stage, the project's checks |
 | signoff/ | sign-off configurations of both grades, their shared part and the locked limits |
