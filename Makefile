@@ -44,7 +44,7 @@ export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan gpl spares stitch place cts grt route eco vt final gds clock-check \
   clock-check-fails picture handoff handoff-check-fails check check-fails pin-plan clean FORCE model-test unit-test fourstate stall-check stall-check-fails scan-check early function ci signoff own-checks \
-  smoke-test error-test error-test-fails early-select early-select-fails
+  smoke-test error-test error-test-fails early-select early-select-fails bench-checks
 .DELETE_ON_ERROR:
 
 all: place check
@@ -399,6 +399,18 @@ fourstate:
 early-select:
 	bash tests/early/run.sh
 
+# the early select check on every locked bench run at both periods, the ERROR bench, and each
+# of them failing on its faults
+bench-checks: design_1g1.json
+	@failed=""; \
+	$(MAKE) --no-print-directory early-select || failed="$$failed early-select"; \
+	$(MAKE) --no-print-directory early-select DESIGN_JSON=design_1g1.json || failed="$$failed early-select-1g1"; \
+	$(MAKE) --no-print-directory error-test || failed="$$failed error-test"; \
+	$(MAKE) --no-print-directory early-select-fails || failed="$$failed early-select-fails"; \
+	$(MAKE) --no-print-directory error-test-fails || failed="$$failed error-test-fails"; \
+	if [ -n "$$failed" ]; then echo "bench checks failed:$$failed"; exit 1; fi; \
+	echo "bench checks passed"
+
 # Each fault must fail the workload run on the checker's own message, and the correction's unit
 # bench must pass its normal stream with the checker bound and fail it with +early_write.
 early-select-fails:
@@ -464,11 +476,14 @@ ci:
 	$(MAKE) design-files-check model-test unit-test fourstate
 	$(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) function-1g1 > $(SIGNOFF_OUT)/function_1g1.log 2>&1 & function_1g1_job=$$!; \
+	$(MAKE) bench-checks > $(SIGNOFF_OUT)/bench_checks.log 2>&1 & bench_job=$$!; \
 	$(MAKE) place check check-fails early stall-check stall-check-fails scan-check THREADS=8 || flow_failed=1; \
 	wait $$function_job || function_failed=1; \
 	wait $$function_1g1_job || function_failed=1; \
+	wait $$bench_job || function_failed=1; \
 	tail -n 16 $(SIGNOFF_OUT)/function.log; \
 	tail -n 12 $(SIGNOFF_OUT)/function_1g1.log; \
+	grep -E '^(early-select|error-resets|error-test-fails|FAIL|MISS|make)' $(SIGNOFF_OUT)/bench_checks.log; \
 	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
 	echo "ci: passed"
 
@@ -507,6 +522,7 @@ own-checks: $(BUILD)/6_final.gds
 	$(MAKE) port-paths || failed="$$failed port-paths"; \
 	openroad -python -exit flow/check_floorplan.py $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb $(BUILD)/scan_chains.tsv \
 	  || failed="$$failed floorplan-check"; \
+	$(MAKE) bench-checks || failed="$$failed bench-checks"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
