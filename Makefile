@@ -483,7 +483,7 @@ ci:
 	wait $$bench_job || function_failed=1; \
 	tail -n 16 $(SIGNOFF_OUT)/function.log; \
 	tail -n 12 $(SIGNOFF_OUT)/function_1g1.log; \
-	grep -E '^(early-select|error-resets|error-test-fails|FAIL|MISS|make)' $(SIGNOFF_OUT)/bench_checks.log; \
+	grep -E '^(early-select|error-resets|error-test-fails|bench checks|FAIL)' $(SIGNOFF_OUT)/bench_checks.log; \
 	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
 	echo "ci: passed"
 

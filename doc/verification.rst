@@ -43,7 +43,77 @@ From release 2.0 the locked bench is revision 1's bench of release 1.3, written 
 
 The [[fault]] of signoff/sru.toml removes the set of NO_SELECTION from the RTL and must fail bench at every sign-off. Both grades run the same twelve runs, sru with the workload at 1,000 ps and sru_1g1 at 909 ps (design_1g1.json), so that power and IR drop of each grade rest on a workload at its own period.
 
-Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The correction bench drives the next tag and the next correction index from which the unit selects its operands one cycle ahead, and derives the current ones from them as the reducer and the sequencer do. Its random stream keeps the schedule's rule that no r or alpha entry is written at the edge at which a correction selects it and no [B]_q word at the edge at which an issue selects it, and reaches those cases at one edge of distance; without the rule the bench fails. The reducer bench checks that its next tag and valid bit are what its last stage takes. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
+Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The correction bench drives the next tag and the next correction index from which the unit selects its operands one cycle ahead, and derives the current ones from them as the reducer and the sequencer do. Its random stream keeps the schedule's rule that no r or alpha entry is written at the edge at which a correction selects it and no [B]_q word at the edge at which an issue selects it, and reaches those cases at one edge of distance; without the rule the bench fails. With +early_write it writes entries at the edge of their early read instead, for the early select check below. The reducer bench checks that its next tag and valid bit are what its last stage takes. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. The APB bench drives the bank loader's in_valid at random between transfers and as a one-cycle pulse in the core cycle of an ERROR write, and checks every ERROR read against a reference of NO_SELECTION kept in every core cycle. The smoke bench (tests/unit/run_sru_smoke.sh) checks both bits of ERROR, and its min_plain run offers 20 beats before the first selection and expects ERROR to read 2. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
+
+Early select check
+------------------
+
+The SK correction loads [B]_q, r_i, the sign of alpha and q_i into registers one cycle before it uses them (specification, section Speed grades). tests/early/sru_early_select_check.sv is bound into sru from outside the RTL, so the design file, synthesis and the netlist do not change, and follows those registers at every core_clk edge. At each use (an issue of the correction product, or a reducer result with the P tag) it checks that the register holds what release 1.3's select of the current correction index or result tag reads from the table or store in that cycle, that it was loaded at the previous enabled edge for the same index or tag, and that no write reached the entry from that load up to the use. A write at the use edge itself is allowed, since the current select reads the value before it. At each early read the check measures the core_clk cycles since the entry's last write, and less than the specification's 20 cycles is a violation. Writes are taken from the enables of the [B]_q, alpha and r registers and of the reducer's modulus table. Every violation is an error, and each run ends with one summary line. A run in which no operand is used fails.
+
+``make early-select`` builds the locked bench with the checker in Verilator and runs all twelve of its runs as the sign-off command's bench check does, and ``make early-select DESIGN_JSON=design_1g1.json`` runs them again at 909 ps. A run passes when its last line is BENCH PASS, no error is printed and the summary shows at least one use and no violation. ``make bench-checks`` runs both, and CI and make signoff run it. In the CI run on a clean checkout of commit 81d594a all 24 runs passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - uses, [B]_q and tag
+   * - workload, backpressure seed 1
+     - 3,584 and 3,584 each
+   * - starve
+     - 384 and 384
+   * - minmax
+     - 1,088 and 1,088
+   * - alternate, seed 2
+     - 7,232 and 7,232
+   * - bankguard
+     - 2,624 and 2,624
+   * - reset_core
+     - 1,792 and 1,792
+   * - reset_apb, bfv
+     - 2,240 and 2,240 each
+   * - reset_min, seed 3
+     - 448 and 448 at 1,000 ps, 640 and 640 at 909 ps
+   * - malformed
+     - 3,136 and 3,136
+   * - no_selection
+     - 256 and 256
+
+The smallest distances from a write to an early read were the same in every run at both periods: 165 cycles for [B]_q, 20 for alpha, 27 for r (30 in starve, reset_min and no_selection) and 182 for the moduli. Alpha meets the rule with no margin, so a schedule change of one cycle would break it.
+
+``make early-select-fails`` shows three faults that the checker must catch. Two are copies of the RTL made with patches in tests/faults, one whose early registers take the current tag and one whose [B]_q register takes the current correction index. Each fails the workload run on the checker's own message (``correct_r r[0][0]: holds 42b2fd6, the store holds 4a38c6c`` and ``mb_selected mb[1]: read early for index 0``). The third is the correction's unit bench with the checker bound (tests/early/run_unit.sh), whose normal stream passes with the distance limit set to one cycle, because that stream writes entries one edge before their reads, and whose +early_write stream fails with ``correct_negative alpha[0]: written at cycle 380, read early at cycle 380``.
+
+The check does not cover whether the r and alpha writes themselves are correct, the rule that [B]_q and the moduli change only by a reload, the netlists (the bind uses RTL names), or any stimulus other than the locked bench and the unit bench. Reloads in the locked bench always stand 165 cycles or more before a correction, so their margin is not explored. The use conditions are those of the RTL's capture enables, so a wrong enable in the RTL itself would not be seen. In the unit bench the moduli are driven between clock edges rather than written, so they are checked by value only.
+
+ERROR around resets and clears
+------------------------------
+
+tests/error/run.sh builds sru with a bench of its own (tests/error/sru_error_tb.sv) and runs eleven cases of ERROR around resets and clears, all with in_valid high and SELECT.VALID low unless FRAME is set. Each case starts from Verilator's random register contents at eight seeds, whose core_clk phases against apb_clk are spread over the core period, and every reset lasts 8 apb_clk cycles, the interface manual's minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it drives and expects
+   * - reset_entry
+     - in_valid in the cycles between core_rst_n falling and the internal reset; the loader's flag is set there and ERROR reads 0 after the reset
+   * - reset_last_cycle, reset_first_cycle
+     - in_valid in the last cycle of the internal reset (ERROR reads 0) and in the first cycle after it (ERROR reads 2)
+   * - clear_selection_alone, clear_both_selection_set
+     - a write of 2 and of 3 against a set of NO_SELECTION; the set wins in the clearing cycle
+   * - clear_frame_alone, clear_both_frame_set
+     - a write of 1 and of 3 against a beat with in_last early; the set wins in the clearing cycle, and a framing error before it is cleared
+   * - apb_reset_keeps_flag
+     - an APB reset alone with NO_SELECTION and then both bits set; ERROR keeps them
+   * - first_read_apb_reset
+     - a read of ERROR in the first apb_clk cycle after an APB reset alone, which must end OKAY with ERROR 2
+   * - first_read_core_reset, first_read_both_resets
+     - the same read after a core reset alone and after both together, which may end with PSLVERR and zero data or OKAY with ERROR 2, and a read twelve apb_clk cycles later, which must end OKAY with ERROR 2
+
+In the four clear cases the ERROR write is swept over nine core cycles so that the set moves around the cycle in which the clear reaches the core side. The bench finds that cycle from the crossing's request and counts a point as a same-cycle hit when the set lands in it, and every run hits it twice. The internal reset's start and end are found from the reset synchronizer. Outcomes are judged by what ERROR reads, and only reset_entry also checks the loader's flag before the internal reset clears it.
+
+The interface manual did not say whether in_valid between core_rst_n falling and the internal reset sets NO_SELECTION, or what an access right after both resets end together returns. Its section Resets now gives both outcomes. It does not say in which core cycle a framing error counts. The bench takes it as the cycle in which the beat is accepted, and under that reading two cases fail on the released RTL at every seed: a beat with in_last early, accepted one core cycle before the cycle in which a clear of FRAME reaches the core side, leaves FRAME reading 1, because the loader sees the input port's registered framing error one cycle after the beat, in the clearing cycle. Both cases stay in as listed misses (error-resets rows of signoff/pending), which the runner prints as MISS. A listed case that passes, or a row that names no case, fails the runner.
+
+``make error-test`` runs the bench (72 passed and 16 listed misses of 88 runs in the CI run on 81d594a). ``make error-test-fails`` runs it on two copies of the loader, one without the set of NO_SELECTION and one whose clear wins over the set, and passes only when reset_first_cycle, clear_selection_alone and clear_both_selection_set fail on them. Served reads after a core reset alone, and PSLVERR after both resets together, were never seen, because the reset pins always move 100 ps after an apb_clk edge. A listed case prints MISS for any failure, not only for the one that its row describes. Verilator's random start is two-state, so unknown values are left to the four-state run.
 
 Four-state run
 --------------

@@ -119,12 +119,49 @@ All three control nets of the input stream run along it on release 2.0. The cloc
 
 The other 30.3 ps come from the clock tree. The tile selection registers are on the tree of the ungated registers, whose branches carry delay buffers that balance them against the clock-gated sinks. On release 2.0 their branch has two BUFx2 delay buffers instead of three, and the capture clock arrives 62.0 ps before the launch reference instead of 31.7 ps. The launch reference itself is 8.5 ps later, as is the insertion delay (318.0 ps against 309.5 ps in the clock script). The rest of the data path gained 3.7 ps and the input buffer 6.3 ps.
 
+Trial at global route
+---------------------
+
+flow/north_strip_trial.tcl loads release 2.0's tree database (4_cts.odb of the release build) and runs the global route as flow/grt.tcl does, with the stage's layers and layer adjustment but without its repairs, then times the block on the global-route estimate at 909 ps. With BLOCK_NORTH_STRIP=1 it first places obstructions on M2, M3 and M4 over the strip from the core's north edge to the die's, across the full width. Both runs used four threads and wrote nothing back::
+
+  BUILD=$build TRIAL_OUT=$out BLOCK_NORTH_STRIP=0 SDC=constraints/func.sdc CORE_CLK_PS=909 \
+    openroad -exit -no_init -threads 4 flow/north_strip_trial.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global-route estimate before repair
+     - as built
+     - strip obstructed
+   * - in_* to registers, worst slack at SS
+     - +4.1 ps (in_valid to u_ibuf1.we)
+     - +43.4 ps (the same path)
+   * - guides of the in_valid, in_last and in_ready buffer nets
+     - M1 to M3, with 71, 63 and 65 um on M2
+     - M1 to M6, with 63, 60 and 65 um on M6
+   * - worst setup slack and TNS of the block
+     - -21.4 ps, -54.2 ps
+     - -21.4 ps, -53.3 ps
+   * - overflow, wirelength, vias
+     - 0, 408,424 um, 430,512
+     - 0, 407,954 um, 430,668
+
+Tool lines of the obstructed run::
+
+  trial: M2 to M4 obstructed from y = 140.40 to 142.56 um
+  Total          3628269        562868           15.51%             0 /  0 /  0
+  trial: in_valid buffer net net4090 guides M1 M2 M3 M4 M5 M6 (um by layer: M1 0 M2 8 M3 15 M4 0 M5 16 M6 63)
+  trial: in_ready buffer net net4143 guides M1 M2 M3 M4 M5 M6 (um by layer: M1 0 M2 0 M3 0 M4 0 M5 1 M6 65)
+                                43.4   slack (MET)
+
+The obstruction gains 39.3 ps on the input stream at global route, close to the 53.4 ps that the extracted comparison gives, costs nothing elsewhere in the block and leaves no overflow. The worst path of the block is not on the input stream in either run. The trial's figures are estimates before the stage's repairs and were not carried through detailed routing and extraction.
+
 Fix for the next base layers
 ----------------------------
 
 The fix is not made here, since release 2.0's base layers stay as they are.
 
-1. The floorplan script places a routing obstruction on M2, M3 and M4 over the strip between the core's north edge and the die's north edge, across the full width. No pin is on the north edge, so the strip only carries nets that cross the macro row, and global routing must then take them over the SRAMs on M5 to M7. On release 1.3's numbers this returns about 53 ps to the in_valid path (wire 14.2 ps and the AND2 at 62.4 ps). It also takes in_last, in_ready, the input and output buffer addresses and a clock leaf off M2 and keeps wires away from the block's north boundary, which an abutting block at the top level would otherwise see. The floorplan check should hold the obstruction, and the first placement and global route of the next base layers show the gain, as an estimate until extraction.
+1. The floorplan script places a routing obstruction on M2, M3 and M4 over the strip between the core's north edge and the die's north edge, across the full width. No pin is on the north edge, so the strip only carries nets that cross the macro row, and global routing must then take them over the SRAMs on M5 to M7. On release 1.3's numbers this returns about 53 ps to the in_valid path (wire 14.2 ps and the AND2 at 62.4 ps), and the trial above gains 39.3 ps at global route. It also takes in_last, in_ready, the input and output buffer addresses and a clock leaf off M2 and keeps wires away from the block's north boundary, which an abutting block at the top level would otherwise see. The floorplan check should hold the obstruction, and the extracted gain is known only after the next base layers are routed.
 2. The in_valid input buffer is a BUFx2 for a 100 um net with five sinks. A BUFx4 or a repeater east of the input buffer pair should be judged on the placed block after item 1, by the path and its slew at the AND2.
 3. The capture clock of the tile selection registers depends on how many balancing buffers the tree builder puts on their branch, which moved by one buffer (21.8 ps) between the two blocks. No fix is proposed. The clock script and the port paths script report it at each release.
 

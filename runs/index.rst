@@ -294,3 +294,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - not read
      - not read
      - 39 nets with M2 or M4 wire in the strip above the SRAMs on release 2.0, 10 on release 1.3
+   * - north-strip-trial
+     - release 2.0's tree database of signoff-11, global route with and without M2 to M4 obstructed above the SRAMs (runs/in_valid_path.rst)
+     - global route, no repair, nothing written back
+     - -21.4 in both; in_* to registers +4.1 as built, +43.4 obstructed (909 ps, estimate)
+     - -54.2 as built, -53.3 obstructed
+     - not read
+     - 0 in both
+     - not run
+     - wirelength 408,424 um as built, 407,954 um obstructed
