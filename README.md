@@ -38,16 +38,19 @@ Release 2.0's release run, signoff-11 (runs/signoff_11.rst), was made from a cle
 
 The ports keep their budgets in absolute terms, so at 909 ps each has 91 ps less inside the block than at 1.0 GHz, and the table gives each grade's figure on the same layout. Threshold recovery spends every setup slack above 20 ps at 909 ps, so the 1.1 GHz grade ends at its margin and the 1.0 GHz grade has 91 ps more. Insertion delay and skew are the same at both grades, 32.0 ps and 33.1 ps under their caps of 350 ps and 80 ps.
 
+The early select check, the bench of ERROR around resets and clears and the trace of the in_valid path were added after the release run, on the released design, by commits 379012e (tests/error), cbcf742 (tests/early) and 9464019 (runs/in_valid_path.rst), and make ci and make signoff run the checks from commit 81d594a (make bench-checks). rtl/, constraints/, the stages' inputs, the sign-off configurations and eco/start.sha256 are those of release 2.0, so its figures above are still those of signoff-11.
+
 Open or unchecked in release 2.0:
 
 - The 1.1 GHz grade ends at its 20 ps margin at SS, since threshold recovery spends the slack above it at 909 ps.
 - The plan's copies of the result tag and the correction index, kept from merging and counted in the netlist, were not made, because the one-cycle-ahead select took both classes off the critical paths. A kept wire does not stop this Yosys from merging equal flops, so copies would need another way to survive synthesis.
-- The early select rests on the schedule: r and alpha of a coefficient are written at least 20 cycles before its corrections read them, and [B]_q and the moduli only by a reload. The locked bench and the correction's unit bench, whose random stream keeps that rule and reaches it at one edge of distance, check it. No proof covers it.
+- The early select rests on the schedule: r and alpha of a coefficient are written at least 20 cycles before its corrections read them, and [B]_q and the moduli only by a reload. A checker bound to the RTL from tests/early checks every use of an early register in all twelve locked bench runs at both periods, and found no violation. Alpha's smallest write-to-read distance is 20 cycles, exactly the specification's minimum (doc/verification.rst). No proof covers the rule, and the netlists are not checked.
 - The port branch of the reset tree uses strong buffers, and the router chose its layers. No layer range was set for its nets.
-- The input stream's path from in_valid into the tile selection registers has +34.4 ps at 909 ps, 72.5 ps less than on release 1.3's block. It was not traced.
+- The input stream's path from in_valid into the tile selection registers has +34.4 ps at 909 ps, 72.5 ps less than on release 1.3's block (runs/in_valid_path.rst). 53.4 ps of the loss come from in_valid's net, which runs 62.9 um on M2 in the strip between the SRAMs and the die's north edge, and 30.3 ps from the clock tree. The next base layers should obstruct M2 to M4 over that strip, which gained 39.3 ps at global route in a trial on release 2.0's tree database. Release 2.0 keeps its layers.
 - make metal-eco-frozen-fails needs an edit list and a sign-off configuration, so it comes back with release 2.0's first metal change. make metal-eco-refuses and metal-eco-start-fails run on release 2.0's database.
 - The global-route estimate of the SRAM clock pins is 40.7 to 44.0 ps later than extraction at FF, but the register clock pins are 32.0 ps late in the same estimate, so only 2 of global routing's 217 hold buffers serve SRAM inputs (runs/sram_clock.rst). They were kept.
-- Only the top-level bench checks NO_SELECTION. The APB unit bench leaves the loader's in_valid input open, and the smoke bench reads only ERROR bit 0. The interface manual does not say whether in_valid between core_rst_n falling and the internal reset can set the flag, and the workload gives the flag no activity.
+- Release 2.0 is not correct at either grade in one case of ERROR.FRAME. A beat with in_last early, accepted one core cycle before the cycle in which a clear of FRAME reaches the core side, leaves FRAME set, because the loader sees the framing error one cycle after the beat. The bench of tests/error takes a framing error in its beat's cycle and expects the clear to remove it, while the interface manual does not say in which cycle a framing error counts. The two failing cases are listed misses in signoff/pending (error-resets), and their fix, in the manual or in the RTL, is a release of its own. The other nine cases of ERROR around resets and clears pass (doc/verification.rst), and the workload gives NO_SELECTION no activity.
+- The routed clock leaf nets also run on M2 and M3, since the clock layer range of global routing reached only the trunk and branch nets (runs/in_valid_path.rst). Timing, slew and skew were signed off on that layout.
 - The spare flops are not clock-gated. The VDD drop is no longer at their leaf buffer (runs/signoff_11.rst).
 - The clock script's clock-path slew branch has never run, because neither SDC sets set_max_transition -clock_path. Clock-pin slew is judged by the sign-off command (56.2 ps at TT against 60 ps).
 - Paths through an SRAM, power and IR drop rest on the fakeram's typical-only view and on the specification's SRAM power, so they are estimates.
@@ -78,7 +81,7 @@ Figures are those of release 2.0 from its release run signoff-11, the same datab
 | APB and scan, south edge | 2.5 ns input and output delay on apb_clk | APB inputs +1,682.3 ps, outputs +1,980.6 ps (SS) | the same |
 | clock pin | southwest corner | core_clk on M5 at x = 5.148 um of the south edge | the same |
 | outline | 1.5:1, long side west to east, 54% at first floorplan, fixed at RTL freeze | 213.84 x 142.56 um, 30,485 um², core 209.52 x 138.24 um from committed numbers, 53.6% at the floorplan, locked goal met | the same |
-| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, clock on M4 to M7, grid to M9 | the same |
+| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, clock trunk and branches on M4 to M7 and leaf nets also on M2 and M3, grid to M9 | the same |
 | static IR drop | 3% per rail | 1.89% VDD, 1.52% VSS at 5 mW per SRAM (estimate) | 2.07% VDD, 1.67% VSS at 5.5 mW per SRAM (estimate) |
 | SLVT share | 32% of cells at most | 1.3% of 55,873 cells | the same |
 | cells | about 51,000 | 51,908 after synthesis at LANES 4, 55,873 at sign-off with 1,547 spares and 8 revision ties | the same |
@@ -108,6 +111,6 @@ Figures are those of release 2.0 from its release run signoff-11, the same datab
 
 The project needs the installed `signoff` command, which is its sign-off, together with Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It checks that design_1g1.json is what make writes from design.json, runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/sru_1g1.toml --only lock,design,bench`, the flow through detailed placement at 909 ps with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, and `signoff run --early` on the placed database with both configurations.
+The test command is `make ci`. It checks that design_1g1.json is what make writes from design.json, runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/sru_1g1.toml --only lock,design,bench`, the flow through detailed placement at 909 ps with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, `signoff run --early` on the placed database with both configurations, and `make bench-checks`: the early select check on all twelve locked bench runs at 1,000 ps and at 909 ps, the ERROR bench, and both of them failing on their faults.
 
-`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The block is built at the 1.1 GHz grade's period (CORE_CLK_PS = 909), and the release's stages run at six threads whatever THREADS says, so that a rebuild gives the released database bit for bit. The last repair is an ECO stage on the routed database (flow/eco.tcl). On the extracted parasitics it repairs slew and capacitance with 10% to spare, repairs setup to 20 ps, puts a hold buffer before each endpoint under 5 ps, and routes the touched nets again. The stage after it (flow/vt.tcl) moves cells off the critical paths to a slower threshold of the same footprint, which needs no routing. `make signoff` builds the GDS, runs the sign-off command on every check in both modes with signoff/sru.toml (1.0 GHz) and then signoff/sru_1g1.toml (1.1 GHz), and beside them the project's own scripts (scan shift, four-state run, stall script, clock script, port paths script at both periods, floorplan, spare and SLVT check), and last compares the final database with eco/start.sha256. It fails when any part fails and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, func.sdc at 1.0 GHz, func_1g1.sdc at 1.1 GHz and shift.sdc) into build/sru/handoff/ and checks them against the floorplan, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
+`make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The block is built at the 1.1 GHz grade's period (CORE_CLK_PS = 909), and the release's stages run at six threads whatever THREADS says, so that a rebuild gives the released database bit for bit. The last repair is an ECO stage on the routed database (flow/eco.tcl). On the extracted parasitics it repairs slew and capacitance with 10% to spare, repairs setup to 20 ps, puts a hold buffer before each endpoint under 5 ps, and routes the touched nets again. The stage after it (flow/vt.tcl) moves cells off the critical paths to a slower threshold of the same footprint, which needs no routing. `make signoff` builds the GDS, runs the sign-off command on every check in both modes with signoff/sru.toml (1.0 GHz) and then signoff/sru_1g1.toml (1.1 GHz), and beside them the project's own scripts (scan shift, four-state run, stall script, clock script, port paths script at both periods, floorplan, spare and SLVT check, and the checks of make bench-checks), and last compares the final database with eco/start.sha256. It fails when any part fails and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, func.sdc at 1.0 GHz, func_1g1.sdc at 1.1 GHz and shift.sdc) into build/sru/handoff/ and checks them against the floorplan, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
