@@ -165,7 +165,7 @@ Field meanings:
 - ID.REVISION is the metal revision of the layout. Each of its bits is set by a tie cell that a metal-only change can move to the tie of the other value beside it, so it counts changes made after the base layers were released. Release 1.2 reads 0, and revision 1, the metal-only change of release 1.3 on release 1.2's base layers, reads 1. Release 2.0 has new base layers with revision 1's function in them and reads 1, so its ID is 0x5352_1430 at both speed grades. Both grades have the same ports, registers, function and port timing in cycles.
 - SELECT.VALID is cleared by a core reset and set by every SELECT write that completes without error. While VALID is 0, SELECT names no bank. A SELECT write with SET above 2, NQ of 0, or NA outside 2 to 8 ends with PSLVERR and changes nothing. A SELECT write completes only after the core side has taken it, so it applies to every tile whose first beat is accepted after the write completes. A tile whose first beat is being accepted while the write is in flight takes either the old or the new value, never a mix.
 - STATUS.BUSY is high while any input buffer is being filled or is full, any coefficient is in the pipeline, or any output buffer holds data. BANKn_IN_USE follows the in-use rule of the specification. CHANGE_PENDING is high while a tile in an input buffer or in the pipeline carries a selection other than SELECT. ACTIVE_BANK and ACTIVE_SET name the loaded reducer tables. STALL is stall_q.
-- ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it. A framing error in the same core cycle as the clear wins.
+- ERROR.FRAME is set by a framing error of the input stream and cleared by writing 1 to it. A framing error counts in the core cycle in which its beat is accepted, and a framing error in the same core cycle as the clear wins.
 - ERROR.NO_SELECTION (revision 1) is set at the end of every core cycle in which in_valid is high, SELECT.VALID is 0 and the core is out of reset, so it tells firmware why a tensor unit that offers beats sees in_ready low. It is cleared by a write of ERROR with apb_pstrb[0] high and bit 1 of the write data high, and a set in the same core cycle as the clear wins, as for FRAME. Each bit of ERROR is cleared alone: a write with only bit 0 high leaves NO_SELECTION as it is, and a write with only bit 1 high leaves FRAME as it is. A core reset clears both bits. ERROR reads {30'b0, NO_SELECTION, FRAME}. In revision 0, bit 1 reads 0 and writes to it are ignored.
 - BANK_CMD: writing it starts one access to word WORD of bank BANK. With WRITE = 1 the four BANK_DATA registers are written to that word; with WRITE = 0 the word is read into BANK_DATA. If the bank is in use the write ends with PSLVERR, the SRAM and BANK_DATA are unchanged, and BANK_CMD keeps the new value. Reading BANK_CMD returns the last value written, with undefined bits zero. SELECT reads back its fields and VALID, other bits zero; VALID is ignored on write.
 

@@ -49,7 +49,7 @@ Open or unchecked in release 2.0:
 - The input stream's path from in_valid into the tile selection registers has +34.4 ps at 909 ps, 72.5 ps less than on release 1.3's block (runs/in_valid_path.rst). 53.4 ps of the loss come from in_valid's net, which runs 62.9 um on M2 in the strip between the SRAMs and the die's north edge, and 30.3 ps from the clock tree. The next base layers should obstruct M2 to M4 over that strip, which gained 39.3 ps at global route in a trial on release 2.0's tree database. Release 2.0 keeps its layers.
 - make metal-eco-frozen-fails needs an edit list and a sign-off configuration, so it comes back with release 2.0's first metal change. make metal-eco-refuses and metal-eco-start-fails run on release 2.0's database.
 - The global-route estimate of the SRAM clock pins is 40.7 to 44.0 ps later than extraction at FF, but the register clock pins are 32.0 ps late in the same estimate, so only 2 of global routing's 217 hold buffers serve SRAM inputs (runs/sram_clock.rst). They were kept.
-- Release 2.0 is not correct at either grade in one case of ERROR.FRAME. A beat with in_last early, accepted one core cycle before the cycle in which a clear of FRAME reaches the core side, leaves FRAME set, because the loader sees the framing error one cycle after the beat. The bench of tests/error takes a framing error in its beat's cycle and expects the clear to remove it, while the interface manual does not say in which cycle a framing error counts. The two failing cases are listed misses in signoff/pending (error-resets), and their fix, in the manual or in the RTL, is a release of its own. The other nine cases of ERROR around resets and clears pass (doc/verification.rst), and the workload gives NO_SELECTION no activity.
+- Release 2.0 is not correct at either grade in one case of ERROR.FRAME. A beat with in_last early, accepted one core cycle before the cycle in which a clear of FRAME reaches the core side, leaves FRAME set, because the loader sees the framing error one cycle after the beat. The interface manual counts a framing error in the cycle in which its beat is accepted, so the clear must remove it, and the bench of tests/error expects that. The two failing cases are listed misses in signoff/pending (error-resets), and their fix, in the manual or in the RTL, is a release of its own. The other nine cases of ERROR around resets and clears pass (doc/verification.rst), and the workload gives NO_SELECTION no activity.
 - The routed clock leaf nets also run on M2 and M3, since the clock layer range of global routing reached only the trunk and branch nets (runs/in_valid_path.rst). Timing, slew and skew were signed off on that layout.
 - The spare flops are not clock-gated. The VDD drop is no longer at their leaf buffer (runs/signoff_11.rst).
 - The clock script's clock-path slew branch has never run, because neither SDC sets set_max_transition -clock_path. Clock-pin slew is judged by the sign-off command (56.2 ps at TT against 60 ps).
