@@ -113,7 +113,7 @@ In the four clear cases the ERROR write is swept over nine core cycles so that t
 
 The interface manual did not say whether in_valid between core_rst_n falling and the internal reset sets NO_SELECTION, or what an access right after both resets end together returns. Its section Resets now gives both outcomes. It did not say in which core cycle a framing error counts, and now counts it in the cycle in which its beat is accepted, as the bench does. Under that rule two cases fail on the released RTL at every seed: a beat with in_last early, accepted one core cycle before the cycle in which a clear of FRAME reaches the core side, leaves FRAME reading 1, because the loader sees the input port's registered framing error one cycle after the beat, in the clearing cycle. Both cases stay in as listed misses (error-resets rows of signoff/pending), which the runner prints as MISS. A listed case that passes, or a row that names no case, fails the runner.
 
-``make error-test`` runs the bench (72 passed and 16 listed misses of 88 runs in the CI run on 81d594a). ``make error-test-fails`` runs it on two copies of the loader, one without the set of NO_SELECTION and one whose clear wins over the set, and passes only when reset_first_cycle, clear_selection_alone and clear_both_selection_set fail on them. Served reads after a core reset alone, and PSLVERR after both resets together, were never seen, because the reset pins always move 100 ps after an apb_clk edge. A listed case prints MISS for any failure, not only for the one that its row describes. Verilator's random start is two-state, so unknown values are left to the four-state run.
+``make error-test`` runs the bench (72 passed and 16 listed misses of 88 runs in the CI run on 81d594a). ``make error-test-fails`` runs it on two copies of the loader, one without the set of NO_SELECTION and one whose clear wins over the set, and passes only when reset_first_cycle, clear_selection_alone and clear_both_selection_set fail on them. Served reads after a core reset alone, and PSLVERR after both resets together, were never seen, because the reset pins always move 100 ps after an apb_clk edge. A listed case counts as a miss only when every failure in its log holds the text that its row quotes (``set -1 cycles from the clear: bit 0 reads 1, expected 0``), and a row that quotes no text fails the runner. A row quoting bit 1 instead turned both clear_both_frame_set's eight runs into failures. Verilator's random start is two-state, so unknown values are left to the four-state run.
 
 Four-state run
 --------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # A case that fails and is listed under the key error-resets in signoff/pending prints MISS and
-# does not fail the run. A listed case that passes on every seed fails it, since its row must go.
+# does not fail the run, as long as every failure in its log holds the text that its row quotes.
+# A listed case that passes on every seed fails it, since its row must go.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -24,8 +25,12 @@ fi
 is_listed() {
   echo "$listed" | grep -qx "$1"
 }
+listed_text() {
+  awk -v name="$1:" '$1 == "error-resets" && $2 == name' signoff/pending | grep -o '"[^"]*"' | head -n 1 | tr -d '"'
+}
 for name in $listed; do
   echo "$cases" | tr -s ' \n' '\n' | grep -qx "$name" || give_up "signoff/pending lists $name, which is no case"
+  [ -n "$(listed_text "$name")" ] || give_up "the signoff/pending row of $name quotes no failure text"
 done
 
 # sources from the design file, DESIGN_JSON or design.json
@@ -77,7 +82,7 @@ for name in $cases; do
       continue
     fi
     case_failed=1
-    if is_listed "$name"; then
+    if is_listed "$name" && ! grep '^FAIL' "$log" | grep -qvF "$(listed_text "$name")"; then
       echo "MISS $name seed $seed: $summary, $(grep -m 1 '^FAIL' "$log")"
       misses=$((misses + 1))
     else
