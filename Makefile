@@ -399,10 +399,11 @@ fourstate:
 early-select:
 	bash tests/early/run.sh
 
-# the early select check on every locked bench run at both periods, the ERROR bench, and each
-# of them failing on its faults
+# the early select check on every locked bench run at both periods, the ERROR and smoke benches,
+# and the first two failing on their faults
 bench-checks: design_1g1.json
 	@failed=""; \
+	$(MAKE) --no-print-directory smoke-test || failed="$$failed smoke-test"; \
 	$(MAKE) --no-print-directory early-select || failed="$$failed early-select"; \
 	$(MAKE) --no-print-directory early-select DESIGN_JSON=design_1g1.json || failed="$$failed early-select-1g1"; \
 	$(MAKE) --no-print-directory error-test || failed="$$failed error-test"; \
@@ -483,7 +484,7 @@ ci:
 	wait $$bench_job || function_failed=1; \
 	tail -n 16 $(SIGNOFF_OUT)/function.log; \
 	tail -n 12 $(SIGNOFF_OUT)/function_1g1.log; \
-	grep -E '^(early-select|error-resets|error-test-fails|bench checks|FAIL)' $(SIGNOFF_OUT)/bench_checks.log; \
+	grep -E '^(early-select|error-resets|error-test-fails|bench checks|FAIL|PASS min_plain)' $(SIGNOFF_OUT)/bench_checks.log; \
 	if [ -n "$$flow_failed$$function_failed" ]; then echo "ci: failed (flow $${flow_failed:-0}, function $${function_failed:-0})"; exit 1; fi; \
 	echo "ci: passed"
 

@@ -43,7 +43,7 @@ From release 2.0 the locked bench is revision 1's bench of release 1.3, written 
 
 The [[fault]] of signoff/sru.toml removes the set of NO_SELECTION from the RTL and must fail bench at every sign-off. Both grades run the same twelve runs, sru with the workload at 1,000 ps and sru_1g1 at 909 ps (design_1g1.json), so that power and IR drop of each grade rest on a workload at its own period.
 
-Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The correction bench drives the next tag and the next correction index from which the unit selects its operands one cycle ahead, and derives the current ones from them as the reducer and the sequencer do. Its random stream keeps the schedule's rule that no r or alpha entry is written at the edge at which a correction selects it and no [B]_q word at the edge at which an issue selects it, and reaches those cases at one edge of distance; without the rule the bench fails. With +early_write it writes entries at the edge of their early read instead, for the early select check below. The reducer bench checks that its next tag and valid bit are what its last stage takes. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. The APB bench drives the bank loader's in_valid at random between transfers and as a one-cycle pulse in the core cycle of an ERROR write, and checks every ERROR read against a reference of NO_SELECTION kept in every core cycle. The smoke bench (tests/unit/run_sru_smoke.sh) checks both bits of ERROR, and its min_plain run offers 20 beats before the first selection and expects ERROR to read 2. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
+Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The correction bench drives the next tag and the next correction index from which the unit selects its operands one cycle ahead, and derives the current ones from them as the reducer and the sequencer do. Its random stream keeps the schedule's rule that no r or alpha entry is written at the edge at which a correction selects it and no [B]_q word at the edge at which an issue selects it, and reaches those cases at one edge of distance; without the rule the bench fails. With +early_write it writes entries at the edge of their early read instead, for the early select check below. The reducer bench checks that its next tag and valid bit are what its last stage takes. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. The APB bench drives the bank loader's in_valid at random between transfers and as a one-cycle pulse in the core cycle of an ERROR write, and checks every ERROR read against a reference of NO_SELECTION kept in every core cycle. The smoke bench (tests/unit/run_sru_smoke.sh, run by make bench-checks) checks both bits of ERROR, and its min_plain run offers 20 beats before the first selection and expects ERROR to read 2. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
 
 Early select check
 ------------------

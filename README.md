@@ -111,6 +111,6 @@ Figures are those of release 2.0 from its release run signoff-11, the same datab
 
 The project needs the installed `signoff` command, which is its sign-off, together with Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It checks that design_1g1.json is what make writes from design.json, runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/sru_1g1.toml --only lock,design,bench`, the flow through detailed placement at 909 ps with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, `signoff run --early` on the placed database with both configurations, and `make bench-checks`: the early select check on all twelve locked bench runs at 1,000 ps and at 909 ps, the ERROR bench, and both of them failing on their faults.
+The test command is `make ci`. It checks that design_1g1.json is what make writes from design.json, runs the model's self-test, the unit benches, the four-state reset simulation, `signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/sru_1g1.toml --only lock,design,bench`, the flow through detailed placement at 909 ps with its checks (unconstrained endpoints, SDC names, macros, supplies), the floorplan and scan check and its failing copy, the stall script and its failing copy, the scan shift simulation, `signoff run --early` on the placed database with both configurations, and `make bench-checks`: the early select check on all twelve locked bench runs at 1,000 ps and at 909 ps, the ERROR bench and the smoke bench, and the first two failing on their faults.
 
 `make place` builds the placed database in build/sru/ and `make final` the routed database and GDS; every stage reruns when the content of its inputs changes. The block is built at the 1.1 GHz grade's period (CORE_CLK_PS = 909), and the release's stages run at six threads whatever THREADS says, so that a rebuild gives the released database bit for bit. The last repair is an ECO stage on the routed database (flow/eco.tcl). On the extracted parasitics it repairs slew and capacitance with 10% to spare, repairs setup to 20 ps, puts a hold buffer before each endpoint under 5 ps, and routes the touched nets again. The stage after it (flow/vt.tcl) moves cells off the critical paths to a slower threshold of the same footprint, which needs no routing. `make signoff` builds the GDS, runs the sign-off command on every check in both modes with signoff/sru.toml (1.0 GHz) and then signoff/sru_1g1.toml (1.1 GHz), and beside them the project's own scripts (scan shift, four-state run, stall script, clock script, port paths script at both periods, floorplan, spare and SLVT check, and the checks of make bench-checks), and last compares the final database with eco/start.sha256. It fails when any part fails and runs outside CI. `make handoff` writes the views for the top level (GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, func.sdc at 1.0 GHz, func_1g1.sdc at 1.1 GHz and shift.sdc) into build/sru/handoff/ and checks them against the floorplan, as doc/integration.rst describes. `make picture` draws the routed block. Flat timing across a hierarchy has nothing to judge in this single flat level. The clock script reads clock-path slew only where an SDC sets set_max_transition -clock_path, and neither SDC does, so that part of it has not run; clock-pin slew is judged by the sign-off command.
