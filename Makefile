@@ -399,16 +399,18 @@ fourstate:
 early-select:
 	bash tests/early/run.sh
 
-# the early select check on every locked bench run at both periods, the ERROR and smoke benches,
-# and the first two failing on their faults
+# the early select check on every locked bench run at both periods from one build, the ERROR and
+# smoke benches, and the first two failing on their faults, whose builds run beside them
 bench-checks: design_1g1.json
+	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
+	$(MAKE) --no-print-directory early-select-fails > $(SIGNOFF_OUT)/early_select_fails.log 2>&1 & fails_job=$$!; \
 	$(MAKE) --no-print-directory smoke-test || failed="$$failed smoke-test"; \
-	$(MAKE) --no-print-directory early-select || failed="$$failed early-select"; \
-	$(MAKE) --no-print-directory early-select DESIGN_JSON=design_1g1.json || failed="$$failed early-select-1g1"; \
+	bash tests/early/run.sh --also design_1g1.json || failed="$$failed early-select"; \
 	$(MAKE) --no-print-directory error-test || failed="$$failed error-test"; \
-	$(MAKE) --no-print-directory early-select-fails || failed="$$failed early-select-fails"; \
 	$(MAKE) --no-print-directory error-test-fails || failed="$$failed error-test-fails"; \
+	wait $$fails_job || failed="$$failed early-select-fails"; \
+	cat $(SIGNOFF_OUT)/early_select_fails.log; \
 	if [ -n "$$failed" ]; then echo "bench checks failed:$$failed"; exit 1; fi; \
 	echo "bench checks passed"
 

@@ -50,7 +50,7 @@ Early select check
 
 The SK correction loads [B]_q, r_i, the sign of alpha and q_i into registers one cycle before it uses them (specification, section Speed grades). tests/early/sru_early_select_check.sv is bound into sru from outside the RTL, so the design file, synthesis and the netlist do not change, and follows those registers at every core_clk edge. At each use (an issue of the correction product, or a reducer result with the P tag) it checks that the register holds what release 1.3's select of the current correction index or result tag reads from the table or store in that cycle, that it was loaded at the previous enabled edge for the same index or tag, and that no write reached the entry from that load up to the use. A write at the use edge itself is allowed, since the current select reads the value before it. At each early read the check measures the core_clk cycles since the entry's last write, and less than the specification's 20 cycles is a violation. Writes are taken from the enables of the [B]_q, alpha and r registers and of the reducer's modulus table. Every violation is an error, and each run ends with one summary line. A run in which no operand is used fails.
 
-``make early-select`` builds the locked bench with the checker in Verilator and runs all twelve of its runs as the sign-off command's bench check does, and ``make early-select DESIGN_JSON=design_1g1.json`` runs them again at 909 ps. A run passes when its last line is BENCH PASS, no error is printed and the summary shows at least one use and no violation. ``make bench-checks`` runs both, and CI and make signoff run it. In the CI run on a clean checkout of commit 81d594a all 24 runs passed:
+``make early-select`` builds the locked bench with the checker in Verilator and runs all twelve of its runs as the sign-off command's bench check does, and ``make early-select DESIGN_JSON=design_1g1.json`` runs them again at 909 ps. A run passes when its last line is BENCH PASS, no error is printed and the summary shows at least one use and no violation. ``make bench-checks`` runs all 24 from one build (``tests/early/run.sh --also design_1g1.json``, which refuses a design file whose sources or bench differ), and CI and make signoff run it. In the CI run on a clean checkout of commit 81d594a all 24 runs passed:
 
 .. list-table::
    :header-rows: 1
