@@ -38,7 +38,7 @@ ERROR bench
 
 Nine of the eleven cases pass at all eight seeds. clear_frame_alone and clear_both_frame_set fail at every seed, each at the two sweep points at which the bad beat is accepted one core cycle before the clear reaches the core side. The interface manual counts that framing error in its beat's cycle, before the clear, so FRAME should read 0 afterwards, but it reads 1. In the RTL the input port registers its framing error and the loader sets FRAME from that register, one cycle after the beat, which is the clearing cycle, where the set wins. The same-cycle points themselves pass. Release 2.0 is therefore not correct in this case at either grade. The two cases are listed misses under error-resets in signoff/pending, and the fix, a framing error set in its beat's cycle or a manual rule that counts it one cycle later, is left to a release of its own.
 
-Two changes followed this run. make bench-checks now runs the 909 ps runs from the same build as the 1,000 ps runs and builds the faults beside them, which took it from about 14 to 9 minutes on an idle machine with the same results. The ERROR runner was changed (commit 949f225) so that a listed case counts as a miss only when every failure holds the text that its row quotes. On the same RTL it gives ``error-resets: 72 passed, 16 listed misses, 0 failed of 88 runs``, and with a row quoting bit 1 instead ``72 passed, 8 listed misses, 8 failed``.
+Two changes followed this run. make bench-checks now runs the 909 ps runs from the same build as the 1,000 ps runs and builds the faults beside them, and it then took 9 minutes 11 s alone in the working checkout (commit a9451b6, the Verilator build of the bench with the checker 264.8 s beside the two fault builds), with the same results. The ERROR runner was changed (commit 949f225) so that a listed case counts as a miss only when every failure holds the text that its row quotes. On the same RTL it gives ``error-resets: 72 passed, 16 listed misses, 0 failed of 88 runs``, and with a row quoting bit 1 instead ``72 passed, 8 listed misses, 8 failed``.
 
 Release run with the listed misses
 ----------------------------------
