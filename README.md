@@ -38,7 +38,7 @@ Release 2.0's release run, signoff-11 (runs/signoff_11.rst), was made from a cle
 
 The ports keep their budgets in absolute terms, so at 909 ps each has 91 ps less inside the block than at 1.0 GHz, and the table gives each grade's figure on the same layout. Threshold recovery spends every setup slack above 20 ps at 909 ps, so the 1.1 GHz grade ends at its margin and the 1.0 GHz grade has 91 ps more. Insertion delay and skew are the same at both grades, 32.0 ps and 33.1 ps under their caps of 350 ps and 80 ps.
 
-The early select check, the bench of ERROR around resets and clears and the trace of the in_valid path were added after the release run, on the released design, by commits 379012e (tests/error), cbcf742 (tests/early) and 9464019 (runs/in_valid_path.rst), and make ci and make signoff run the checks from commit 81d594a (make bench-checks). rtl/, constraints/, the stages' inputs, the sign-off configurations and eco/start.sha256 are those of release 2.0, so its figures above are still those of signoff-11.
+The early select check, the bench of ERROR around resets and clears and the trace of the in_valid path were added after the release run, on the released design, by commits 379012e (tests/error), cbcf742 (tests/early) and 9464019 (runs/in_valid_path.rst), and make ci and make signoff run the checks from commit 81d594a (make bench-checks). rtl/, constraints/, the stages' inputs, the sign-off configurations and eco/start.sha256 are those of release 2.0, so its figures above are still those of signoff-11. The early select check passes every locked bench run at both periods, and the ERROR bench finds one case in which release 2.0 is not correct (below, runs/bench_checks.rst). With that case listed in signoff/pending, `signoff run --release` still gives SIGNOFF PASS at both grades on the release build.
 
 Open or unchecked in release 2.0:
 
@@ -49,7 +49,7 @@ Open or unchecked in release 2.0:
 - The input stream's path from in_valid into the tile selection registers has +34.4 ps at 909 ps, 72.5 ps less than on release 1.3's block (runs/in_valid_path.rst). 53.4 ps of the loss come from in_valid's net, which runs 62.9 um on M2 in the strip between the SRAMs and the die's north edge, and 30.3 ps from the clock tree. The next base layers should obstruct M2 to M4 over that strip, which gained 39.3 ps at global route in a trial on release 2.0's tree database. Release 2.0 keeps its layers.
 - make metal-eco-frozen-fails needs an edit list and a sign-off configuration, so it comes back with release 2.0's first metal change. make metal-eco-refuses and metal-eco-start-fails run on release 2.0's database.
 - The global-route estimate of the SRAM clock pins is 40.7 to 44.0 ps later than extraction at FF, but the register clock pins are 32.0 ps late in the same estimate, so only 2 of global routing's 217 hold buffers serve SRAM inputs (runs/sram_clock.rst). They were kept.
-- Release 2.0 is not correct at either grade in one case of ERROR.FRAME. A beat with in_last early, accepted one core cycle before the cycle in which a clear of FRAME reaches the core side, leaves FRAME set, because the loader sees the framing error one cycle after the beat. The interface manual counts a framing error in the cycle in which its beat is accepted, so the clear must remove it, and the bench of tests/error expects that. The two failing cases are listed misses in signoff/pending (error-resets), and their fix, in the manual or in the RTL, is a release of its own. The other nine cases of ERROR around resets and clears pass (doc/verification.rst), and the workload gives NO_SELECTION no activity.
+- Release 2.0 is not correct at either grade in one case of ERROR.FRAME. A beat with in_last early, accepted one core cycle before the cycle in which a clear of FRAME reaches the core side, leaves FRAME set, because the loader sees the framing error one cycle after the beat. The interface manual counts a framing error in the cycle in which its beat is accepted, so the clear must remove it, and the bench of tests/error expects that. The two failing cases are listed misses in signoff/pending (error-resets), and their fix, in the RTL or in the manual's rule, is a release of its own. The other nine cases of ERROR around resets and clears pass (doc/verification.rst), and the workload gives NO_SELECTION no activity.
 - The routed clock leaf nets also run on M2 and M3, since the clock layer range of global routing reached only the trunk and branch nets (runs/in_valid_path.rst). Timing, slew and skew were signed off on that layout.
 - The spare flops are not clock-gated. The VDD drop is no longer at their leaf buffer (runs/signoff_11.rst).
 - The clock script's clock-path slew branch has never run, because neither SDC sets set_max_transition -clock_path. Clock-pin slew is judged by the sign-off command (56.2 ps at TT against 60 ps).
