@@ -46,6 +46,7 @@ module sru_const_loader (
   logic              full_strobe;
   logic              fields_valid;
   logic              command_free;
+  logic              data_missing;
   logic              reject;
   logic              select_update;
   logic              command_update;
@@ -56,6 +57,7 @@ module sru_const_loader (
 
   logic              frame_flag;
   logic              no_selection;
+  logic              data_loaded;
   logic [7:0]        command_word;
   logic              command_bank;
   logic              command_write;
@@ -84,14 +86,19 @@ module sru_const_loader (
   assign bank_in_use = bank_held | (select_valid ? (select.bank ? 2'b10 : 2'b01) : 2'b00);
   assign command_free = !bank_in_use[req_wdata[8]];
 
+  // A write command needs BANK_DATA loaded since the last core reset, else it is refused with no effect.
+  // A BANK_CMD write that the master holds across both resets is served again after them, and must not
+  // write the cleared BANK_DATA.
+  assign data_missing = req_wdata[16] && !data_loaded;
+
   assign reject = !mapped
                || (req_write && hit_status)
                || (req_write && (hit_select || hit_command) && !full_strobe)
                || (req_write && hit_select && !fields_valid)
-               || (req_write && hit_command && !command_free);
+               || (req_write && hit_command && (!command_free || data_missing));
 
   assign select_update = req_valid && req_write && hit_select && full_strobe && fields_valid;
-  assign command_update = req_valid && req_write && hit_command && full_strobe;
+  assign command_update = req_valid && req_write && hit_command && full_strobe && !data_missing;
   assign start_access = command_update && command_free;
   assign error_clear = req_valid && req_write && hit_error && req_strb[0] && req_wdata[0];
   assign selection_clear = req_valid && req_write && hit_error && req_strb[0] && req_wdata[1];
@@ -166,6 +173,13 @@ module sru_const_loader (
   end
 
   // bank data
+  always_ff @(posedge clk) begin
+    if (rst)
+      data_loaded <= 1'b0;
+    else if (capture_read || (req_valid && req_write && hit_data && req_strb != 4'h0))
+      data_loaded <= 1'b1;
+  end
+
   assign strobe_mask = {{8{req_strb[3]}}, {8{req_strb[2]}}, {8{req_strb[1]}}, {8{req_strb[0]}}};
 
   always_ff @(posedge clk) begin

@@ -47,6 +47,9 @@ module sru_in_port
   assign in_ready = in_ready_q && !rst;
   assign count_next = count + 8'd1;
 
+  // framing error in the cycle of its beat
+  assign frame_error = accept && (in_last != (tile_active && at_last));
+
   sru_clock_gate u_accept_gate (
     .clk(clk),
     .enable(rst || accept),
@@ -116,13 +119,11 @@ module sru_in_port
       beat_last <= 1'b0;
       beat_buffer <= 1'b0;
       beat_word <= '0;
-      frame_error <= 1'b0;
     end else begin
       beat_valid <= accept;
       beat_last <= accept && tile_active && at_last;
       beat_buffer <= accept_buffer;
       beat_word <= count;
-      frame_error <= accept && (in_last != (tile_active && at_last));
     end
   end
 

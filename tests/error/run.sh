@@ -8,7 +8,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 cases="reset_entry reset_last_cycle reset_first_cycle clear_frame_alone clear_selection_alone clear_both_frame_set
-  clear_both_selection_set apb_reset_keeps_flag first_read_apb_reset first_read_core_reset first_read_both_resets"
+  clear_both_selection_set read_frame read_selection apb_reset_keeps_flag first_read_apb_reset first_read_core_reset
+  first_read_both_resets held_bank_write"
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 
 give_up() {
@@ -69,7 +70,7 @@ for name in $cases; do
       +verilator+seed+"$seed" > "$log" 2>&1
     status=$?
     summary=$(grep -E "^error $name: [0-9]+ checks, [0-9]+ failed$" "$log" | tail -n 1)
-    detail=$(grep -E '^(same-cycle points hit|first read after the reset|internal reset started)' "$log" | paste -sd ';' -)
+    detail=$(grep -E '^(same-cycle points hit|first read after the reset|internal reset started|held write points)' "$log" | paste -sd ';' -)
     [ -n "$detail" ] && summary="$summary ($detail)"
     if [ "$status" -ne 0 ] || [ -z "$summary" ]; then
       echo "FAIL $name seed $seed: exit $status, ${summary:-no summary}, log in $log"

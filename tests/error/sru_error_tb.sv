@@ -13,6 +13,8 @@ module sru_error_tb;
 
   localparam logic [11:0] ADDR_SELECT = 12'h004;
   localparam logic [11:0] ADDR_ERROR = 12'h00c;
+  localparam logic [11:0] ADDR_COMMAND = 12'h010;
+  localparam logic [11:0] ADDR_DATA = 12'h020;
   localparam logic [31:0] WIDE_SELECTION = 32'h0000_0870;
 
   // clocks
@@ -86,8 +88,10 @@ module sru_error_tb;
   // core cycles, counted at the rising edge and read at the falling edge
   longint core_cycle = 0;
   longint clear_cycle = 0;
-  longint frame_cycle = 0;
+  longint read_cycle = 0;
+  longint written_time = 0;
   int     clears_seen = 0;
+  int     reads_seen = 0;
   bit     selection_known = 1'b0;
   bit     selection_valid = 1'b0;
   bit     select_in_flight = 1'b0;
@@ -95,14 +99,18 @@ module sru_error_tb;
   always @(posedge core_clk)
     core_cycle++;
 
-  // cycle of an ERROR write on the core side, and of the loader's framing error input
+  // cycle of an ERROR access on the core side
   always @(negedge core_clk) begin
     if (dut.req_valid && dut.req_write && dut.req_addr == 10'd3) begin
       clear_cycle = core_cycle;
       clears_seen++;
     end
-    if (dut.frame_error)
-      frame_cycle = core_cycle;
+    if (dut.req_valid && !dut.req_write && dut.req_addr == 10'd3) begin
+      read_cycle = core_cycle;
+      reads_seen++;
+    end
+    if (dut.u_const_loader.bank_ce[1] && dut.u_const_loader.bank_we && written_time == 0)
+      written_time = $time;
     if (selection_known && !selection_valid && !select_in_flight && in_ready)
       check(1'b0, "in_ready high while SELECT.VALID is 0");
   end
@@ -264,8 +272,6 @@ module sru_error_tb;
         note = "";
         if (distance == 0)
           note = " (same cycle)";
-        if (frame)
-          note = {note, $sformatf(", framing error input %0d cycles from the clear", frame_cycle - clear_cycle)};
         $display("point offset %0d: set %0d core cycles from the clear, ERROR 0x%08h, expected bit %0d = %0d%s", offset,
                  distance, value, position, bit_expected, note);
         check(value[position] == bit_expected,
@@ -279,6 +285,166 @@ module sru_error_tb;
     end
     $display("same-cycle points hit: %0d", same_cycle_hits);
     check(same_cycle_hits > 0, "no point of the sweep set the flag in the clearing cycle");
+  endtask
+
+  // one read of ERROR against a set of the flag in a chosen core cycle after the launch of its request
+  task automatic read_point(input bit frame, input int offset, output longint distance, output logic [31:0] value);
+    logic [31:0] rdata;
+    logic        error;
+    longint      set_cycle;
+
+    apb_edge();
+    write_register(ADDR_ERROR, frame ? 32'h1 : 32'h2);
+    apb_edge(2);
+    expect_register(ADDR_ERROR, 32'h0, "before the read");
+    apb_edge();
+
+    reads_seen = 0;
+    fork
+      apb_access(1'b0, ADDR_ERROR, 32'd0, 4'h0, value, error);
+      begin
+        apb_edge(2);
+        repeat (offset) @(negedge core_clk);
+        if (frame) begin
+          check(in_ready, "in_ready low inside the tile");
+          pulse_in_valid(1'b1, set_cycle);
+        end else begin
+          pulse_in_valid(1'b0, set_cycle);
+        end
+      end
+    join
+    check(!error, "ERROR read ended with PSLVERR");
+    check(reads_seen == 1, $sformatf("%0d core-side requests for one ERROR read", reads_seen));
+    distance = set_cycle - read_cycle;
+    if (distance == 0)
+      same_cycle_hits++;
+
+    apb_edge(2);
+    expect_register(ADDR_ERROR, frame ? 32'h1 : 32'h2, "after the read");
+  endtask
+
+  // the read returns the flag set in any core cycle before the one that takes the read
+  task automatic read_sweep(input bit frame);
+    longint      distance;
+    logic [31:0] value;
+    logic        bit_expected;
+    int          position;
+    int          seen_before = 0;
+    int          seen_after = 0;
+    position = frame ? 0 : 1;
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        read_point(frame, offset, distance, value);
+        bit_expected = distance < 0;
+        seen_before += int'(distance < 0);
+        seen_after += int'(distance > 0);
+        $display("point offset %0d: set %0d core cycles from the read, ERROR 0x%08h, expected bit %0d = %0d%s", offset,
+                 distance, value, position, bit_expected, distance == 0 ? " (same cycle)" : "");
+        check(value[position] == bit_expected,
+              $sformatf("offset %0d, set %0d cycles from the read: bit %0d reads %0d, expected %0d", offset, distance,
+                        position, value[position], bit_expected));
+        check(value[1 - position] == 1'b0,
+              $sformatf("offset %0d: bit %0d reads %0d, expected 0", offset, 1 - position, value[1 - position]));
+        check(value[31:2] == '0, "ERROR upper bits not zero");
+      end
+    end
+    $display("same-cycle points hit: %0d", same_cycle_hits);
+    check(same_cycle_hits > 0 && seen_before > 0 && seen_after > 0,
+          $sformatf("sweep did not reach both sides of the read: %0d before, %0d same, %0d after", seen_before,
+                    same_cycle_hits, seen_after));
+  endtask
+
+  // bank word through BANK_DATA and BANK_CMD
+  function automatic logic [31:0] bank_command(input logic write, input logic bank, input logic [7:0] word);
+    return {15'd0, write, 7'd0, bank, word};
+  endfunction
+
+  task automatic bank_write(input logic bank, input logic [7:0] word, input logic [127:0] value);
+    for (int part = 0; part < 4; part++)
+      write_register(ADDR_DATA + 12'(4 * part), value[32 * part +: 32]);
+    write_register(ADDR_COMMAND, bank_command(1'b1, bank, word));
+  endtask
+
+  task automatic bank_read(input logic bank, input logic [7:0] word, output logic [127:0] value);
+    logic [31:0] rdata;
+    logic        error;
+    write_register(ADDR_COMMAND, bank_command(1'b0, bank, word));
+    for (int part = 0; part < 4; part++) begin
+      apb_access(1'b0, ADDR_DATA + 12'(4 * part), 32'd0, 4'h0, rdata, error);
+      check(!error, $sformatf("read of BANK_DATA%0d ended with PSLVERR", part));
+      value[32 * part +: 32] = rdata;
+    end
+  endtask
+
+  // A BANK_CMD write that the master holds across both resets, pulled low together at a chosen time after
+  // the first edge of its access phase. Without PSLVERR the word must hold the new data. With PSLVERR it
+  // holds the old data, or the new data if the core side wrote it before its internal reset.
+  int held_errors = 0;
+  int held_taken = 0;
+  int held_served = 0;
+  int held_before = 0;
+
+  task automatic held_bank_write(input int delay);
+    logic [7:0]   word;
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    logic [127:0] readback;
+    logic [31:0]  rdata;
+    logic         error;
+    longint       access_edge;
+    longint       done_time;
+    longint       reset_time;
+    bit           taken;
+
+    word = 8'($urandom);
+    old_value = {$urandom, $urandom, $urandom, $urandom};
+    new_value = ~old_value;
+    bank_write(1'b1, word, old_value);
+    for (int part = 0; part < 4; part++)
+      write_register(ADDR_DATA + 12'(4 * part), new_value[32 * part +: 32]);
+    apb_edge();
+
+    written_time = 0;
+    fork
+      begin
+        apb_access(1'b1, ADDR_COMMAND, bank_command(1'b1, 1'b1, word), 4'hf, rdata, error);
+        done_time = $time;
+      end
+      begin
+        @(posedge apb_clk);
+        access_edge = $time;
+        #(delay);
+        reset_time = $time;
+        reset_pins(1'b1, 1'b1);
+      end
+    join
+    apb_edge(SETTLE_CYCLES);
+
+    taken = written_time != 0;
+    if (done_time < reset_time)
+      held_before++;
+    else if (error && taken)
+      held_taken++;
+    else if (error)
+      held_errors++;
+    else
+      held_served++;
+    bank_read(1'b1, word, readback);
+    $display("point %0d ps after the access edge: %s, %s, PSLVERR %0d, word %s", delay,
+             done_time < reset_time ? "completed before the resets" : "held across the resets",
+             taken ? "written before the internal reset" : "not written before the internal reset", error,
+             readback == new_value ? "new" : readback == old_value ? "old" : "neither");
+    check((!error && readback == new_value) || (error && readback == old_value) || (error && taken && readback == new_value),
+          $sformatf("BANK_CMD write %0d ps after the access edge: PSLVERR %0d, written before the internal reset %0d, word reads %h, old %h, new %h",
+                    delay, error, taken, readback, old_value, new_value));
+  endtask
+
+  task automatic held_bank_sweep();
+    for (int delay = 700; delay <= 35700; delay += 1000)
+      held_bank_write(delay);
+    $display("held write points: %0d completed before the resets, %0d PSLVERR, %0d PSLVERR after the core side wrote the word, %0d served after them",
+             held_before, held_errors, held_taken, held_served);
+    check(held_errors + held_taken + held_served > 0, "no point held the write across the resets");
   endtask
 
   // reads in the first apb_clk cycle after the reset pins rise
@@ -438,6 +604,20 @@ module sru_error_tb;
       "clear_both_selection_set": begin
         set_in_valid(1'b0);
         sweep(32'h3, 1'b0, 1'b0);
+      end
+      "read_frame": begin
+        set_in_valid(1'b0);
+        raise_both_flags();
+        write_register(ADDR_ERROR, 32'h2);
+        read_sweep(1'b1);
+      end
+      "read_selection": begin
+        set_in_valid(1'b0);
+        read_sweep(1'b0);
+      end
+      "held_bank_write": begin
+        set_in_valid(1'b0);
+        held_bank_sweep();
       end
       "apb_reset_keeps_flag": apb_reset_keeps_flag();
       "first_read_apb_reset": begin

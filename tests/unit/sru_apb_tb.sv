@@ -36,6 +36,7 @@ module sru_apb_tb;
     logic             command_bank;
     logic             command_write;
     logic [3:0][31:0] data;
+    logic             data_loaded;
     logic [1:0]       held;
   } model_t;
 
@@ -321,7 +322,7 @@ module sru_apb_tb;
     end else if (word == 10'd4) begin
       if (!op.write) begin
         result.rdata = {15'd0, state.command_write, 7'd0, state.command_bank, state.command_word};
-      end else if (op.strb != 4'hf) begin
+      end else if (op.strb != 4'hf || (op.wdata[16] && !state.data_loaded)) begin
         result.error = 1'b1;
       end else begin
         state.command_word = op.wdata[7:0];
@@ -334,10 +335,12 @@ module sru_apb_tb;
           result.sram_write = op.wdata[16];
           result.bank = op.wdata[8];
           result.word = op.wdata[7:0];
-          if (op.wdata[16])
+          if (op.wdata[16]) begin
             result.value = state.data;
-          else
+          end else begin
             state.data = memory[op.wdata[8]][op.wdata[7:0]];
+            state.data_loaded = 1'b1;
+          end
         end
       end
     end else if (word[9:2] == 8'd2) begin
@@ -348,6 +351,8 @@ module sru_apb_tb;
           if (op.strb[b])
             state.data[word[1:0]][8*b +: 8] = op.wdata[8*b +: 8];
         end
+        if (op.strb != 4'h0)
+          state.data_loaded = 1'b1;
       end
     end else begin
       result.error = 1'b1;
