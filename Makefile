@@ -200,7 +200,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 HANDOFF_BUILD ?= $(BUILD)
 HANDOFF = $(HANDOFF_BUILD)/handoff
 HANDOFF_HASHES = $(HANDOFF_BUILD)/hashes
-HANDOFF_LIBS = $(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_LIBS = $(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_shift_$(corner).lib)
 HANDOFF_SDCS = $(HANDOFF)/func.sdc $(HANDOFF)/func_1g1.sdc $(HANDOFF)/shift.sdc
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
   $(HANDOFF_SDCS) $(HANDOFF_LIBS)
@@ -232,12 +232,17 @@ $(HANDOFF)/%.sdc: $(HANDOFF_HASHES)/handoff_sdc_%
 	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_NAME=$* \
 	  CORE_CLK_PS=$(call handoff_period,$*) $(OPENROAD) flow/handoff_sdc.tcl)
 
-# the timing models do not depend on the period, and are written with the 1.0 GHz constraints
+# The functional timing models do not depend on the period, and are written with the 1.0 GHz
+# constraints, which hold scan_en low. The shift models carry the timing of scan_en.
+handoff_lib_mode = $(if $(findstring shift_,$(1)),shift,func)
+handoff_lib_corner = $(lastword $(subst _, ,$(1)))
+
 $(HANDOFF_HASHES)/handoff_lib_%: $(HANDOFF)/$(TOP).spef FORCE
-	$(call content,$(HANDOFF_HASHES)/handoff flow/handoff.tcl $(COMMON) constraints/func.sdc,$* 1000)
+	$(call content,$(HANDOFF_HASHES)/handoff flow/handoff.tcl $(COMMON) constraints/$(call handoff_lib_mode,$*).sdc,$* 1000)
 
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_HASHES)/handoff_lib_%
-	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_CORNER=$* CORE_CLK_PS=1000 $(OPENROAD) flow/handoff.tcl)
+	$(call run,handoff_$*,env BUILD=$(HANDOFF_BUILD) HANDOFF_CORNER=$(call handoff_lib_corner,$*) \
+	  HANDOFF_MODE=$(call handoff_lib_mode,$*) HANDOFF_NAME=$(TOP)_$* CORE_CLK_PS=1000 $(OPENROAD) flow/handoff.tcl)
 
 handoff-views: $(HANDOFF_VIEWS)
 	$(call run,handoff_check,$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl)
@@ -248,7 +253,9 @@ handoff-views: $(HANDOFF_VIEWS)
 handoff-views-check-fails: handoff-views
 	@rm -rf $(HANDOFF_BUILD)/handoff-fails && mkdir -p $(HANDOFF_BUILD)/handoff-fails $(HANDOFF_BUILD)/reports
 	@for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(HANDOFF_BUILD)/handoff-fails/; done
-	@rm $(HANDOFF_BUILD)/handoff-fails/$(TOP).lef
+	@rm $(HANDOFF_BUILD)/handoff-fails/$(TOP).lef $(HANDOFF_BUILD)/handoff-fails/$(TOP)_shift_SS.lib
+	sed -e '/pin ("*scan_en"*)/,/^    pin (/s/timing_type : setup_rising/timing_type : combinational/' \
+	  $(HANDOFF)/$(TOP)_shift_SS.lib > $(HANDOFF_BUILD)/handoff-fails/$(TOP)_shift_SS.lib
 	sed -e '/^  PIN out_ready$$/,/^  END out_ready$$/d' \
 	  -e '/^  PIN in_data\[0\]$$/,/^  END in_data\[0\]$$/s/RECT  0 /RECT  0.5 /' \
 	  -e 's/^  SIZE \([0-9.]*\) BY .* ;$$/  SIZE \1 BY 141.12 ;/' \
@@ -263,8 +270,10 @@ handoff-views-check-fails: handoff-views
 	  { tail -n 20 $(HANDOFF_BUILD)/reports/handoff_check_fails.log; exit 1; }
 	@grep -q '^FAIL $(TOP).lef outline' $(HANDOFF_BUILD)/reports/handoff_check_fails.log || \
 	  { tail -n 20 $(HANDOFF_BUILD)/reports/handoff_check_fails.log; exit 1; }
+	@grep -q '^FAIL $(TOP)_shift_SS.lib scan_en has no setup_rising' $(HANDOFF_BUILD)/reports/handoff_check_fails.log || \
+	  { tail -n 20 $(HANDOFF_BUILD)/reports/handoff_check_fails.log; exit 1; }
 	@grep '^FAIL' $(HANDOFF_BUILD)/reports/handoff_check_fails.log
-	@echo "handoff-check-fails: the LEF without out_ready, with in_data[0] moved and one row lower was rejected"
+	@echo "handoff-check-fails: the LEF without out_ready, with in_data[0] moved and one row lower, and the shift model without the setup of scan_en were rejected"
 
 handoff: handoff-views
 
@@ -529,14 +538,16 @@ own-checks: $(BUILD)/6_final.gds
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# stream and APB port paths on the extracted block, setup at SS and hold at FF, at both grades
+# stream and APB port paths on the extracted block at both grades, and the scan ports in shift mode,
+# setup at SS and hold at FF
 port-paths: $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/reports
 	@failed=""; \
-	for period in 1000 909; do \
+	for period in 1000 909 shift; do \
 	  for corner in slow fast; do \
 	    log=$(BUILD)/reports/port_paths_$${period}_$$corner.log; \
-	    CORE_CLK_PS=$$period PORT_CORNER=$$corner $(OPENROAD) flow/port_paths.tcl > $$log 2>&1 || failed=1; \
+	    mode=func; [ $$period = shift ] && mode=shift; \
+	    PORT_MODE=$$mode CORE_CLK_PS=$$period PORT_CORNER=$$corner $(OPENROAD) flow/port_paths.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^(ports|FAIL)' $$log; \
 	  done; \
 	done; \

@@ -69,7 +69,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports scan_out[*]]
 set_max_delay [expr {2500 + $core_period}] -ignore_clock_latency -from [get_ports scan_in[*]] -to [get_clocks core_clk]
 
 if {[info exists ::scan_en_free] && $::scan_en_free} {
-  # with scan_en free, its setup and that of the gated scan outputs are judged at the shift period, so the flow drops them at 1 GHz
+  # scan_en setup and that of the gated scan outputs are timed in shift mode, so the flow drops them here
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -to [get_ports scan_out[*]]
 }

@@ -10,10 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan enable
-# scan_en is held high while the chains shift. The flow leaves it free (::scan_en_free), as in func.
-if {!([info exists ::scan_en_free] && $::scan_en_free)} {
-  set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en is not held here. It is timed with its port budget below at the shift period, into every
+# SE pin, clock gate and scan output gate, and the functional paths are timed at that period too.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

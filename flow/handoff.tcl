@@ -4,6 +4,8 @@ set build $::env(BUILD)
 set top $::env(TOP)
 set handoff $build/handoff
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set name $::env(HANDOFF_NAME)
 
 read_db $build/6_final.odb
 read_kit_liberty [dict get {SS slow TT typical FF fast} $corner]
@@ -15,8 +17,8 @@ read_spef $handoff/$top.spef
 rename set_driving_cell sdc_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 rename set_driving_cell {}
 rename sdc_driving_cell set_driving_cell
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $handoff/${top}_$corner.lib
+write_timing_model -library_name $name -cell_name $top $handoff/$name.lib

@@ -10,7 +10,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set failed 0
 
 # every view written
-foreach view [list $top.gds $top.lef $top.v $top.spef ${top}_SS.lib ${top}_TT.lib ${top}_FF.lib func.sdc func_1g1.sdc shift.sdc] {
+set libs {}
+foreach corner {SS TT FF} {
+  lappend libs ${top}_$corner.lib ${top}_shift_$corner.lib
+}
+foreach view [list $top.gds $top.lef $top.v $top.spef {*}$libs func.sdc func_1g1.sdc shift.sdc] {
   if {![file exists $handoff/$view] || [file size $handoff/$view] == 0} {
     puts "FAIL $view is missing or empty"
     set failed 1
@@ -146,12 +150,32 @@ foreach mode {func func_1g1 shift} {
 }
 
 # timing model pins, bus bits one by one
-foreach corner {SS TT FF} {
-  set view ${top}_$corner.lib
+foreach view $libs {
   if {![file exists $handoff/$view]} continue
   set text [read_view $view]
   set cell [regexp "cell \\(\"$top\"\\)" $text]
   compare_pins $view $cell [captures {\mpin\s*\(\s*"?([^")\s]+)"?\s*\)} $text]
+}
+
+# scan_en checked against the clocks in the shift models
+foreach corner {SS TT FF} {
+  set view ${top}_shift_$corner.lib
+  if {![file exists $handoff/$view]} continue
+  set text [read_view $view]
+  if {![regexp {pin\s*\(\s*"?scan_en"?\s*\)\s*\{(.*?)\n\s*pin\s*\(} $text -> body]} {
+    puts "FAIL $view has no pin scan_en"
+    set failed 1
+    continue
+  }
+  foreach type {setup_rising hold_rising} {
+    set related [lsort -unique [captures "related_pin : \"?(\\w+)\"?;\\s*timing_type : $type;" $body]]
+    if {![llength $related]} {
+      puts "FAIL $view scan_en has no $type arc"
+      set failed 1
+    } else {
+      puts "handoff: $view scan_en has $type arcs to [join $related {, }]"
+    }
+  }
 }
 
 if {$failed} {
