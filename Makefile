@@ -254,7 +254,7 @@ handoff-views-check-fails: handoff-views
 	@rm -rf $(HANDOFF_BUILD)/handoff-fails && mkdir -p $(HANDOFF_BUILD)/handoff-fails $(HANDOFF_BUILD)/reports
 	@for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(HANDOFF_BUILD)/handoff-fails/; done
 	@rm $(HANDOFF_BUILD)/handoff-fails/$(TOP).lef $(HANDOFF_BUILD)/handoff-fails/$(TOP)_shift_SS.lib
-	sed -e '/pin ("*scan_en"*)/,/^    pin (/s/timing_type : setup_rising/timing_type : combinational/' \
+	sed -e '/pin("scan_en")/,/^    \(pin\|bus\)(/s/timing_type : setup_rising/timing_type : combinational/' \
 	  $(HANDOFF)/$(TOP)_shift_SS.lib > $(HANDOFF_BUILD)/handoff-fails/$(TOP)_shift_SS.lib
 	sed -e '/^  PIN out_ready$$/,/^  END out_ready$$/d' \
 	  -e '/^  PIN in_data\[0\]$$/,/^  END in_data\[0\]$$/s/RECT  0 /RECT  0.5 /' \

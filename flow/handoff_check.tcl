@@ -162,11 +162,18 @@ foreach corner {SS TT FF} {
   set view ${top}_shift_$corner.lib
   if {![file exists $handoff/$view]} continue
   set text [read_view $view]
-  if {![regexp {pin\s*\(\s*"?scan_en"?\s*\)\s*\{(.*?)\n\s*pin\s*\(} $text -> body]} {
+  if {![regexp -indices {pin\s*\(\s*"?scan_en"?\s*\)} $text where]} {
     puts "FAIL $view has no pin scan_en"
     set failed 1
     continue
   }
+  # the pin's group ends where the next pin or bus starts
+  set start [lindex $where 1]
+  set end [string length $text]
+  if {[regexp -indices -start $start {\n\s*(pin|bus)\s*\(} $text next]} {
+    set end [lindex $next 0]
+  }
+  set body [string range $text $start $end]
   foreach type {setup_rising hold_rising} {
     set related [lsort -unique [captures "related_pin : \"?(\\w+)\"?;\\s*timing_type : $type;" $body]]
     if {![llength $related]} {
