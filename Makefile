@@ -373,18 +373,23 @@ error-test:
 # The bench must fail on a copy of the loader that never sets NO_SELECTION and on one whose clear
 # wins over the set. Each copy gets a design file of its own, so its runs work beside it.
 ERROR_FAULTS = $(shell $(PYTHON) tests/design.py work checks error-faults)
+ERROR_FAULT_LIST = no_selection_set no_selection_priority frame_registered bank_data_unguarded
 ERROR_FAULT_CASES = no_selection_set:reset_first_cycle no_selection_set:clear_selection_alone \
-  no_selection_priority:clear_selection_alone no_selection_priority:clear_both_selection_set
+  no_selection_priority:clear_selection_alone no_selection_priority:clear_both_selection_set \
+  frame_registered:read_frame frame_registered:clear_frame_alone frame_registered:clear_both_frame_set \
+  bank_data_unguarded:held_bank_write
 
+# each fault is a patch of one RTL file, which a copy of the design file swaps in
 error-test-fails:
 	@rm -rf $(ERROR_FAULTS) && mkdir -p $(ERROR_FAULTS)
-	@loader=$$($(PYTHON) tests/design.py file sru_const_loader) || exit 1; \
-	for fault in no_selection_set no_selection_priority; do \
+	@for fault in $(ERROR_FAULT_LIST); do \
+	  target=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' tests/faults/$$fault.patch); \
+	  source=$$($(PYTHON) tests/design.py file $$target) || exit 1; \
 	  mkdir -p $(ERROR_FAULTS)/$$fault; \
-	  patch --quiet -p1 -o - $$loader < tests/faults/$$fault.patch > $(ERROR_FAULTS)/$$fault/sru_const_loader.sv || exit 1; \
+	  patch --quiet -p1 -o - $$source < tests/faults/$$fault.patch > $(ERROR_FAULTS)/$$fault/$$target.sv || exit 1; \
 	  $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	    design["files"] = [sys.argv[3] if name == sys.argv[2] else name for name in design["files"]]; \
-	    print(json.dumps(design, indent=2))' $(DESIGN_JSON) $$loader $(ERROR_FAULTS)/$$fault/sru_const_loader.sv \
+	    print(json.dumps(design, indent=2))' $(DESIGN_JSON) $$source $(ERROR_FAULTS)/$$fault/$$target.sv \
 	    > $(ERROR_FAULTS)/$$fault/design.json || exit 1; \
 	  if DESIGN_JSON=$(ERROR_FAULTS)/$$fault/design.json bash tests/error/run.sh > $(ERROR_FAULTS)/$$fault/run.log 2>&1; then \
 	    echo "error-test-fails: the bench passed the $$fault copy"; exit 1; \
@@ -399,7 +404,7 @@ error-test-fails:
 	    { echo "error-test-fails: $$name did not fail on the $$fault copy"; exit 1; }; \
 	  echo "$$fault: $$(grep -c "^FAIL $$name seed" $(ERROR_FAULTS)/$$fault/run.log) seeds of $$name failed"; \
 	done
-	@echo "error-test-fails: both loader copies were rejected"
+	@echo "error-test-fails: all four faulty copies were rejected"
 
 fourstate:
 	bash tests/fourstate/run.sh

@@ -130,7 +130,7 @@ The plan was reviewed against the requirements before design work, with only the
    * - T8
      - The cost of a set change was given for four lanes only.
      - minor
-     - The specification gives 160 cycles with four lanes and 205 with three.
+     - The specification gives three frames for both, 144 cycles with four lanes and 192 with three.
      - none needed
    * - T9
      - The scan swap adds 0.073 um² a flop, so utilization after it is about two points above 54%.

@@ -115,7 +115,7 @@ The model's generator (model/sru_model.py) writes this image.
 Throughput
 ~~~~~~~~~~
 
-The block completes one coefficient per frame in steady state, 48 cycles with four lanes and 64 with three, so LANES · cycles per coefficient is 192 in both cases. A coefficient takes four frames from phase V to the correction, plus the output staging. Tiles of one parameter set follow each other with no gap when the next tile is full before the last V of the current one, which holds because a tile of at most 240 beats takes at most 240 cycles to arrive against 3,072 cycles to compute. A change of parameter set between tiles drains the pipeline (three frames, during which the frame counter runs with phase V empty) and reloads the reducer tables (ten words, with the frame counter paused), about 160 cycles with four lanes and 205 with three.
+The block completes one coefficient per frame in steady state, 48 cycles with four lanes and 64 with three, so LANES · cycles per coefficient is 192 in both cases. A coefficient takes four frames from phase V to the correction, plus the output staging. Tiles of one parameter set follow each other with no gap when the next tile is full before the last V of the current one, which holds because a tile of at most 240 beats takes at most 240 cycles to arrive against 3,072 cycles to compute. A change of parameter set between back-to-back tiles drains the pipeline for three frames, in which the frame counter runs on with phase V empty. The reducer tables (ten words) are reloaded in ten cycles of the last of these frames, beside the correction of the old set's last coefficient, so the change costs exactly three frames, 144 cycles with four lanes and 192 with three.
 
 Data flow and control
 ---------------------
@@ -132,7 +132,7 @@ The SELECT register (core_clk domain) names the constant bank, the set, nq and n
 
 The sequencer keeps the selection whose reducer tables are loaded. Before it starts the first coefficient of a tile, it compares the tile's selection with that one. When they differ, or when the tile is the first to be latched after a SELECT write or a core reset (a tile whose first beat is accepted in the cycle in which the core side takes a SELECT write keeps the old selection, and the next tile counts as the first after the write), it lets the coefficients in flight finish, then reads words 64 to 73 of the tile's set into the modulus and MB tables, and only then starts the tile. A reload therefore follows every SELECT write, even one that repeats the value, so a bank that firmware reloaded is never used with stale tables.
 
-A constant bank is in use while SELECT is valid and names it, while a tile that is being filled, is waiting in an input buffer or has a coefficient in any stage up to the correction refers to it, and while the sequencer reloads from it. The sequencer drives a bank's SRAM only while the pipeline or a reload uses it, and the bank loader only while it is not in use. The bank loader rejects with PSLVERR, and leaves the SRAM untouched, every access to a bank in use. So a bank becomes free once SELECT names the other bank and every older tile that used it has finished its last coefficient.
+A constant bank is in use while SELECT is valid and names it, while a tile that is being filled, is waiting in an input buffer or has a coefficient in any stage up to the correction refers to it, and while the sequencer reloads from it. The sequencer drives a bank's SRAM only while the pipeline or a reload uses it, and the bank loader only while it is not in use. The bank loader rejects with PSLVERR, and leaves the SRAM untouched, every access to a bank in use. So a bank becomes free once SELECT names the other bank and every older tile that used it has finished its last coefficient. A tile holds its bank until the end of the frame in which its coefficient 63 is corrected, at most one frame after the tile's first output beat.
 
 Stall and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +413,7 @@ The clusters go in after global placement and before the scan chains are stitche
 Revision field
 ~~~~~~~~~~~~~~
 
-Bits 15:12 of ID are the metal revision. The RTL builds them from four tie cells behind the wrapper sru_revision (u_apb_regs.u_revision.u_bit_0 to u_bit_3), so that synthesis keeps one net for each bit into the read logic instead of folding a constant. Release 2.0 reads revision 1, so u_bit_0 is a tie-high and the other three are tie-lows. The global placement stage marks the four ties dont_touch before its tie repair, which would otherwise replace them, and the spare stage places a tie of the other value (spare_revision_0 to spare_revision_3, net spare_revision_<n>_low or spare_revision_<n>_high) beside each. A metal-only change then moves a bit's load from one net to the other.
+Bits 15:12 of ID are the metal revision. The RTL builds them from four tie cells behind the wrapper sru_revision (u_apb_regs.u_revision.u_bit_0 to u_bit_3), so that synthesis keeps one net for each bit into the read logic instead of folding a constant. Releases 2.0 and 2.1 read revision 1, so u_bit_0 is a tie-high and the other three are tie-lows. The global placement stage marks the four ties dont_touch before its tie repair, which would otherwise replace them, and the spare stage places a tie of the other value (spare_revision_0 to spare_revision_3, net spare_revision_<n>_low or spare_revision_<n>_high) beside each. A metal-only change then moves a bit's load from one net to the other.
 
 No-selection flag
 ~~~~~~~~~~~~~~~~~
@@ -425,6 +425,24 @@ ERROR.NO_SELECTION (interface manual, section Registers) came in as revision 1 o
   next  = !rst & (set | (no_selection & !clear))
 
 and a read of ERROR returns {30'b0, no_selection, frame_flag}. The flag is not held by the stall, as an APB register.
+
+The framing flag has the same form. Its set term is the input port's framing condition in the cycle of the beat, with accept = in_valid & in_ready_q and tile_active and at_last the port's registers::
+
+  set   = accept & (in_last != (tile_active & at_last))
+  clear = req_valid & req_write & (req_addr == 3) & req_strb[0] & req_wdata[0]
+  next  = !rst & (set | (frame_flag & !clear))
+
+A read takes read_value in the core cycle of its request, so it returns every set of an earlier cycle, and a clear removes every set of an earlier cycle, for both flags alike.
+
+Bank data guard
+~~~~~~~~~~~~~~~
+
+A core reset clears BANK_DATA, while an APB transfer that the master holds across both resets is served again after them. A BANK_CMD write served that way would copy the cleared BANK_DATA into the bank. The bank loader therefore keeps data_loaded, cleared by the core reset and set by a BANK_DATA write with any strobe high or by the capture of a BANK_CMD read, and refuses a BANK_CMD write with WRITE = 1 while it is low::
+
+  data_missing = req_wdata[16] & !data_loaded
+  reject       = ... | req_write & hit_command & (!command_free | data_missing)
+
+A refused command ends with PSLVERR and changes neither BANK_CMD nor the SRAM. Firmware that loads a set after a core reset writes BANK_DATA first, so it never meets the guard.
 
 Pins
 ~~~~

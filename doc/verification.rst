@@ -43,7 +43,7 @@ From release 2.0 the locked bench is revision 1's bench of release 1.3, written 
 
 The [[fault]] of signoff/sru.toml removes the set of NO_SELECTION from the RTL and must fail bench at every sign-off. Both grades run the same twelve runs, sru with the workload at 1,000 ps and sru_1g1 at 909 ps (design_1g1.json), so that power and IR drop of each grade rest on a workload at its own period.
 
-Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The correction bench drives the next tag and the next correction index from which the unit selects its operands one cycle ahead, and derives the current ones from them as the reducer and the sequencer do. Its random stream keeps the schedule's rule that no r or alpha entry is written at the edge at which a correction selects it and no [B]_q word at the edge at which an issue selects it, and reaches those cases at one edge of distance; without the rule the bench fails. With +early_write it writes entries at the edge of their early read instead, for the early select check below. The reducer bench checks that its next tag and valid bit are what its last stage takes. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. The APB bench drives the bank loader's in_valid at random between transfers and as a one-cycle pulse in the core cycle of an ERROR write, and checks every ERROR read against a reference of NO_SELECTION kept in every core cycle. The smoke bench (tests/unit/run_sru_smoke.sh, run by make bench-checks) checks both bits of ERROR, and its min_plain run offers 20 beats before the first selection and expects ERROR to read 2. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
+Unit benches (tests/unit) cover the lane, the reducer, the correction and the APB side with random vectors against independent arithmetic, including stalls and resets at random phases. The correction bench drives the next tag and the next correction index from which the unit selects its operands one cycle ahead, and derives the current ones from them as the reducer and the sequencer do. Its random stream keeps the schedule's rule that no r or alpha entry is written at the edge at which a correction selects it and no [B]_q word at the edge at which an issue selects it, and reaches those cases at one edge of distance; without the rule the bench fails. With +early_write it writes entries at the edge of their early read instead, for the early select check below. The reducer bench checks that its next tag and valid bit are what its last stage takes. The lane, reducer and correction benches compare a value only once it has been written since the last reset, since the reset rule leaves datapath registers undefined until then. Three deliberate faults of the RTL (the loop clear removed, a wrong table entry, the alpha sign inverted) still fail them. The APB bench drives the bank loader's in_valid at random between transfers and as a one-cycle pulse in the core cycle of an ERROR write, and checks every ERROR read against a reference of NO_SELECTION kept in every core cycle. Its reference refuses a BANK_CMD write with WRITE = 1 until BANK_DATA has been loaded since the core reset, and its reset rounds, with both resets among them, accept PSLVERR or the true data but never a write of cleared data without an error. The smoke bench (tests/unit/run_sru_smoke.sh, run by make bench-checks) checks both bits of ERROR, and its min_plain run offers 20 beats before the first selection and expects ERROR to read 2. tests/scan shifts a pattern through every scan chain of a netlist written from the database. flow/stall_check.py proves for every flop of the synthesized netlist whether stall_q holds it.
 
 Early select check
 ------------------
@@ -87,7 +87,7 @@ The check does not cover whether the r and alpha writes themselves are correct, 
 ERROR around resets and clears
 ------------------------------
 
-tests/error/run.sh builds sru with a bench of its own (tests/error/sru_error_tb.sv) and runs eleven cases of ERROR around resets and clears, all with in_valid high and SELECT.VALID low unless FRAME is set. Each case starts from Verilator's random register contents at eight seeds, whose core_clk phases against apb_clk are spread over the core period, and every reset lasts 8 apb_clk cycles, the interface manual's minimum.
+tests/error/run.sh builds sru with a bench of its own (tests/error/sru_error_tb.sv) and runs fourteen cases of ERROR and of BANK_CMD around resets, clears and reads, all with in_valid high and SELECT.VALID low unless FRAME is set. Each case starts from Verilator's random register contents at eight seeds, whose core_clk phases against apb_clk are spread over the core period, and every reset lasts 8 apb_clk cycles, the interface manual's minimum.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,10 @@ tests/error/run.sh builds sru with a bench of its own (tests/error/sru_error_tb.
      - a write of 2 and of 3 against a set of NO_SELECTION; the set wins in the clearing cycle
    * - clear_frame_alone, clear_both_frame_set
      - a write of 1 and of 3 against a beat with in_last early; the set wins in the clearing cycle, and a framing error before it is cleared
+   * - read_frame, read_selection
+     - a read of ERROR against one beat with in_last early, and against one in_valid pulse with no selection; the read returns a set of any earlier core cycle and not one of its own cycle or later
+   * - held_bank_write
+     - a BANK_CMD write to bank 1 held by the master across both resets, pulled low together 0.7 ns to 35.7 ns after the first edge of the access phase in steps of 1 ns; after each, the word is read back and must hold the new data if the write ended OKAY, and the old data, or the new data if the core side wrote it before its internal reset, if it ended with PSLVERR
    * - apb_reset_keeps_flag
      - an APB reset alone with NO_SELECTION and then both bits set; ERROR keeps them
    * - first_read_apb_reset
@@ -109,11 +113,11 @@ tests/error/run.sh builds sru with a bench of its own (tests/error/sru_error_tb.
    * - first_read_core_reset, first_read_both_resets
      - the same read after a core reset alone and after both together, which may end with PSLVERR and zero data or OKAY with ERROR 2, and a read twelve apb_clk cycles later, which must end OKAY with ERROR 2
 
-In the four clear cases the ERROR write is swept over nine core cycles so that the set moves around the cycle in which the clear reaches the core side. The bench finds that cycle from the crossing's request and counts a point as a same-cycle hit when the set lands in it, and every run hits it twice. The internal reset's start and end are found from the reset synchronizer. Outcomes are judged by what ERROR reads, and only reset_entry also checks the loader's flag before the internal reset clears it.
+In the four clear cases the ERROR write, and in the two read cases the ERROR read, is swept over nine core cycles so that the set moves around the cycle in which the access reaches the core side. The bench finds that cycle from the crossing's request and counts a point as a same-cycle hit when the set lands in it, and every run hits it twice. The read cases also fail when no point falls before or after it. In held_bank_write the bench reads the loader's SRAM enable to tell whether the core side wrote the word before its internal reset. The internal reset's start and end are found from the reset synchronizer. Outcomes are judged by what ERROR reads, and only reset_entry also checks the loader's flag before the internal reset clears it.
 
-The interface manual did not say whether in_valid between core_rst_n falling and the internal reset sets NO_SELECTION, or what an access right after both resets end together returns. Its section Resets now gives both outcomes. It did not say in which core cycle a framing error counts, and now counts it in the cycle in which its beat is accepted, as the bench does. Under that rule two cases fail on the released RTL at every seed: a beat with in_last early, accepted one core cycle before the cycle in which a clear of FRAME reaches the core side, leaves FRAME reading 1, because the loader sees the input port's registered framing error one cycle after the beat, in the clearing cycle. Both cases stay in as listed misses (error-resets rows of signoff/pending), which the runner prints as MISS. A listed case that passes, or a row that names no case, fails the runner.
+A case that fails can be listed under the key error-resets in signoff/pending, with the failure text that every failure of its runs must hold, and the runner then prints it as MISS. A listed case that passes, or a row that names no case or quotes no text, fails the runner. No case is listed.
 
-``make error-test`` runs the bench (72 passed and 16 listed misses of 88 runs in the CI run on 81d594a). ``make error-test-fails`` runs it on two copies of the loader, one without the set of NO_SELECTION and one whose clear wins over the set, and passes only when reset_first_cycle, clear_selection_alone and clear_both_selection_set fail on them. Served reads after a core reset alone, and PSLVERR after both resets together, were never seen, because the reset pins always move 100 ps after an apb_clk edge. A listed case counts as a miss only when every failure in its log holds the text that its row quotes (``set -1 cycles from the clear: bit 0 reads 1, expected 0``), and a row that quotes no text fails the runner. A row quoting bit 1 instead turned both clear_both_frame_set's eight runs into failures. Verilator's random start is two-state, so unknown values are left to the four-state run.
+``make error-test`` runs the bench (112 of 112 runs passed on commit 18a11bf, runs/signoff_12.rst). ``make error-test-fails`` runs it on four copies of the RTL, each with one patch from tests/faults: the loader without the set of NO_SELECTION, the loader whose clear wins over that set, the input port registering its framing error, and the loader without the guard of BANK_CMD writes. It passes only when reset_first_cycle, clear_selection_alone and clear_both_selection_set fail on the first two, read_frame, clear_frame_alone and clear_both_frame_set on the third, and held_bank_write on the fourth. The last two copies are release 2.0's logic, on which those four cases fail at every seed. In the first-read cases a served read after a core reset alone, and PSLVERR after both resets together, were never seen, because the reset pins always move 100 ps after an apb_clk edge. Verilator's random start is two-state, so unknown values are left to the four-state run.
 
 Four-state run
 --------------

@@ -431,7 +431,7 @@ module sru_error_tb;
       held_served++;
     bank_read(1'b1, word, readback);
     $display("point %0d ps after the access edge: %s, %s, PSLVERR %0d, word %s", delay,
-             done_time < reset_time ? "completed before the resets" : "held across the resets",
+             done_time < reset_time ? "completed before the reset pins fell" : "completed after the reset pins fell",
              taken ? "written before the internal reset" : "not written before the internal reset", error,
              readback == new_value ? "new" : readback == old_value ? "old" : "neither");
     check((!error && readback == new_value) || (error && readback == old_value) || (error && taken && readback == new_value),
@@ -442,7 +442,7 @@ module sru_error_tb;
   task automatic held_bank_sweep();
     for (int delay = 700; delay <= 35700; delay += 1000)
       held_bank_write(delay);
-    $display("held write points: %0d completed before the resets, %0d PSLVERR, %0d PSLVERR after the core side wrote the word, %0d served after them",
+    $display("held write points: %0d completed before the reset pins fell, then %0d PSLVERR, %0d PSLVERR after the core side wrote the word, %0d OKAY",
              held_before, held_errors, held_taken, held_served);
     check(held_errors + held_taken + held_served > 0, "no point held the write across the resets");
   endtask
