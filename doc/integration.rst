@@ -29,6 +29,9 @@ Views
    * - sru_SS.lib, sru_TT.lib, sru_FF.lib
      - timing models of the cell sru in func mode, the same at both grades
      - write_timing_model, one session per corner
+   * - sru_shift_SS.lib, sru_shift_TT.lib, sru_shift_FF.lib
+     - timing models in shift mode, with the setup and hold of scan_en
+     - write_timing_model, one session per corner
    * - func.sdc, func_1g1.sdc, shift.sdc
      - constraints of each mode, func at 1.0 GHz and at 1.1 GHz (core_clk 909 ps), shift at both grades
      - write_sdc on the routed design, with parasitics at all three corners, one session per file
@@ -49,7 +52,7 @@ Views
      - 0.77 V
      - 0 C
 
-The last step of ``make handoff`` fails when a view is missing or empty, when the LEF or a Liberty view lacks the cell sru or differs by name from the 386 ports of the routed block (384 signal ports, VDD and VSS), when the LEF's outline or a LEF pin is not where the floorplan placed it, or when an SDC leaves out a signal port. ``make handoff-check-fails`` runs the same check on a copy of the views whose LEF has lost the pin out_ready, has in_data[0] moved and is one row lower, and passes only when the check rejects all three.
+The last step of ``make handoff`` fails when a view is missing or empty, when the LEF or a Liberty view lacks the cell sru or differs by name from the 386 ports of the routed block (384 signal ports, VDD and VSS), when the LEF's outline or a LEF pin is not where the floorplan placed it, when an SDC leaves out a signal port, or when a shift model has no setup_rising or no hold_rising arc on scan_en. ``make handoff-check-fails`` runs the same check on a copy of the views whose LEF has lost the pin out_ready, has in_data[0] moved and is one row lower, and whose sru_shift_SS.lib has lost the setup arcs of scan_en, and passes only when the check rejects all four.
 
 Outline and pins
 ----------------
@@ -260,7 +263,7 @@ The budgets count from the mean clock arrival at the block's registers. In the w
 Timing models
 -------------
 
-Each Liberty view is written in an OpenROAD session with only its own corner loaded. With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The session reads sru.spef and the func constraints with propagated clocks, so scan_en is held at 0 and the views have no shift arcs.
+Each Liberty view is written in an OpenROAD session with only its own corner loaded. With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The session reads sru.spef and the constraints of its mode with propagated clocks. In the func views scan_en is held at 0 and has no arcs. The shift views time scan_en as an ordinary input, so they carry its setup and hold against core_clk and apb_clk at the shift period, which the top uses to time scan_en into the 32 placements.
 
 The views contain no driving cell. write_timing_model counts an input's driving cell into every arc from it, the clock port's too, while the top drives the pins with its own cells. set_drive 0 after the SDC does not remove a driving cell in the installed OpenROAD, so the script reads the SDC with set_driving_cell turned off. At SS the driving cells had made the clock tree and clock-to-output arcs of this block 12 to 24 ps longer, and moved its setup and hold constraints by up to 30 ps.
 
@@ -276,7 +279,7 @@ The top need not enter these figures for balancing. Each Liberty view carries th
 Scan
 ----
 
-The block has 16 scan chains, described in section Test of the specification, with scan_in and scan_out on the south edge. scan_en must be held at 0 in functional operation, and func.sdc holds it there by case analysis. In shift, scan_en is 1 and the tester drives core_clk and apb_clk in phase at 100 MHz, as shift.sdc constrains them.
+The block has 16 scan chains, described in section Test of the specification, with scan_in and scan_out on the south edge. scan_en must be held at 0 in functional operation, and func.sdc holds it there by case analysis. In shift the tester drives core_clk and apb_clk in phase at 100 MHz, as shift.sdc constrains them, and shift.sdc times scan_en with the 2.5 ns input budget of the south edge into every SE pin, clock gate and scan output gate, so it also covers the changes of scan_en between shift and capture at that rate.
 
 Resets
 ------

@@ -1,1 +1,1 @@
-cc9ed1bb256b08607c2d7c9ebfad8b21e49d5a4fda5b021939d1a2c942b1fc9e  build/sru/6_final.odb
+14b50757dfa3131a3ca8e91a5a2dff59c04a1c7ab990fe11ad235002d0ba0963  build/sru/6_final.odb
