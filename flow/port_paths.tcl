@@ -33,9 +33,10 @@ proc worst {label args} {
 }
 
 if {$mode eq "shift"} {
-  worst "scan_en to SE pins, clock gates and scan_out" -from [get_ports scan_en]
+  worst "scan_en to registers and clock gates" -from [get_ports scan_en] -to [all_registers -data_pins]
+  worst "scan_en to scan_out" -from [get_ports scan_en] -to [get_ports scan_out[*]]
   worst "scan_in to registers" -from [get_ports scan_in[*]]
-  worst "registers to scan_out" -to [get_ports scan_out[*]]
+  worst "registers to scan_out" -from [all_registers -clock_pins] -to [get_ports scan_out[*]]
 } else {
   worst "in_valid, in_last, in_data to registers" -from [get_ports {in_valid in_last in_data[*]}]
   worst "registers to in_ready" -to [get_ports in_ready]
