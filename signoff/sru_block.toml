@@ -19,7 +19,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
-modes = ["func"]
 reason = "asynchronous reset pins, each brought into its own domain by a two-flop synchronizer"
 
 [[crossing]]
@@ -30,7 +29,6 @@ reason = "the four-phase handshake of the crossing: request and acknowledge each
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n_sync", "core_rst_n_sync"]
-modes = ["func"]
 reason = "each domain's synchronized reset enters the other domain as a reset flag through two flops"
 
 [[crossing]]
