@@ -1,7 +1,7 @@
 Lautaret-SRU integration notes
 ==============================
 
-The block sru is a flat hard macro in ASAP7 with six fakeram_256x128 SRAMs. It runs core_clk at 1.0 GHz, or at 1.1 GHz in the faster grade of release 2.0, and apb_clk at 200 MHz and is placed 32 times in the cluster. Its function is given in the Lautaret-SRU specification, and what is seen at its ports and registers in the Lautaret-SRU interface manual.
+The block sru is a flat hard macro in ASAP7 with six fakeram_256x128 SRAMs. It runs core_clk at 1.0 GHz, or at 1.1 GHz in the faster grade of releases 2.0 and 2.1, and apb_clk at 200 MHz and is placed 32 times in the cluster. Its function is given in the Lautaret-SRU specification, and what is seen at its ports and registers in the Lautaret-SRU interface manual.
 
 Views
 -----
@@ -57,7 +57,7 @@ The last step of ``make handoff`` fails when a view is missing or empty, when th
 Outline and pins
 ----------------
 
-The block is 213.84 by 142.56 um (the LEF's SIZE), with its core 2.16 um inside the die on every side, as in release 1.0 and from release 1.2 on. Release 2.0 keeps release 1.2's outline and pin plan, so the placements at the top level take either grade and any earlier release unchanged. The specification derives the outline in section Floorplan, clock and power. The views describe the block in orientation R0. A mirrored instance has its west and east pins on the opposite edges, and core_clk at the southeast corner.
+The block is 213.84 by 142.56 um (the LEF's SIZE), with its core 2.16 um inside the die on every side, as in release 1.0 and from release 1.2 on. Releases 2.0 and 2.1 keep release 1.2's outline and pin plan, so the placements at the top level take either grade and any earlier release unchanged. The specification derives the outline in section Floorplan, clock and power. The views describe the block in orientation R0. A mirrored instance has its west and east pins on the opposite edges, and core_clk at the southeast corner.
 
 Every port is fixed at the floorplan and keeps its position in every build. The specification derives the plan in section Pins. Positions are pin centres in um from the die's southwest corner, y along the west and east edges and x along the south edge. Signal pins are 0.024 um wide and reach 0.084 um into the die. core_clk is 0.024 by 0.5 um.
 
@@ -166,7 +166,7 @@ VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, from y = 2.15
 
 The top grid must connect all twenty straps. The abstract obstructs M1 to M9 over the whole block, so the top can reach the pins only from the Pad layer through V9, for example with Pad straps across the block and add_pdn_connect between M9 and Pad in a macro grid of sru. No top level has been built with this connection yet. The kit gives M8 and M9 no resistance, so an IR analysis at the top needs set_layer_rc on both, as the block's flow does (resistance 8.4e-3 on M8 and 8.9e-3 on M9).
 
-The block's own static IR drop in release 2.0 (run signoff-11) is 1.89% on VDD and 1.52% on VSS at 1.0 GHz, and 2.07% and 1.67% at 1.1 GHz, with ideal supplies at the twenty M9 straps. These figures are estimates, because the SRAM power rests on the specification's 5 mW per SRAM, scaled to 5.5 mW at 1.1 GHz. The drop of the top grid up to the straps adds to it, so the top must keep its own share within the 3% of the specification less the block's.
+The block's own static IR drop in release 2.1 (run signoff-12) is 1.90% on VDD and 1.74% on VSS at 1.0 GHz, and 2.08% and 1.91% at 1.1 GHz, with ideal supplies at the twenty M9 straps. These figures are estimates, because the SRAM power rests on the specification's 5 mW per SRAM, scaled to 5.5 mW at 1.1 GHz. The drop of the top grid up to the straps adds to it, so the top must keep its own share within the 3% of the specification less the block's.
 
 Routing layers
 --------------
@@ -272,7 +272,7 @@ The views contain no derate either. write_timing_model gave the same view with a
 Clock insertion delay
 ---------------------
 
-core_clk enters at the south edge 5.1 um from the southwest corner, where the cluster's tree taps in. In the release run of release 2.0 (runs/signoff_11.rst) the project's clock script read an insertion delay of 318.0 ps at the slow corner to the latest register or SRAM clock pin, against the specification's limit of 350 ps, and a skew of 46.9 ps over every core_clk sink, against 80 ps. The tree is the same at both grades. The apb_clk tree is delayed at its root to about the same mean arrival, so that the two trees meet in shift mode, where the tester drives both clocks in phase.
+core_clk enters at the south edge 5.1 um from the southwest corner, where the cluster's tree taps in. In the release run of release 2.1 (runs/signoff_12.rst) the project's clock script read an insertion delay of 337.9 ps at the slow corner to the latest register or SRAM clock pin, against the specification's limit of 350 ps, and a skew of 41.2 ps over every core_clk sink, against 80 ps. The tree is the same at both grades. The apb_clk tree is delayed at its root to about the same mean arrival, so that the two trees meet in shift mode, where the tester drives both clocks in phase.
 
 The top need not enter these figures for balancing. Each Liberty view carries the block's own latency as min_clock_tree_path and max_clock_tree_path arcs on core_clk and apb_clk, which a top-level timer adds to the arrival at the pin. Without driving cell and derates they read lower than the clock script's figures, and they change with every build, so the views of the release build are the ones to use.
 
@@ -315,7 +315,7 @@ An edit list names cells and nets by the names that the flow generated (_57910_,
 From fix to edit list
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL change of a metal revision is kept as a patch in eco/, applied by make to a copy of rtl/ with a design file of its own, and the copy is synthesized by flow/synth.tcl. A bench change is a second patch, applied to a copy of tb/. The cone of each changed register is written in the gates of a spare cluster from nets of the routed database. Registers are SDFH cells with QN only, so a register's value is on its QN net inverted, and that net also feeds the next flop's SI, which must stay on it. Every spare input is tied to its cluster's net spare_<k>_low and is disconnected before use. A spare flop's QN already drives the next flop's SI, so its value is taken from that net as an added load. A revision bit is changed by moving the loads of u_apb_regs.u_revision.u_bit_<k>'s net to its partner's net, spare_revision_<k>_high for a tie-low bit and spare_revision_<k>_low for bit 0, which is a tie-high in release 2.0.
+The RTL change of a metal revision is kept as a patch in eco/, applied by make to a copy of rtl/ with a design file of its own, and the copy is synthesized by flow/synth.tcl. A bench change is a second patch, applied to a copy of tb/. The cone of each changed register is written in the gates of a spare cluster from nets of the routed database. Registers are SDFH cells with QN only, so a register's value is on its QN net inverted, and that net also feeds the next flop's SI, which must stay on it. Every spare input is tied to its cluster's net spare_<k>_low and is disconnected before use. A spare flop's QN already drives the next flop's SI, so its value is taken from that net as an added load. A revision bit is changed by moving the loads of u_apb_regs.u_revision.u_bit_<k>'s net to its partner's net, spare_revision_<k>_high for a tie-low bit and spare_revision_<k>_low for bit 0, which is a tie-high in releases 2.0 and 2.1.
 
 Spares are taken from the cluster nearest to the logic that the fix changes, by the Manhattan distance of the cluster's centre (the mean of its cells' placed centres). flow/nearest_spares.tcl lists the clusters by distance from the centre of the named ports, pins (INST/PIN) and nets, a net counting with all of its pins::
 
@@ -324,7 +324,7 @@ Spares are taken from the cluster nearest to the logic that the fix changes, by 
 
 Every placed cell lies within 25 um of a cluster. A fix that needs more cells of a kind than the nearest cluster holds takes them from the next cluster in the list. ``make metal-eco-estimate ECO_EDITS=...`` applies the list to the start database in memory and reports the setup slack at SS and the hold slack at FF of every register input that the list connects, on wires estimated from the placement, so that hold buffers can be planned into the list. Hold is repaired with spare buffers only.
 
-Revision 1 of release 1.3, the first functional metal change, was made this way on release 1.2's database. Its patches, edit list, start hash and sign-off configuration name release 1.2's database, so they are kept at commit 4f708f5, from which release 1.3 still builds, and runs/rev1.rst gives its gates, nets and figures. Release 2.0 has its function in the RTL.
+Revision 1 of release 1.3, the first functional metal change, was made this way on release 1.2's database. Its patches, edit list, start hash and sign-off configuration name release 1.2's database, so they are kept at commit 4f708f5, from which release 1.3 still builds, and runs/rev1.rst gives its gates, nets and figures. Releases 2.0 and 2.1 have its function in the RTL.
 
 Routing and views
 ~~~~~~~~~~~~~~~~~
@@ -334,7 +334,7 @@ dont_touch is lifted only on the cells and nets that the edits reach and is set 
 Checks
 ~~~~~~
 
-Each metal revision has its own sign-off configuration in eco/ with the locked limits, the patched copy's design file and synthesized netlist, the ECO's database and GDS, the modes, macros, scan, crossings and allowances of the release, and a [frozen] table whose start is the copy of the released database, so that base layers, pins and outline must be unchanged. Its goals allow no added, removed, resized or moved cell, and a number of rerouted nets. The patched bench runs every check that the release's bench runs, a [[fault]] must show that the bench sees the change, and the project's own scripts run on the revision as on the release. Release 2.0 has no metal revision yet, so there is no such configuration, and the target that shows [frozen] failing on a moved cell comes back with the first one.
+Each metal revision has its own sign-off configuration in eco/ with the locked limits, the patched copy's design file and synthesized netlist, the ECO's database and GDS, the modes, macros, scan, crossings and allowances of the release, and a [frozen] table whose start is the copy of the released database, so that base layers, pins and outline must be unchanged. Its goals allow no added, removed, resized or moved cell, and a number of rerouted nets. The patched bench runs every check that the release's bench runs, a [[fault]] must show that the bench sees the change, and the project's own scripts run on the revision as on the release. Release 2.1 has no metal revision yet, so there is no such configuration, and the target that shows [frozen] failing on a moved cell comes back with the first one.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ The rehearsal of release 1.2, a different change made the same way, is recorded 
 Estimates
 ---------
 
-The fakeram_256x128 has a typical-only view, and the flow and the sign-off command use it at every corner with a derate of 10%. Three kinds of figure rest on it and are estimates: the timing of every path that starts or ends at an SRAM pin, the block's power (67.98 mW on the workload at TT at 1.0 GHz and 74.37 mW at 1.1 GHz in run signoff-11), and the static IR drop above. Timing inside the standard-cell logic rests on the kit's Liberty at each corner and on extracted parasitics.
+The fakeram_256x128 has a typical-only view, and the flow and the sign-off command use it at every corner with a derate of 10%. Three kinds of figure rest on it and are estimates: the timing of every path that starts or ends at an SRAM pin, the block's power (68.26 mW on the workload at TT at 1.0 GHz and 74.67 mW at 1.1 GHz in run signoff-12), and the static IR drop above. Timing inside the standard-cell logic rests on the kit's Liberty at each corner and on extracted parasitics.
 
 Not tried
 ---------

@@ -157,7 +157,7 @@ APB4 with byte addresses. A transfer completes in the cycle in which apb_pready 
    * - 0x020 to 0x02C
      - BANK_DATA0 to BANK_DATA3
      - RW
-     - 0x0000_0000
+     - 0x0000_0000 after a core reset, which also blocks BANK_CMD writes until BANK_DATA is loaded
      - one 128-bit bank word, BANK_DATA0 in bits 31:0
 
 Field meanings:

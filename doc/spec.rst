@@ -253,7 +253,7 @@ Full scan in 16 chains of SDFH flops, swapped in after the floorplan and stitche
 Speed grades
 ------------
 
-Release 2.0 is one layout signed off at two grades with the same function, registers and pins: the 1.0 GHz grade of the mission (core_clk period 1,000 ps) and a 1.1 GHz grade (909 ps). The block is built for the faster grade. Only the core_clk period changes between them, and the functional constraints (constraints/func.sdc) take it as their one input, so every bound below that follows the period is derived in that file.
+From release 2.0 on the block is one layout signed off at two grades with the same function, registers and pins: the 1.0 GHz grade of the mission (core_clk period 1,000 ps) and a 1.1 GHz grade (909 ps). The block is built for the faster grade. Only the core_clk period changes between them, and the functional constraints (constraints/func.sdc) take it as their one input, so every bound below that follows the period is derived in that file.
 
 .. list-table::
    :header-rows: 1

@@ -117,7 +117,7 @@ In the four clear cases the ERROR write, and in the two read cases the ERROR rea
 
 A case that fails can be listed under the key error-resets in signoff/pending, with the failure text that every failure of its runs must hold, and the runner then prints it as MISS. A listed case that passes, or a row that names no case or quotes no text, fails the runner. No case is listed.
 
-``make error-test`` runs the bench (112 of 112 runs passed on commit 18a11bf, runs/signoff_12.rst). ``make error-test-fails`` runs it on four copies of the RTL, each with one patch from tests/faults: the loader without the set of NO_SELECTION, the loader whose clear wins over that set, the input port registering its framing error, and the loader without the guard of BANK_CMD writes. It passes only when reset_first_cycle, clear_selection_alone and clear_both_selection_set fail on the first two, read_frame, clear_frame_alone and clear_both_frame_set on the third, and held_bank_write on the fourth. The last two copies are release 2.0's logic, on which those four cases fail at every seed. In the first-read cases a served read after a core reset alone, and PSLVERR after both resets together, were never seen, because the reset pins always move 100 ps after an apb_clk edge. Verilator's random start is two-state, so unknown values are left to the four-state run.
+``make error-test`` runs the bench (112 of 112 runs passed among the project's scripts of make signoff in run signoff-12, runs/signoff_12.rst). ``make error-test-fails`` runs it on four copies of the RTL, each with one patch from tests/faults: the loader without the set of NO_SELECTION, the loader whose clear wins over that set, the input port registering its framing error, and the loader without the guard of BANK_CMD writes. It passes only when reset_first_cycle, clear_selection_alone and clear_both_selection_set fail on the first two, read_frame, clear_frame_alone and clear_both_frame_set on the third, and held_bank_write on the fourth. The last two copies are release 2.0's logic, on which those four cases fail at every seed. In the first-read cases a served read after a core reset alone, and PSLVERR after both resets together, were never seen, because the reset pins always move 100 ps after an apb_clk edge. Verilator's random start is two-state, so unknown values are left to the four-state run.
 
 Four-state run
 --------------
@@ -181,7 +181,7 @@ Every run's log is kept under build/checks/fourstate. A run that does not compil
 Mutants
 -------
 
-The sign-off command's draw catches 29 of 30 mutants and 17 of 20 in control logic in run signoff-11 of release 2.0 (runs/signoff_11.rst), at both grades, as in run signoff-7 of release 1.2, run signoff-6 of release 1.1 and run signoff-3 of release 1.0. The survivors are the same four, numbered 15, 95, 104 and 109 in releases 1.1, 1.2 and 2.0 (15, 94, 103 and 108 in release 1.0) because the reset rule changed the RTL ahead of them. The strobed read of BANK_DATA in the malformed run, added for the survivor that wrote BANK_DATA on reads, now kills that mutant. Each of the four survivors was traced through the RTL, and none can be seen at the ports under stimulus that the interface manual allows:
+The sign-off command's draw catches 29 of 30 mutants and 17 of 20 in control logic in run signoff-12 of release 2.1 (runs/signoff_12.rst) and run signoff-11 of release 2.0, at both grades, as in run signoff-7 of release 1.2, run signoff-6 of release 1.1 and run signoff-3 of release 1.0. The survivors are the same four, numbered 15, 95, 104 and 109 in releases 1.1, 1.2, 2.0 and 2.1 (15, 94, 103 and 108 in release 1.0) because the reset rule changed the RTL ahead of them. The strobed read of BANK_DATA in the malformed run, added for the survivor that wrote BANK_DATA on reads, now kills that mutant. Each of the four survivors was traced through the RTL, and none can be seen at the ports under stimulus that the interface manual allows:
 
 .. list-table::
    :header-rows: 1

@@ -303,3 +303,12 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 in both
      - not run
      - wirelength 408,424 um as built, 407,954 um obstructed
+   * - signoff-12
+     - 42ce7f1 to GDS, then a0e3f6b (clean checkout, make signoff RECORD=--record, six threads, release 2.1)
+     - GDS, sign-off of 24e4459 failed crossings in shift mode (8 of 9), then SIGNOFF PASS at 1.0 GHz (sru, 29 passed) and 1.1 GHz (sru_1g1, 28 passed) at a0e3f6b, own scripts, --release on both, hand-off views, ECO and port fails targets (runs/signoff_12.rst)
+     - +29.2 before the ECO stage (909 ps, flow's extraction); +111.5 at 1.0 GHz, +20.5 at 1.1 GHz (SS, extracted)
+     - 0
+     - +5.2 ps func and shift FF
+     - 0
+     - 0 DRC, 0 router violations
+     - 56,129 cells at sign-off with 1,581 spares and 8 revision ties, 8,440.9 um² of cells
