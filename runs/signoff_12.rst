@@ -126,4 +126,6 @@ The framing path from in_last into FRAME is not among the worst port paths: in_v
 
 The insertion delay of 337.9 ps meets the cap of 350 ps by 12.1 ps, less than the 20 ps that the specification keeps under it. The tree's own estimate ended at 330.5 ps, 19.5 ps under the cap, and extraction added 7.4 ps. The block was not rebuilt for it, since the cap holds at sign-off and the skew is 41.2 ps.
 
+CI (.ci/run on a clean checkout with an empty HOME) passed on a0e3f6b in 997 s and on the record commit 955bbc3 in 975 s.
+
 Not run or not checked: the flow through placement on 42ce7f1 was not compared with a dev build, since this run was the only build of release 2.1. No trial tried to shorten the scan_en chain.

@@ -16,7 +16,7 @@ Release 2.1 has new base layers with two corrections of release 2.0's function, 
 
 tests/error gains the cases read_frame, read_selection and held_bank_write, and make error-test-fails two faulty copies of the RTL that put back release 2.0's logic. read_frame, clear_frame_alone, clear_both_frame_set and held_bank_write fail on release 2.0 at all eight seeds and pass on release 2.1, so signoff/pending is empty (doc/verification.rst, section ERROR around resets and clears).
 
-Release 2.1's release run, signoff-12 (runs/signoff_12.rst), was made from a clean checkout of commit 42ce7f1 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt the block to GDS in 4,526 s, and its sign-off part was stopped at its start, because eco/start.sha256 still held release 2.0's hash. Commit 24e4459 records the new hash, and its sign-off failed the crossing check on the reset crossings of shift mode, which commit a0e3f6b lists. `make signoff RECORD=--record THREADS=6` at a0e3f6b, in the same clone and build with no stage run again, gave SIGNOFF PASS for sru (29 passed) and for sru_1g1 (28 passed), with every project script passing and the start check matching, in 2,808 s. `signoff run --release` passed on both configurations (sru 30 passed, sru_1g1 29 passed, record 19 of 19 each, 1,707 s side by side), and `make handoff handoff-check-fails` wrote and checked the views (396 s). In the same build `make metal-eco-start-fails` stopped a copy of the database with one cell moved, `make metal-eco-refuses` refused all four bad edit lists, and `make port-paths-fails` saw the port paths script fail at 600 ps. The release commit holds the record that the run wrote. CI passed on a clean checkout of a0e3f6b in 997 s.
+Release 2.1's release run, signoff-12 (runs/signoff_12.rst), was made from a clean checkout of commit 42ce7f1 with the locked limits and the locked bench beside it and an empty build folder. `make signoff RECORD=--record THREADS=6` rebuilt the block to GDS in 4,526 s, and its sign-off part was stopped at its start, because eco/start.sha256 still held release 2.0's hash. Commit 24e4459 records the new hash, and its sign-off failed the crossing check on the reset crossings of shift mode, which commit a0e3f6b lists. `make signoff RECORD=--record THREADS=6` at a0e3f6b, in the same clone and build with no stage run again, gave SIGNOFF PASS for sru (29 passed) and for sru_1g1 (28 passed), with every project script passing and the start check matching, in 2,808 s. `signoff run --release` passed on both configurations (sru 30 passed, sru_1g1 29 passed, record 19 of 19 each, 1,707 s side by side), and `make handoff handoff-check-fails` wrote and checked the views (396 s). In the same build `make metal-eco-start-fails` stopped a copy of the database with one cell moved, `make metal-eco-refuses` refused all four bad edit lists, and `make port-paths-fails` saw the port paths script fail at 600 ps. The release commit holds the record that the run wrote. CI passed on a clean checkout of a0e3f6b in 997 s and of the record commit 955bbc3 in 975 s.
 
 | figure | release 2.0 at 1.0 GHz (signoff-11) | release 2.0 at 1.1 GHz (signoff-11) | release 2.1 at 1.0 GHz (signoff-12) | release 2.1 at 1.1 GHz (signoff-12) |
 | --- | --- | --- | --- | --- |
